@@ -332,10 +332,11 @@ so a word that was already read is never read again.
 
 The top drops every page in flight: its slots, FIFOs, counters and offset
 table (Section 8.3) return to their reset values. In each partition, command
-issue stops before the next command, every request queue and return FIFO is
-flushed, and returned words are discarded until every command already issued
-has returned through the return FIFO. The issued and returned counts that
-decide this are reset only by the channel reset. ``req_ready``, and so
+issue stops before the next command, and every request queue and return
+FIFO is flushed. The read side of each lane then discards returned words
+before the return FIFO, so that none enters it, until its count of returned
+fragments equals the count of issued commands of its PC. The issued and
+returned counts that decide this are reset only by the channel reset. ``req_ready``, and so
 ``crd_ready``, stay low until every partition has drained. Nothing is sent on
 egress for a dropped page.
 
@@ -369,6 +370,11 @@ refresh-busy periods of up to 350 ns on any PC. A rising ``refresh_busy``
 reaches command issue through the capture flop and a two-flop synchronizer,
 so up to four more commands of that PC can leave after it rises. None leaves
 later while it stays high. No command leaves without a credit.
+
+A 350 ns hold leaves about 11.6 fragments of the PC behind, which its lane
+catches up with at the 0.27 words per ns by which 800 MHz exceeds the egress
+rate. The full rate therefore also needs refresh-busy periods of one PC to
+start at least 1.04 us apart.
 
 8. Registers
 ============

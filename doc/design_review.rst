@@ -1,0 +1,170 @@
+========================
+Yarrow-DQE Design Review
+========================
+
+1. Review
+=========
+
+The plan of Yarrow-DQE was reviewed before design work, by reviewers who had
+no part in it and were given only the requirements and the plan. Concrete
+cases were worked through the plan step by step, covering area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans and the design's own hazards. Its budgets were
+recomputed, and only faults that could be shown with a failing case were
+reported. Every fault was then fixed in the plan, and the fixes are part of
+Yarrow-DQE Specification.
+
+DR-1 to DR-12 come from the first review. DR-13 to DR-17 come from a second
+review of the plan with those fixes in place.
+
+2. Findings
+===========
+
+The findings are listed below, each with its fix and the test or run that
+covers it. Bench runs are named as in Yarrow-DQE Specification, Section 12.1.
+
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| ID    | Failing case                         | Severity | Fix, or reason for none              | Covering test or   |
+|       |                                      |          |                                      | run                |
++=======+======================================+==========+======================================+====================+
+| DR-1  | Lanes held to word order with a      | serious  | Each lane requests with its four     | burst, reference   |
+|       | one-word look-ahead. Read blocking   |          | oldest unwritten words, which keeps  | model case 1, RTL  |
+|       | and head-of-line stalls let the      |          | the same burst to 8 to 11 words. The | assertion          |
+|       | crossbar move 4.93 of the 6.02 words |          | lane buffer is sized by the model    |                    |
+|       | per cycle that eight lanes deliver   |          | with 25% headroom, and the RTL       |                    |
+|       | at full rate. A 32-page burst after  |          | asserts that it never overflows.     |                    |
+|       | idle peaks at 67 to 118 words in a   |          |                                      |                    |
+|       | 32-word lane buffer, and words are   |          |                                      |                    |
+|       | lost.                                |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-2  | A two-entry egress skid buffer, with | serious  | An output FIFO at least as deep as   | egr_toggle         |
+|       | a loop of about five cycles from a   |          | the loop, with every read decided    |                    |
+|       | read decision to the pins and back   |          | against a free entry. With the       |                    |
+|       | through the registered egr_ready.    |          | look-ahead of DR-13 the loop is      |                    |
+|       | Two low cycles of egr_ready in       |          | about seven cycles, and the FIFO     |                    |
+|       | mid-page lose two beats, and reading |          | holds eight beats.                   |                    |
+|       | only into free places gives about 53 |          |                                      |                    |
+|       | cycles per page.                     |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-3  | With 700 ns of controller latency,   | serious  | The full rate is specified for a     | workload, refresh  |
+|       | one 350 ns refresh-busy hold on the  |          | controller read latency of up to 400 |                    |
+|       | head page's PC outlasts the 963 ns   |          | ns with refresh-busy periods of up   |                    |
+|       | slot life at full rate. Egress falls |          | to 350 ns, and the workload runs     |                    |
+|       | to about 36.8 cycles per page over   |          | inside this condition with refresh   |                    |
+|       | 64 pages.                            |          | on every PC.                         |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-4  | The plan allowed a request-queue     | minor    | 12 entries are stated as the least   | workload,          |
+|       | depth of 8, but eight entries hold   |          | that hold one refresh without a      | chan_req_queue at  |
+|       | 241 ns of a 350 ns refresh-busy      |          | stall. The depth is still set from 8 | depth 12           |
+|       | period, and the scheduler stalls.    |          | to 24 by size, and the workload must |                    |
+|       |                                      |          | pass at the depth chosen.            |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-5  | The two ends of each asynchronous    | serious  | Every crossing is reset at both ends | core_reset,        |
+|       | FIFO were in different reset         |          | on either reset, through a           | chan_reset,        |
+|       | domains. A channel reset takes the   |          | handshake, and restarts only when    | dqe_messages       |
+|       | return FIFO's write pointer from 13  |          | both pointers are zero.              |                    |
+|       | to 0 while the read pointer stays at |          |                                      |                    |
+|       | 11, so the core pops five stale      |          |                                      |                    |
+|       | words and every later page of the    |          |                                      |                    |
+|       | lane is shifted. A core reset does   |          |                                      |                    |
+|       | the same to the request queue.       |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-6  | The rd domain resets only on rd_clk  | serious  | rd_clk must run in reset and for 8   | chan_reset with    |
+|       | edges. With rd_clk stopped in reset, |          | cycles after it before any valid     | the first credit   |
+|       | its credit count keeps its value     |          | word or credit, a rule stated for    | in the first       |
+|       | (37), the phy side counts 37 credits |          | the controller. The phy side ignores | allowed cycle,     |
+|       | that it was never given, and the     |          | credits until the rd side reports    | assertion of no    |
+|       | first credit pulses after release    |          | ready.                               | command without a  |
+|       | fall in the synchronizer's reset     |          |                                      | credit             |
+|       | window and are lost.                 |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-7  | A fragment completed without its     | serious  | A dropped bit per slot and fragment, | chan_reset, ecc    |
+|       | words after a channel reset, or a    |          | and egress sends a dropped fragment  |                    |
+|       | double-bit word, leaves egress       |          | as zeros. A double-bit word is       |                    |
+|       | unmarked. In a reused slot, eight    |          | counted, and its PC, queue and page  |                    |
+|       | beats of an earlier page of queue 17 |          | pointer are captured.                |                    |
+|       | leave under queue 5.                 |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-8  | crd_ready and reg_ack were           | minor    | Both are gated by the reset pin.     | core_reset,        |
+|       | synchronously reset registers, so in |          |                                      | assertion          |
+|       | the cycle in which reset is asserted |          |                                      |                    |
+|       | they are still high, and a credit is |          |                                      |                    |
+|       | taken while the FIFO clears.         |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-9  | refresh-busy passes the capture      | minor    | The reaction time is stated for the  | refresh, assertion |
+|       | flip-flop and a two-flop             |          | controller.                          |                    |
+|       | synchronizer, so about four commands |          |                                      |                    |
+|       | leave after it rises, which the plan |          |                                      |                    |
+|       | did not give the controller.         |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-10 | Taps at ±15 ps and leaves at ±40 ps  | serious  | About 200 ps in the common path, 120 | flow checks (clock |
+|       | give 110 ps between two sinks, over  |          | ps in matched branches and 200 ps in | report at SS and   |
+|       | the 100 ps limit. With the port at   |          | the leaves, taps within 10 ps and    | FF)                |
+|       | the bend, only about 160 of 280      |          | leaves within 40 ps. Skew is judged  |                    |
+|       | trunk ps are shared, and derates on  |          | without derates at each corner, and  |                    |
+|       | the rest add about 34 ps.            |          | timing carries the derates.          |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-11 | The sign-off holds port registers    | serious  | Port registers on dedicated leaves   | sign-off clocks    |
+|       | within 5% of the period of their     |          | of matched taps, within 20 ps of     | check, flow checks |
+|       | clock's mean arrival. With the       |          | their clock's mean at SS and FF at   | (clock report)     |
+|       | ``crd_``, ``reg_`` and ``egr_``      |          | both levels, command and capture     |                    |
+|       | registers on three taps, a credit    |          | flip-flops included.                 |                    |
+|       | register can sit 110 ps from the     |          |                                      |                    |
+|       | mean.                                |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-12 | 75 scan flip-flops of 1.35 um make a | serious  | Three rows of 25 flip-flops (about   | flow checks        |
+|       | 101 um row against a lane pin group  |          | 34 um) centred under a pin group at  | (floorplan check,  |
+|       | of about 41 um. Driven from its      |          | least 36 um wide, in a reserved      | lane skew report)  |
+|       | centre, the row's ends lag about 30  |          | region, on a short M4 and M5 spine.  |                    |
+|       | ps, over the 25 ps spread, and the   |          |                                      |                    |
+|       | far bits gain 40 to 60 um of         |          |                                      |                    |
+|       | pin-to-D wire.                       |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-13 | Write grants were fixed before the   | serious  | Egress decides each read three       | burst, egr_toggle, |
+|       | egress read that blocks them was     |          | cycles ahead. The arbiter masks the  | RTL assertion,     |
+|       | decided, and a granted word was      |          | SRAMs read in the cycle in which its | dqe_pipeline       |
+|       | lost.                                |          | grants will be written, so a granted |                    |
+|       |                                      |          | write is never blocked.              |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-14 | A channel reset zeroed a return FIFO | serious  | A stop and acknowledge handshake at  | chan_reset,        |
+|       | pointer while the other side was     |          | both ends. Pointers are zeroed only  | chan_req_queue,    |
+|       | still comparing, and a stale word    |          | after both sides have stopped        | dqe_messages       |
+|       | was popped as good data.             |          | (Yarrow-DQE Interface and Register   |                    |
+|       |                                      |          | Map, Section 6.1).                   |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-15 | A core reset cleared the issued and  | serious  | The counts are cleared only by a     | core_reset,        |
+|       | returned counts that its drain       |          | channel reset. The rd side discards  | dqe_messages       |
+|       | depends on, and ten outstanding      |          | returned words until the returned    |                    |
+|       | reads were stored under new tags.    |          | count equals the issued count, so no |                    |
+|       |                                      |          | old word enters the return FIFO.     |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-16 | After a core reset, the start        | serious  | Offsets are zero after a core reset, | core_reset, regs   |
+|       | offsets no longer match the pages    |          | and each can be loaded through       |                    |
+|       | stored in the HBM.                   |          | OFFSET[q]. Software loads it before  |                    |
+|       |                                      |          | the queue's first credit.            |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-17 | Independent per-bank arbiters grant  | serious  | At most one grant per lane and per   | burst, reference   |
+|       | one lane several words in a cycle,   |          | bank, as a maximal matching found by | model case 1,      |
+|       | and the grant rate falls to 68%      |          | a wrapped wavefront arbiter. The     | dqe_pipeline       |
+|       | against an arrival rate of 75.3%.    |          | lane buffer is sized by the cycle    |                    |
+|       |                                      |          | model of that arbiter.               |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+
+3. Figures found sound
+======================
+
+The review also recomputed the following and found no fault:
+
+- the bank mapping, which is one to one and makes each beat read four SRAMs
+  of one half at one address, with 0.25 reads and 0.25 writes per SRAM per
+  cycle
+- the 32-entry tag FIFO
+- the lane input window and the command output window
+- the one-cycle crossbar path from ch3 to the farthest bank, about 490 um,
+  with about 150 ps to spare at SS
+- the SRAM clock to output of 240 ps with its derate, into the egress
+  rotation
+- the L outline (82,400 um², the notch 31% of the box) and the pin counts
+  of each edge
+- the split of the 2% static drop between the levels
+

@@ -1,0 +1,855 @@
+========================
+Yarrow-DQE Specification
+========================
+
+1. Design
+=========
+
+Yarrow-DQE is the dequeue engine of one switch-chip slice. It turns each
+credit from the queue manager into a 1 KB page read, reads the page as eight
+128-byte fragments from the slice's eight HBM pseudo-channels (PC0 to PC7),
+reassembles the fragments in on-chip banks and sends the page on the egress
+port as 32 beats of 256 bits, in credit order. It is implemented in the ASAP7
+PDK with core_clk at 1.0625 GHz, which every constraint states as 941 ps.
+
+The design has the two levels listed below. Their names are kept in modules,
+constraints and sign-off configurations.
+
+==========  ===========  =======================  =============================
+Level       Module       Instances                Planned size
+==========  ===========  =======================  =============================
+Top         yarrow_dqe   1                        18,000 instances of its own,
+                                                  plus 16 SRAMs
+Partition   dqe_channel  4 (u_channel0 to         23,000 instances each
+                         u_channel3)
+==========  ===========  =======================  =============================
+
+Partition n serves PC 2n on return lane 0 and PC 2n+1 on return lane 1. It is
+hardened once and placed four times with no parameter override, so nothing in
+it depends on its channel number. The ports, the command format, the bank
+mapping, the reset rules and the registers are given in Yarrow-DQE Interface
+and Register Map, and are not repeated here.
+
+2. Data flow and units
+======================
+
+2.1 Data flow
+-------------
+
+An accepted credit (6-bit queue, 34-bit page pointer) waits in the credit
+FIFO. The stripe scheduler takes the oldest credit, allocates one of
+32 page slots, appends the slot to the order FIFO and sends one request to
+every partition. Fragment k of a page of queue q is read from PC
+(OFFSET[q] + k) mod 8, and the queue's offset then advances by one, so that
+consecutive pages of a queue start on different PCs.
+
+Each partition writes the requests of its two PCs into two request queues,
+which cross from core_clk to phy_clk. Command issue sends the oldest request
+of a PC when the PC holds a request credit and its refresh-busy flag is
+clear, and the lane's tag FIFO records the slot and fragment of every command
+in issue order. The controller returns each fragment as 16 words on the PC's
+return lane. The words are captured at the pins on rd_clk, cross to core_clk
+through the return FIFO, are corrected by the (72,64) SEC-DED code and
+wait in the lane buffer.
+
+Each lane offers its four oldest unwritten words to the write crossbar, which
+grants at most one word per lane and per bank in each cycle. A granted word
+is written into its bank two cycles after the grant. The slot table counts
+the words of every slot, and egress streams the oldest slot once all 128 of
+its words are counted, then frees the slot.
+
+2.2 Units
+---------
+
+The units are listed below, the hardest first. This is also the order in
+which they are designed.
+
+======================  =========  ========  ====================================
+Unit                    Level      Clock     Contents
+======================  =========  ========  ====================================
+dqe_write_xbar          top        core_clk  Wrapped wavefront arbiter over 8
+                                             lanes and 8 banks, registered
+                                             grants, read masks from egress, 8x8
+                                             crossbar of 64-bit words
+dqe_bank (x8)           top        core_clk  Two dqe_sram_256x64, one for each
+                                             half
+dqe_egress              top        core_clk  Head-slot tracking, bank reads
+                                             decided three cycles ahead,
+                                             bank-to-lane rotation, output FIFO,
+                                             zeros for a dropped fragment
+dqe_slot_table          top        core_clk  Free list, queue and word count of
+                                             each slot, dropped bit per slot and
+                                             fragment, completion flag
+dqe_stripe_sched        top        core_clk  Offset table (64 x 3 bits), slot
+                                             allocation, order FIFO, request
+                                             fan-out
+dqe_credit_intake       top        core_clk  Input register and 8-entry credit
+                                             FIFO
+dqe_regs                top        core_clk  Register port, status, counters,
+                                             double-bit error capture
+chan_lane_capture (x2)  partition  rd_clk0,  75-bit capture register, write side
+                                   rd_clk1   of the return FIFO, credit count,
+                                             refresh-busy
+chan_return_fifo (x2)   partition  rd_clk    Asynchronous FIFO of 8 x 72 bits
+                                   to        with Gray pointers
+                                   core_clk
+chan_secded (x2)        partition  core_clk  Syndrome, single-bit correction,
+                                             double-bit detection
+chan_lane_buffer (x2)   partition  core_clk  Lane buffer, 32-entry tag FIFO, four
+                                             write requests, grant handling,
+                                             ``retM_wr_`` register
+chan_req_queue (x2)     partition  core_clk  Asynchronous request queue of
+                                   to        REQ_QUEUE_DEPTH entries
+                                   phy_clk
+chan_cmd_issue          partition  phy_clk   Round robin of the two PCs, credit
+                                             and refresh hold, 66-bit command
+                                             register, cmd_clk forwarding
+chan_reset_ctrl         partition  all       Reset synchronizers, stop
+                                             handshakes, issued and returned
+                                             counts, drain after reset
+======================  =========  ========  ====================================
+
+Every cell that synthesis does not infer stands behind a wrapper:
+dqe_sram_256x64, dqe_clock_gate (ICG with its test enable on scan_en),
+dqe_sync (two-flop synchronizer), dqe_reset_sync and dqe_clock_forward.
+
+3. Memories and write path
+==========================
+
+3.1 Banks
+---------
+
+The eight banks hold 32 page slots of 128 words of 64 bits in sixteen
+fakeram_256x64 macros (16.72 x 42 um), two in each bank. The mapping of a
+word to its bank, half and address is given in Yarrow-DQE Interface and
+Register Map, Section 4. The design relies on three of its properties:
+
+- Any eight consecutive words of a fragment lie in eight different banks.
+- Egress beat j reads four SRAMs of one half at one address.
+- Each SRAM is written once and read once per fragment, so at full rate it
+  takes 0.25 writes and 0.25 reads per cycle.
+
+The SRAM model has a single timing view, so its 218 ps clock to output and
+50 ps setup and hold carry the 10% derate of a typical-only view. Every
+figure in this document that rests on them is an estimate.
+
+3.2 Write arbitration
+---------------------
+
+Each bank has one write port and each lane one write path, so the crossbar
+grants at most one word per lane and per bank in each cycle. The grants are a
+maximal matching found by a wrapped wavefront arbiter. Requests come straight
+from the partitions' registers and the grants are registered. A lane requests
+with its four oldest unwritten words, because a lane held to word order
+stalls behind one blocked SRAM. The lane learns of a grant one cycle late, so
+the arbiter leaves out an entry that it granted in the previous cycle.
+
+Egress decides each bank read three cycles ahead. When the arbiter computes
+the grants of cycle t, it already knows the SRAMs that egress reads in cycle
+t+2, when those grants are written, and it masks them. A granted write is
+therefore never blocked, and reads never wait. The exact rules are in
+Yarrow-DQE Interface and Register Map, Section 4.
+
+Return lanes have no back-pressure, so the lane buffer must absorb the worst
+case. Its depth is 25% above the largest peak of reference model case 1
+(Section 12.2), and at most 64 entries, the range of retM_grant_id.
+Until the model has run, 32 entries are planned. The RTL asserts that the
+lane buffer never overflows.
+
+3.3 Egress
+----------
+
+Egress reads the head slot one beat per cycle once the slot table has
+counted all its words. A read is decided only against a free entry of the
+output FIFO, which holds eight beats counting the output register. The loop
+from a read decision through the look-ahead and the SRAM read to the output
+register and the pins, and back through the registered egr_ready, takes
+about seven cycles. Eight entries keep one beat per cycle while egr_ready
+toggles, and a beat is never lost. A fragment marked dropped is sent as
+zeros.
+
+4. Throughput and latency
+=========================
+
+4.1 Rates
+---------
+
+The rates below follow from the 941 ps period of core_clk and the 1250 ps
+period of the 800 MHz clocks.
+
+================================  ==========================  ================
+Figure                            Derivation                  Value
+================================  ==========================  ================
+Egress page time                  32 beats x 941 ps           30.1 ns
+Egress rate                       1024 B / 30.1 ns            34 GB/s
+Return lane capacity              8 lanes x 8 B x 800 MHz     51.2 GB/s
+Fragments needed per PC           one per page                33 M/s
+Command link capacity             one command per phy_clk     800 M/s per
+                                  cycle                       channel
+Lane word rate in core cycles     800 MHz / 1062.5 MHz        0.753 words per
+                                                              cycle
+Lane load at full rate            0.5 / 0.753 words per       66%
+                                  cycle
+================================  ==========================  ================
+
+Egress sends one beat per cycle, so a page every 32 cycles leaves no idle
+cycle between pages. The workload run measures it (Section 12.1).
+
+4.2 Slot life and operating condition
+-------------------------------------
+
+With 32 slots and a page every 30.1 ns, a slot can live at most
+32 x 30.1 ns = 963 ns at full rate. A slot lives through the request path,
+any refresh-busy hold, the controller's read latency, the return of its
+words (about 30 ns with the crossing), the crossbar and the 32 egress
+cycles. Pages leave in order, so a hold on one PC delays every later page as
+well. The budget of one slot is shown below, with the plan's estimate for
+the block's own part.
+
+======================================================  ============
+Part of the slot life                                   Time
+======================================================  ============
+Request path, return, crossbar and egress (estimate)    75 ns
+Controller read latency                                 400 ns
+Refresh-busy hold                                       350 ns
+Total                                                   825 ns
+Slot life at full rate                                  963 ns
+Margin                                                  138 ns
+======================================================  ============
+
+The full rate is therefore specified for a controller read latency of up to
+400 ns with refresh-busy periods of up to 350 ns. This is the operating
+condition in Yarrow-DQE Interface and Register Map, Section 7, and the
+workload runs inside it with refresh-busy periods on every PC.
+
+After a hold, the PC owes the fragments that it could not return. A 350 ns
+hold leaves 11.6 fragments (186 words) behind. The lane returns 0.8 words
+per ns against the 0.53 words per ns that the full rate draws, so it works
+the backlog off in about 690 ns. The derivation therefore also assumes that
+the refresh-busy periods of one PC start at least 1.04 us apart.
+
+4.3 Release
+-----------
+
+A page whose last word is written in cycle W, and which is then the oldest
+page with egr_ready high and no earlier page leaving, must show its first
+beat in cycle W+8 at the latest. The planned pipeline is listed below.
+
+========  ======================================================
+Cycle     Step
+========  ======================================================
+W         The last word is written into its bank
+W+2       The slot's complete flag is seen and the first read is
+          decided
+W+5       The first four SRAMs are read
+W+6       The read data enter the output register
+W+7       egr_valid and egr_start are high at the pins
+========  ======================================================
+
+The first beat leaves one cycle inside the bound, and the RTL asserts the
+bound.
+
+4.4 Request-queue sizing
+------------------------
+
+While a PC is refresh-busy, its requests arrive at one fragment per 30.1 ns
+and wait in its request queue. A 350 ns hold needs 350 / 30.1 = 11.6
+entries, so 12 entries are the least that let the scheduler go on without a
+stall. The planned 16 entries hold 16 x 30.1 ns = 482 ns.
+
+REQ_QUEUE_DEPTH is allowed from 8 to 24. It is set after the first synthesis
+to bring the partition nearest its planned 23,000 instances, and the workload
+must still pass at the depth chosen. Below 12 entries the scheduler stalls
+during a full refresh-busy period. The queue must work at every allowed
+depth, including depths that are not a power of two.
+
+5. Clocks and modes
+===================
+
+5.1 Clocks
+----------
+
+Every clock enters at a port and keeps the port's name as its name in the
+constraints. The clocks are listed below, N being the channel and M the
+return lane.
+
+=========  ===================  ==============  ================  ===========
+Clock      Top port             Partition port  Period            Uncertainty
+                                                                  (setup /
+                                                                  hold)
+=========  ===================  ==============  ================  ===========
+core_clk   core_clk             core_clk        941 ps            30 / 10 ps
+phy_clk    chN_phy_clk          phy_clk         1250 ps           40 / 10 ps
+rd_clk     chN_rd_clkM          rd_clkM         1250 ps           40 / 10 ps
+cmd_clk    chN_cmd_clk          cmd_clk         phy_clk divided   40 / 10 ps
+           (output)             (output)        by 1
+=========  ===================  ==============  ================  ===========
+
+cmd_clk is a generated clock on the output port, with phy_clk as its master.
+Every pair of clocks is asynchronous, except phy_clk and its own cmd_clk.
+rd_clk is forwarded with the read data and its phase is unknown.
+
+5.2 Modes
+---------
+
+The block has the two modes listed below.
+
+======  ========================  =============  ============================
+Mode    Clock periods             scan_en        Paths timed
+======  ========================  =============  ============================
+func    As in Section 5.1         0              All functional paths
+scan    10 ns on every clock      1              Shift paths
+        port
+======  ========================  =============  ============================
+
+scan_en is held by case analysis in both modes. Flip-flops are replaced by
+scan flip-flops (SDFH) after the floorplan and stitched by location after
+global placement. ASAP7 scan flip-flops have no asynchronous reset, so logic
+behind a reset synchronizer uses a synchronous reset.
+
+Every chain stays in one clock domain, so no lock-up latches are needed. The
+top has 4 chains of core_clk flip-flops and each partition 5 (two of
+core_clk, one each of phy_clk, rd_clk0 and rd_clk1), 24 in all, numbered as
+in Yarrow-DQE Interface and Register Map, Sections 2.1 and 3.1. No chain
+starts or ends on the first stage of a synchronizer, to keep the shift path
+away from a metastable flip-flop.
+
+5.3 Crossings
+-------------
+
+Every crossing between clocks lies inside the partition. The crossings and
+the reset inputs are listed below.
+
+============================================  ============  ==================
+Crossing                                      From, to      Scheme
+============================================  ============  ==================
+Return FIFO write pointer                     rd_clkM,      Gray code,
+                                              core_clk      two-flop
+                                                            synchronizer
+Return FIFO read pointer                      core_clk,     Gray code,
+                                              rd_clkM       two-flop
+                                                            synchronizer
+Return FIFO words                             rd_clkM,      Held, read behind
+                                              core_clk      the synchronized
+                                                            pointer
+Request queue write pointer                   core_clk,     Gray code,
+                                              phy_clk       two-flop
+                                                            synchronizer
+Request queue read pointer                    phy_clk,      Gray code,
+                                              core_clk      two-flop
+                                                            synchronizer
+Request queue entries                         core_clk,     Held, read behind
+                                              phy_clk       the synchronized
+                                                            pointer
+Request credit count                          rd_clkM,      Gray code,
+                                              phy_clk       two-flop
+                                                            synchronizer
+Refresh-busy                                  rd_clkM,      Two-flop
+                                              phy_clk       synchronizer
+Issued command count                          phy_clk,      Gray code,
+                                              rd_clkM       two-flop
+                                                            synchronizer
+Reset handshake flags                         each end,     Two-flop
+                                              the other     synchronizer
+                                              end
+core_rst_n, phy_rst_n                         pin, each     Reset synchronizer
+                                              domain it
+                                              resets
+============================================  ============  ==================
+
+Each crossing is bounded by set_max_delay -ignore_clock_latency at the
+shorter of its two periods (941 ps where core_clk is at one end, 1250 ps
+between two 800 MHz clocks), with set_false_path -hold. Clock groups and full
+false paths are never used, because they remove the bound. The reset inputs
+are bounded at 941 ps in the same way, which also covers the gating of
+crd_ready and reg_ack by core_rst_n.
+
+6. Resets
+=========
+
+core_rst_n resets the core domain at both levels, and chN_phy_rst_n resets
+the phy_clk, rd_clk0 and rd_clk1 domains of channel N. Each is asserted
+asynchronously and released through a synchronizer in every domain it
+resets. The exact rules, which the testbench checks, are in Yarrow-DQE
+Interface and Register Map, Section 6. Their effect is summarized below.
+
+==========================  ===================================================
+Event                       Effect
+==========================  ===================================================
+Either reset at a crossing  Both ends stop and raise stop flags. Pointers are
+                            zeroed only after both ends have stopped, and work
+                            restarts when both report a zero pointer.
+Core reset alone            Every page in flight is dropped and the offsets
+                            return to zero. The partitions stop issuing, and
+                            each rd side discards returned words until its
+                            returned count equals the issued count, so no old
+                            word enters the return FIFO. These counts are
+                            cleared only by a channel reset. crd_ready stays
+                            low until every partition has drained.
+Channel reset alone         The channel's request queues, credits and return
+                            FIFOs are cleared. Outstanding fragments of its PCs
+                            are completed with zero words and marked dropped,
+                            and egress sends them as zeros. The scheduler
+                            stalls until the channel is ready, and credits
+                            restart from zero.
+Reset pin low               crd_ready and reg_ack are gated by core_rst_n, so
+                            no credit and no register access is accepted.
+==========================  ===================================================
+
+After a core reset the HBM still holds the pages at their old start
+offsets, so software must load OFFSET[q] before a queue's first credit.
+
+7. Interfaces and budgets
+=========================
+
+7.1 Top-level ports
+-------------------
+
+The budgets of the top-level ports are listed below. Core-side budgets count
+from the mean arrival of core_clk at the block's registers, as the sign-off
+times them, and have minimum delays of 0.
+
+===============  ===================  ===========  ============================
+Interface        Ports                Clock        Budget
+===============  ===================  ===========  ============================
+Credits          ``crd_*``            core_clk     330 ps in and out, because
+                                                   the queue manager abuts
+Register port    ``reg_*``            core_clk     375 ps in and out
+Egress           ``egr_*``            core_clk     470 ps in and out, because
+                                                   the egress block is far away
+Return lane      ``chN_rlM_*``        chN_rd_clkM  Input delay 0.30 to 0.95 ns
+                                                   against the pin
+Command link     chN_cmd_link         chN_cmd_clk  Output delay 0.10 to -0.10
+                                                   ns against the pin,
+                                                   multicycle 0 for setup and
+                                                   -1 for hold
+Scan             scan_in, scan_out    chain's      20% of the period in and out
+                                      clock
+Resets           core_rst_n,          none         Bounded as in Section 5.3
+                 chN_phy_rst_n
+===============  ===================  ===========  ============================
+
+A return lane bit is valid from 300 ps before to 300 ps after each rising
+edge of rd_clk, so it changes between 300 ps and 950 ps after the launching
+edge. A command link bit changes within 100 ps of the cmd_clk edge at the
+pins, and the multicycle pair compares it with the same edge of the
+forwarded clock.
+
+7.2 Partition core-side budgets
+-------------------------------
+
+The partition's budgets are derived from the top's paths, the crossbar path
+first. A word leaves the ``retM_wr_`` register at the partition's top edge,
+travels up to about 490 um to the farthest bank, passes the 8:1 multiplexer
+selected by the registered grant and reaches the SRAM pins within one
+941 ps cycle. The plan's estimates for this path at the slow corner are
+listed below.
+
+====================================================  ==========  ==========
+Step                                                  Level       Time
+====================================================  ==========  ==========
+Port register offset from the mean clock arrival      partition   20 ps
+Clock to output of the ``retM_wr_`` register          partition   90 ps
+Buffer and wire to the pin                            partition   40 ps
+Wire to the farthest bank, 490 um at 0.7 ps/um        top         345 ps
+8:1 multiplexer                                       top         100 ps
+SRAM setup, 50 ps with the 10% derate                 top         55 ps
+Clock skew between the two ends, with derates         top         82 ps
+Data derate, 5% of 445 ps                             top         22 ps
+Setup uncertainty                                     both        30 ps
+Total                                                             784 ps
+Spare in 941 ps                                                   157 ps
+====================================================  ==========  ==========
+
+The partition's own part is 150 ps and the top's 604 ps. The output budget
+of 740 ps leaves the top most of the cycle with 136 ps to spare, and gives
+the partition 941 - 30 - 740 = 171 ps, 21 ps more than it needs.
+
+The same output budget serves the write requests. From ch3's pins to the
+arbiter in the bend is about 420 um (295 ps). With 30 ps of grant register
+setup, 82 ps of skew and 5% data derate, about 300 ps of the 740 ps remain
+for the wavefront arbiter and its masks. This is the tightest logic budget
+of the top.
+
+The grant returns from the top's register to the farthest partition over the
+same distance. With 82 ps of skew, 90 ps clock to output, 345 ps of wire and
+22 ps of derate, it arrives 539 ps after the partition's mean clock arrival,
+so the input budget is 540 ps. The partition then has 941 - 30 - 540 = 371 ps,
+less the 20 ps offset of its own register, to decode the grant, select the
+word and set up the ``retM_wr_`` register. The request inputs from the
+scheduler cover at most the same distance and take the same budget.
+
+The resulting budgets of the partition's core-side ports are listed below.
+
+====================================================  =========  =======  =========
+Ports                                                 Direction  Budget   Partition
+                                                                          keeps
+====================================================  =========  =======  =========
+``retM_wr_*``, ``retM_req_*``, req_ready, ``stat_*``  out        740 ps   171 ps
+``req_*`` inputs, ``retM_grant_*``                    in         540 ps   371 ps
+====================================================  =========  =======  =========
+
+Every core-side output of the partition comes straight from a register, with
+no logic between the register and the pin. Minimum delays are 0, and hold
+across the boundary is checked at the top with the partition's timing view
+and by flat timing.
+
+8. Floorplan
+============
+
+8.1 Outline and regions
+-----------------------
+
+The outline is an L whose bounding box is about 520 x 230 um. The queue
+manager's notch, about 300 x 124 um, is cut from the upper right, which
+leaves 82,400 um² (the notch is 31% of the box). These sizes are first
+estimates from the planned cell counts and are replaced after the first
+synthesis. The regions are placed as listed below.
+
+========================  =====================================================
+Region                    Placement
+========================  =====================================================
+Partitions                About 120 x 76 um each at 58% starting utilization,
+                          in a row along the bottom edge from ch0 on the left
+                          to ch3, channels of at most 10 um (4 x 120 + 3 x 10 =
+                          510 um)
+SRAMs                     Two groups of eight in the bend, in the lower part of
+                          the left arm above ch0 and ch1 (banks 0 to 3 and
+                          banks 4 to 7). Pairs face each other across a logic
+                          channel, with their pins (left edge, M4) toward the
+                          crossbar
+Crossbar, slot table      Between and beside the SRAM groups
+Egress reader             Between the SRAMs and the left edge, output register
+                          by the ``egr_`` pins
+Credit intake, scheduler  Under the notch's bottom edge, which carries the
+                          ``crd_`` pins, above ch2 and ch3
+Register port             On the notch's vertical edge, with core_clk,
+                          core_rst_n and the scan ports below it near the bend
+========================  =====================================================
+
+The channel link pins of the top stand on the bottom edge under their
+partition's pins. Partitions route on M1 to M5 with their supply straps no
+higher than M5. The top routes up to M7 and crosses the partitions on M6 and
+M7.
+
+8.2 Partition pins
+------------------
+
+The partition's pins are placed on two edges, as listed below.
+
+========  =====================================================================
+Edge      Pins, in order
+========  =====================================================================
+Bottom    Lane 0 group (75 pins with rd_clk0 at its centre), phy_clk,
+          phy_rst_n, cmd_link and cmd_clk, lane 1 group (75 pins with rd_clk1
+          at its centre)
+Top       core_clk at the centre, ``req_``, ``ret0_``, ``ret1_``, ``stat_``,
+          scan ports and core_rst_n
+========  =====================================================================
+
+8.3 Lane capture regions
+------------------------
+
+Each lane has 75 capture flip-flops (SDFHx1, 1.35 um wide). In one row they
+would span 101 um, against a pin group of about 40 um, and the ends of a row
+driven from its centre would lag by about 30 ps. The flip-flops of a lane
+are therefore placed in three rows of 25 (about 34 um wide), centred under
+the lane's pin group, which is at least 36 um wide. They stand in a placement
+region reserved for them, so core logic cannot take their sites. A short
+rd_clk spine on M4 and M5 drives them from the centre. The write side of the
+return FIFO hangs on a second branch, balanced with the capture branch within
+30 ps.
+
+9. Clock distribution
+=====================
+
+core_clk is distributed by a multi-tap balanced trunk (Multi-Tap FlexHtree
+Application in High Performance CPU Design, Sections 1.1 and 2.3). The trunk
+starts at the port on the notch's vertical edge, turns the bend and ends in
+taps placed by sink location and by the paths between units. There is one
+tap per partition at its core_clk pin, one per SRAM group, which also feeds
+the crossbar and slot table, and one each for the scheduler, egress and the
+register port. ch3's pin lies about 270 um east of the port and the bank and
+egress taps up to 245 um west, so the branches after the split need about
+120 ps at the slow corner.
+
+About 200 ps of the insertion is in the common path before the split. This is
+38% of the total, a little under the share of more than 40% that the reference
+reaches. Below each tap, the subtree is an ordinary balanced tree. The SRAM
+clock pins hang on the register leaves of their group's tap, and the top's
+tree allows for each partition's own insertion delay as its timing view
+reports it.
+
+The budgets at the slow corner are listed below. Skew figures are judged on
+propagated arrivals at each corner without derates, and timing carries the
+derates. The derate of 5% on the 320 ps that two leaves do not share adds up
+to 32 ps between them.
+
+==============================================  ============  ================
+Figure                                          Target        Plan (estimate)
+==============================================  ============  ================
+core_clk insertion, port to any flop or SRAM    at most 595   200 common, 120
+                                                ps            branch, 200 leaf
+                                                              = 520 ps
+core_clk skew across the hierarchy              at most 100   taps within 10
+                                                ps            and leaves
+                                                              within 40 = 50
+                                                              ps, 82 ps with
+                                                              derates
+core_clk skew within a partition                at most 80    leaves within 40
+                                                ps            ps, 60 ps with
+                                                              derates
+Tap arrivals                                                  within 10 ps
+Port registers against their clock's mean       47 ps         within 20 ps at
+                                                (core_clk),   SS and FF
+                                                62 ps (800
+                                                MHz)
+rd_clk insertion                                at most 150   two buffer
+                                                ps            levels, about 90
+                                                              ps
+Capture-flop arrival spread, one lane           at most 25    three rows on
+                                                ps            one short spine
+Lane bit, clock insertion minus pin-to-D delay  -100 to +150  about +40 ps
+                                                ps
+phy_clk and cmd_clk insertion                   at most 350   about 200 ps
+                                                ps
+==============================================  ============  ================
+
+The port registers are the ``crd_``, ``reg_`` and ``egr_`` registers of the
+top, the ``req_``, ``ret0_``, ``ret1_`` and ``stat_`` registers along the
+partition's top edge, the 66 command flip-flops on phy_clk and the capture
+flip-flops on rd_clk. Each sits on a dedicated leaf of a matched tap.
+
+10. Power and cell mix
+======================
+
+The supply grids of the two levels are listed below.
+
+==========  ==================  ==================================  =========
+Level       Rails               Straps                              Supply
+                                                                    pins
+==========  ==================  ==================================  =========
+Partition   M1 and M2           M5                                  M5
+Top         M1 and M2 in its    M6 and M7 over the whole outline,   M7
+            own rows            and a macro grid over each SRAM's
+                                M4 supply bars
+==========  ==================  ==================================  =========
+
+For IR analysis each SRAM is taken at 3 mW. The static drop of the two
+levels adds up, so the 2% allowed per rail is shared out as 1.2% at the top
+and 0.8% in the partition (8.4 mV and 5.6 mV of the 0.7 V typical supply).
+
+SLVT cells are used only where timing needs them, and make up at most 35% of
+the cells of each level.
+
+11. Controller operating condition
+==================================
+
+The controller must keep to Yarrow-DQE Interface and Register Map, Sections
+6.4 and 7. Section 4.2 derives the read latency and refresh-busy limits of
+Section 7 and adds the spacing of refresh-busy periods that they assume.
+
+The rd domain is reset on rd_clk edges. If rd_clk stopped during a channel
+reset, the credit count would keep its old value and the first credit pulses
+after the release would fall in the synchronizer's reset window. This is why
+rd_clk must keep running through a channel reset and for a few cycles after
+it. A rising refresh-busy reaches command issue through the capture
+flip-flop and a two-flop synchronizer, which is why up to four more commands
+of that PC can leave after it rises.
+
+12. Verification
+================
+
+12.1 Testbench
+--------------
+
+The top-level testbench is self-checking and is written from this
+specification and Yarrow-DQE Interface and Register Map, independently of
+the RTL. It holds the design once as dut, and tests the partitions where
+they stand. A controller model per channel returns every word as a function
+of page pointer, fragment and word, with a chosen read latency and
+refresh-busy pattern, so that every egress beat can be checked. Each run
+ends with BENCH PASS, and all runs together take less than 40 seconds. The
+runs are listed below.
+
+============  =================================================================
+Run           Stimulus and checks
+============  =================================================================
+workload      At least 64 back-to-back pages in steady state, inside the
+              operating condition of Section 4.2 with refresh-busy periods on
+              every PC, egr_ready high. Prints FIGURE page_cycles N, the core
+              cycles per page, which Section 13 limits. Gives the activity for
+              power.
+random        Two seeds. Random credits, queues, offsets, read latencies, gaps
+              and egr_ready. Every beat is checked.
+burst         32 credits after idle, lanes at full rate, egress streaming,
+              alignment chosen to put the oldest words of several lanes on one
+              bank. The lane-buffer, grant and release assertions hold.
+egr_toggle    egr_ready toggled at random during pages. No beat is lost,
+              repeated or changed.
+core_reset    core_rst_n alone in mid-traffic, with FIFOs not empty, pointers
+              wrapped and reads outstanding. No transfer while it is low, no
+              stale word afterwards, a credit and a register access in the
+              first cycle after release.
+chan_reset    chN_phy_rst_n of each channel alone, in mid-fragment. Dropped
+              fragments leave as zeros and are counted. The controller model
+              sends its first credit pulse and its first word in the first
+              cycle that Section 6.4 of the interface document allows.
+ecc           Single-bit errors in data and check bits, double-bit errors.
+              Corrections, counters and the capture registers are read back.
+regs          Every register read and written, unmapped indices, a counter
+              clear meeting an event, an OFFSET write meeting an advance.
+refresh       refresh-busy rising with commands pending on each PC, held for
+              the longest allowed period. The refresh assertion holds and the
+              page rate recovers.
+============  =================================================================
+
+The RTL holds the assertions listed below, which every run checks.
+
+====================  =========================================================
+Unit                  Assertion
+====================  =========================================================
+chan_lane_buffer      The lane buffer never overflows
+dqe_egress            The release bound of Section 4.3 holds
+dqe_write_xbar        No granted write meets an egress read on its SRAM
+dqe_write_xbar        At most one grant per lane and per bank in each cycle
+chan_cmd_issue        No command leaves without a credit
+chan_cmd_issue        At most four commands of a PC leave after its
+                      refresh-busy rises, and none later while it stays high
+dqe_credit_intake     No credit is accepted while core_rst_n is low
+dqe_regs              No register access is acknowledged while core_rst_n is
+                      low
+====================  =========================================================
+
+12.2 Reference model
+--------------------
+
+The reference model is a cycle model of the lanes, the wavefront arbiter,
+the slot table and egress, as Section 3 specifies them. It sizes the lane
+buffer, the output FIFO and the request queue before the RTL is written. Its
+cases are listed below.
+
+====  =============  ==================================  ======================
+Case  Name           Stimulus                            Result
+====  =============  ==================================  ======================
+1     burst          32 credits after idle, lanes at     Peak lane-buffer
+                     full rate, egr_ready high, with     depth, grant rate
+                     random alignments and alignments
+                     that put the oldest words of all
+                     lanes on one bank
+2     egress_fifo    Output FIFO depths against          Length of the loop,
+                     patterns of egr_ready               least depth for one
+                                                         beat per cycle
+3     sustained      Long page streams inside the        Cycles per page
+                     operating condition, refresh-busy
+                     periods on every PC
+4     release        Single pages after idle             Release cycles
+5     refresh_queue  One refresh-busy period at each     Least depth without a
+                     request-queue depth                 stall
+====  =============  ==================================  ======================
+
+12.3 Protocol models
+--------------------
+
+The ordering and credit rules are model-checked in Murphi before their RTL
+is written. Both models are run by make model, outside CI, at the smallest
+size at which requests collide, and neither has data widths, SEC-DED or the
+register port.
+
+- dqe_messages holds the messages between the scheduler, the partitions and
+  the controller. These are credits, slot allocation, fragment requests,
+  request credits, refresh holds, in-order returns and both resets with
+  their stop handshakes. A message that a state does not expect is an error.
+- dqe_pipeline models the crossbar, the slot table and egress cycle by
+  cycle, with the look-ahead of reads, the grant masks and only the stalls
+  and bypasses that this specification states.
+
+Both check ownership of slots and entries, data, order and deadlock. Each
+counterexample becomes a bench case. A model that runs past five minutes is
+cut down, and what it then leaves out is stated here.
+
+12.4 Unit test
+--------------
+
+chan_req_queue has a unit test at the chosen depth and at 12, a depth that
+is not a power of two. It writes and reads across the crossing and applies
+each reset alone with the queue not empty and its pointers wrapped.
+
+12.5 Sign-off
+-------------
+
+Each level is signed off by the sign-off command with its own configuration
+and the locked limits. The command checks the testbench on the RTL and the
+netlists, coverage and mutants, equivalence, clock-domain crossings, setup
+and hold in both modes at the slow and fast corners with extracted
+parasitics and 5% OCV, port budgets and the skew of port registers, slew,
+capacitance and fanout, placement, routing, the power grid and static IR
+drop, DRC and LVS. CI runs its lock, design and bench checks and its early
+check on every landing.
+
+The project's own scripts cover what the command does not measure. They are
+listed below.
+
+==================================  ===========================================
+Script                              Checks
+==================================  ===========================================
+Lane skew report                    Per lane and per bit, the capture-flop
+                                    spread and the window of clock insertion
+                                    minus pin-to-D delay
+Clock report                        Insertion and skew of every clock at each
+                                    level and across the hierarchy at SS and
+                                    FF, tap arrivals, port register offsets
+Flat timing                         Setup and hold of both levels together,
+                                    with each partition's parasitics, in both
+                                    modes and at both corners
+Scan shift simulation               A pattern shifted through each of the 24
+                                    chains
+Four-state simulation               No control output is unknown after reset
+Floorplan check (CI)                Utilization, channel widths, keep-outs,
+                                    lane regions, pin sides, macro orientation,
+                                    scan chains, routing layers
+Cell mix                            SLVT share of the cells of each level
+==================================  ===========================================
+
+13. Targets
+===========
+
+The targets of Yarrow-DQE are listed below. Measured values are not part of
+this specification.
+
+==============================  =============================  ===============
+Target                          Limit                          Checked by
+==============================  =============================  ===============
+core_clk period                 941 ps (1.0625 GHz)            sign-off
+Setup                           Met at SS, 0.63 V, 100 C with  sign-off, flat
+                                5% OCV, both modes             timing
+Hold                            Met at SS and FF, both modes   sign-off, flat
+                                                               timing
+Egress page rate                page_cycles at most 32         workload
+Release after the last write    First beat by cycle W+8        assertion
+core_clk insertion              At most 595 ps to any flop or  clock report
+                                SRAM
+core_clk skew                   At most 100 ps across the      clock report
+                                hierarchy, 80 ps within a
+                                partition
+rd_clk insertion                At most 150 ps                 clock report
+Capture-flop spread, one lane   At most 25 ps                  lane skew
+                                                               report
+Lane bit window                 Clock insertion minus          lane skew
+                                pin-to-D delay from -100 to    report
+                                +150 ps
+phy_clk and cmd_clk insertion   At most 350 ps                 clock report
+Command pin skew                Within 100 ps of the cmd_clk   sign-off
+                                edge
+Port budgets                    As in Section 7.1              sign-off
+Partition starting utilization  58%                            floorplan check
+Channels between partitions     At most 10 um                  floorplan check
+SLVT share                      At most 35% of the cells of    cell mix
+                                each level
+Static IR drop                  2% per rail, 1.2% top and      sign-off
+                                0.8% partition
+Planned size                    23,000 instances per           sign-off
+                                partition, 18,000 at the top,
+                                16 SRAMs
+==============================  =============================  ===============
+
