@@ -28,16 +28,17 @@ covers it. Bench runs are named as in Yarrow-DQE Specification, Section 12.1.
 |       |                                      |          |                                      | run                |
 +=======+======================================+==========+======================================+====================+
 | DR-1  | Lanes held to word order with a      | serious  | Each lane requests with its four     | burst, reference   |
-|       | one-word look-ahead. Read blocking   |          | oldest unwritten words, which keeps  | model case 1, RTL  |
-|       | and head-of-line stalls let the      |          | the same burst to 8 to 11 words. The | assertion          |
-|       | crossbar move 4.93 of the 6.02 words |          | lane buffer is sized by the model    |                    |
-|       | per cycle that eight lanes deliver   |          | with 25% headroom, and the RTL       |                    |
-|       | at full rate. A 32-page burst after  |          | asserts that it never overflows.     |                    |
-|       | idle peaks at 67 to 118 words in a   |          |                                      |                    |
-|       | 32-word lane buffer, and words are   |          |                                      |                    |
-|       | lost.                                |          |                                      |                    |
+|       | one-word look-ahead. Read blocking   |          | oldest unwritten words, and the      | model case 1, RTL  |
+|       | and head-of-line stalls let the      |          | crossbar offers each lane's oldest   | assertion          |
+|       | crossbar move 4.93 of the 6.02 words |          | word first (DR-17). In the reference |                    |
+|       | per cycle that eight lanes deliver   |          | model the worst of 217 burst set-ups |                    |
+|       | at full rate. A 32-page burst after  |          | then peaks at 31 words, against 39   |                    |
+|       | idle peaks at 67 to 118 words in a   |          | to 134 in word order. The lane       |                    |
+|       | 32-word lane buffer, and words are   |          | buffer holds 40 entries, the model's |                    |
+|       | lost.                                |          | peak with 25% headroom, and the RTL  |                    |
+|       |                                      |          | asserts that it never overflows.     |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
-| DR-2  | A two-entry egress skid buffer, with | serious  | An output FIFO at least as deep as   | egr_toggle         |
+| DR-2  | A two-entry egress skid buffer, with | serious  | An output FIFO at least as deep as   | egress_ready       |
 |       | a loop of about five cycles from a   |          | the loop, with every read decided    |                    |
 |       | read decision to the pins and back   |          | against a free entry. With the       |                    |
 |       | through the registered egr_ready.    |          | look-ahead of DR-13 the loop is      |                    |
@@ -54,13 +55,13 @@ covers it. Bench runs are named as in Yarrow-DQE Specification, Section 12.1.
 |       | 64 pages.                            |          | on every PC.                         |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
 | DR-4  | The plan allowed a request-queue     | minor    | 12 entries are stated as the least   | workload,          |
-|       | depth of 8, but eight entries hold   |          | that hold one refresh without a      | chan_req_queue at  |
-|       | 241 ns of a 350 ns refresh-busy      |          | stall. The depth is still set from 8 | depth 12           |
-|       | period, and the scheduler stalls.    |          | to 24 by size, and the workload must |                    |
+|       | depth of 8, but eight entries hold   |          | that hold one refresh without a      | chan_req_queue     |
+|       | 241 ns of a 350 ns refresh-busy      |          | stall. The depth is still set from 8 | unit test at depth |
+|       | period, and the scheduler stalls.    |          | to 24 by size, and the workload must | 12                 |
 |       |                                      |          | pass at the depth chosen.            |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
 | DR-5  | The two ends of each asynchronous    | serious  | Every crossing is reset at both ends | core_reset,        |
-|       | FIFO were in different reset         |          | on either reset, through a           | chan_reset,        |
+|       | FIFO were in different reset         |          | on either reset, through a           | channel_reset,     |
 |       | domains. A channel reset takes the   |          | handshake, and restarts only when    | dqe_messages       |
 |       | return FIFO's write pointer from 13  |          | both pointers are zero.              |                    |
 |       | to 0 while the read pointer stays at |          |                                      |                    |
@@ -69,7 +70,7 @@ covers it. Bench runs are named as in Yarrow-DQE Specification, Section 12.1.
 |       | lane is shifted. A core reset does   |          |                                      |                    |
 |       | the same to the request queue.       |          |                                      |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
-| DR-6  | The rd domain resets only on rd_clk  | serious  | rd_clk must run in reset and for 8   | chan_reset with    |
+| DR-6  | The rd domain resets only on rd_clk  | serious  | rd_clk must run in reset and for 8   | channel_reset with |
 |       | edges. With rd_clk stopped in reset, |          | cycles after it before any valid     | the first credit   |
 |       | its credit count keeps its value     |          | word or credit, a rule stated for    | in the first       |
 |       | (37), the phy side counts 37 credits |          | the controller. The phy side ignores | allowed cycle,     |
@@ -78,7 +79,7 @@ covers it. Bench runs are named as in Yarrow-DQE Specification, Section 12.1.
 |       | fall in the synchronizer's reset     |          |                                      | credit             |
 |       | window and are lost.                 |          |                                      |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
-| DR-7  | A fragment completed without its     | serious  | A dropped bit per slot and fragment, | chan_reset, ecc    |
+| DR-7  | A fragment completed without its     | serious  | A dropped bit per slot and fragment, | channel_reset, ecc |
 |       | words after a channel reset, or a    |          | and egress sends a dropped fragment  |                    |
 |       | double-bit word, leaves egress       |          | as zeros. A double-bit word is       |                    |
 |       | unmarked. In a reused slot, eight    |          | counted, and its PC, queue and page  |                    |
@@ -120,16 +121,16 @@ covers it. Bench runs are named as in Yarrow-DQE Specification, Section 12.1.
 |       | far bits gain 40 to 60 um of         |          |                                      |                    |
 |       | pin-to-D wire.                       |          |                                      |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
-| DR-13 | Write grants were fixed before the   | serious  | Egress decides each read three       | burst, egr_toggle, |
-|       | egress read that blocks them was     |          | cycles ahead. The arbiter masks the  | RTL assertion,     |
-|       | decided, and a granted word was      |          | SRAMs read in the cycle in which its | dqe_pipeline       |
-|       | lost.                                |          | grants will be written, so a granted |                    |
+| DR-13 | Write grants were fixed before the   | serious  | Egress decides each read three       | burst,             |
+|       | egress read that blocks them was     |          | cycles ahead. The arbiter masks the  | egress_ready, RTL  |
+|       | decided, and a granted word was      |          | SRAMs read in the cycle in which its | assertion,         |
+|       | lost.                                |          | grants will be written, so a granted | dqe_pipeline       |
 |       |                                      |          | write is never blocked.              |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
-| DR-14 | A channel reset zeroed a return FIFO | serious  | A stop and acknowledge handshake at  | chan_reset,        |
-|       | pointer while the other side was     |          | both ends. Pointers are zeroed only  | chan_req_queue,    |
-|       | still comparing, and a stale word    |          | after both sides have stopped        | dqe_messages       |
-|       | was popped as good data.             |          | (Yarrow-DQE Interface and Register   |                    |
+| DR-14 | A channel reset zeroed a return FIFO | serious  | A stop and acknowledge handshake at  | channel_reset,     |
+|       | pointer while the other side was     |          | both ends. Pointers are zeroed only  | chan_req_queue     |
+|       | still comparing, and a stale word    |          | after both sides have stopped        | unit test,         |
+|       | was popped as good data.             |          | (Yarrow-DQE Interface and Register   | dqe_messages       |
 |       |                                      |          | Map, Section 6.1).                   |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
 | DR-15 | A core reset cleared the issued and  | serious  | The counts are cleared only by a     | core_reset,        |
@@ -138,16 +139,17 @@ covers it. Bench runs are named as in Yarrow-DQE Specification, Section 12.1.
 |       | reads were stored under new tags.    |          | count equals the issued count, so no |                    |
 |       |                                      |          | old word enters the return FIFO.     |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
-| DR-16 | After a core reset, the start        | serious  | Offsets are zero after a core reset, | core_reset, regs   |
-|       | offsets no longer match the pages    |          | and each can be loaded through       |                    |
+| DR-16 | After a core reset, the start        | serious  | Offsets are zero after a core reset, | core_reset,        |
+|       | offsets no longer match the pages    |          | and each can be loaded through       | registers          |
 |       | stored in the HBM.                   |          | OFFSET[q]. Software loads it before  |                    |
 |       |                                      |          | the queue's first credit.            |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
 | DR-17 | Independent per-bank arbiters grant  | serious  | At most one grant per lane and per   | burst, reference   |
 |       | one lane several words in a cycle,   |          | bank, as a maximal matching found by | model case 1,      |
-|       | and the grant rate falls to 68%      |          | a wrapped wavefront arbiter. The     | dqe_pipeline       |
-|       | against an arrival rate of 75.3%.    |          | lane buffer is sized by the cycle    |                    |
-|       |                                      |          | model of that arbiter.               |                    |
+|       | and the grant rate falls to 68%      |          | two passes of a wrapped wavefront    | dqe_pipeline       |
+|       | against an arrival rate of 75.3%.    |          | arbiter, oldest request first. The   |                    |
+|       |                                      |          | lane buffer holds 40 entries, sized  |                    |
+|       |                                      |          | by the reference model.              |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
 
 3. Figures found sound

@@ -225,7 +225,8 @@ retM_wr_data           out    64     Corrected word
 =====================  =====  =====  ==========================================
 
 ``retM_req_id`` holds request r in bits 6r+5:6r. The requests are the lane's
-four oldest unwritten words. A grant that the top registers at the end of
+four oldest unwritten words among the eight buffer entries that start at its
+oldest unwritten word, request 0 the oldest. A grant that the top registers at the end of
 cycle t names one of the entries that were requested in cycle t. The lane
 moves that word into its ``retM_wr_`` register at the end of cycle t+1, and
 the top writes it into the bank in cycle t+2. Because the lane learns of the
@@ -265,11 +266,21 @@ Address              {s[4:0], k[2:0]}
 
 Each bank has one write port. The crossbar grants at most one write per bank
 and at most one write per lane in each cycle. The grants of cycle t are a
-maximal matching between the eight lanes and the eight banks, found by a
-wrapped wavefront arbiter whose first diagonal advances by one every cycle. A
-lane's request is left out of the matching when its entry was granted in
-cycle t-1, or when its SRAM is read by egress in cycle t+2. Lane L is
-``2n+M`` for lane M of channel n.
+maximal matching between the eight lanes and the eight banks. A lane's
+request is left out of the matching when its entry was granted in cycle t-1,
+or when its SRAM is read by egress in cycle t+2. Lane L is ``2n+M`` for lane
+M of channel n.
+
+The matching is found in two passes of a wrapped wavefront arbiter. Diagonal
+d holds the cells (lane L, bank (L+d) mod 8), and the passes visit the
+diagonals starting from diagonal c mod 8, where c counts cycles from the
+release of core reset. The first pass offers only each lane's oldest request
+that is not its grant of cycle t-1, and only when that request's SRAM is not
+read. The second pass offers every request left in the lanes and banks that
+the first pass did not grant. Within one cell the oldest request wins. The
+first pass keeps a lane's oldest word from losing its bank for many cycles in
+a row, which a single pass allows and which would need a lane buffer of over
+64 entries.
 
 Egress decides each bank read three cycles before the read. The read of
 cycle t+2 is therefore known when the grants of cycle t are computed, so a
@@ -440,7 +451,7 @@ The outcome wherever two requests can meet on one resource is given below.
 =====================================  ========================================
 Case                                   Outcome
 =====================================  ========================================
-Two lanes want one bank                Wavefront order; the other waits
+Two lanes want one bank                Oldest-first pass, then diagonal order
 One lane could write several banks     One grant; the others wait
 Egress read and a write on one SRAM    The read; the write is not granted
 Register write and offset advance      The register write

@@ -53,10 +53,11 @@ through the return FIFO, are corrected by the (72,64) SEC-DED code and
 wait in the lane buffer.
 
 Each lane offers its four oldest unwritten words to the write crossbar, which
-grants at most one word per lane and per bank in each cycle. A granted word
-is written into its bank two cycles after the grant. The slot table counts
-the words of every slot, and egress streams the oldest slot once all 128 of
-its words are counted, then frees the slot.
+grants at most one word per lane and per bank in each cycle and gives each
+lane's oldest word the first chance at its bank. A granted word is written
+into its bank two cycles after the grant. The slot table counts the words of
+every slot, and egress streams the oldest slot once all 128 of its words are
+counted, then frees the slot.
 
 2.2 Units
 ---------
@@ -67,10 +68,11 @@ which they are designed.
 ======================  =========  ========  ====================================
 Unit                    Level      Clock     Contents
 ======================  =========  ========  ====================================
-dqe_write_xbar          top        core_clk  Wrapped wavefront arbiter over 8
-                                             lanes and 8 banks, registered
-                                             grants, read masks from egress, 8x8
-                                             crossbar of 64-bit words
+dqe_write_xbar          top        core_clk  Two-pass wrapped wavefront arbiter
+                                             over 8 lanes and 8 banks,
+                                             registered grants, read masks from
+                                             egress, 8x8 crossbar of 64-bit
+                                             words
 dqe_bank (x8)           top        core_clk  Two dqe_sram_256x64, one for each
                                              half
 dqe_egress              top        core_clk  Head-slot tracking, bank reads
@@ -95,9 +97,9 @@ chan_return_fifo (x2)   partition  rd_clk    Asynchronous FIFO of 8 x 72 bits
                                    core_clk
 chan_secded (x2)        partition  core_clk  Syndrome, single-bit correction,
                                              double-bit detection
-chan_lane_buffer (x2)   partition  core_clk  Lane buffer, 32-entry tag FIFO, four
-                                             write requests, grant handling,
-                                             ``retM_wr_`` register
+chan_lane_buffer (x2)   partition  core_clk  40-entry lane buffer, 32-entry tag
+                                             FIFO, four write requests, grant
+                                             handling, ``retM_wr_`` register
 chan_req_queue (x2)     partition  core_clk  Asynchronous request queue of
                                    to        REQ_QUEUE_DEPTH entries
                                    phy_clk
@@ -137,12 +139,21 @@ figure in this document that rests on them is an estimate.
 ---------------------
 
 Each bank has one write port and each lane one write path, so the crossbar
-grants at most one word per lane and per bank in each cycle. The grants are a
-maximal matching found by a wrapped wavefront arbiter. Requests come straight
-from the partitions' registers and the grants are registered. A lane requests
-with its four oldest unwritten words, because a lane held to word order
-stalls behind one blocked SRAM. The lane learns of a grant one cycle late, so
-the arbiter leaves out an entry that it granted in the previous cycle.
+grants at most one word per lane and per bank in each cycle. Requests come
+straight from the partitions' registers and the grants are registered. A
+lane requests with its four oldest unwritten words among the eight entries
+from its oldest unwritten word, because a lane held to word order stalls
+behind one blocked SRAM. The lane learns of a grant one cycle late, so the
+arbiter leaves out an entry that it granted in the previous cycle.
+
+The grants are a maximal matching found by two passes of a wrapped
+wavefront arbiter within one cycle. The first pass offers only the oldest
+request of each lane, and only when its SRAM is not read. The second pass
+offers every remaining request to the lanes and banks that are still free.
+With a single pass, the reference model showed a lane's oldest word losing
+its bank for many cycles while the request window closed behind it, and its
+worst burst needed 67 lane-buffer entries, more than 64. The first pass
+prevents these long waits.
 
 Egress decides each bank read three cycles ahead. When the arbiter computes
 the grants of cycle t, it already knows the SRAMs that egress reads in cycle
@@ -151,10 +162,12 @@ therefore never blocked, and reads never wait. The exact rules are in
 Yarrow-DQE Interface and Register Map, Section 4.
 
 Return lanes have no back-pressure, so the lane buffer must absorb the worst
-case. Its depth is 25% above the largest peak of reference model case 1
-(Section 12.2), and at most 64 entries, the range of retM_grant_id.
-Until the model has run, 32 entries are planned. The RTL asserts that the
-lane buffer never overflows.
+case. Its depth is set from reference model case 1 (Section 12.2), whose
+worst peak over 217 burst set-ups is 31 words. With 25% headroom this needs
+39 entries, and the lane buffer holds 40, within the 64 entries that
+retM_grant_id can name. The set-ups are chosen to align lanes badly but are
+not exhaustive, so 31 words is the worst peak found and not a bound. The RTL
+asserts that the lane buffer never overflows.
 
 3.3 Egress
 ----------
@@ -468,8 +481,8 @@ the partition 941 - 30 - 740 = 171 ps, 21 ps more than it needs.
 The same output budget serves the write requests. From ch3's pins to the
 arbiter in the bend is about 420 um (295 ps). With 30 ps of grant register
 setup, 82 ps of skew and 5% data derate, about 300 ps of the 740 ps remain
-for the wavefront arbiter and its masks. This is the tightest logic budget
-of the top.
+for the two passes of the wavefront arbiter and its masks. This is the
+tightest logic budget of the top.
 
 The grant returns from the top's register to the farthest partition over the
 same distance. With 82 ps of skew, 90 ps clock to output, 345 ps of wire and
@@ -669,40 +682,42 @@ the RTL. It holds the design once as dut, and tests the partitions where
 they stand. A controller model per channel returns every word as a function
 of page pointer, fragment and word, with a chosen read latency and
 refresh-busy pattern, so that every egress beat can be checked. Each run
-ends with BENCH PASS, and all runs together take less than 40 seconds. The
-runs are listed below.
+ends with BENCH PASS, and all runs together take less than 40 seconds. A run
+is chosen with the plusarg +test=NAME (random when none is given) and its
+seed with +seed=N (1 by default). The runs are listed below.
 
-============  =================================================================
-Run           Stimulus and checks
-============  =================================================================
-workload      At least 64 back-to-back pages in steady state, inside the
-              operating condition of Section 4.2 with refresh-busy periods on
-              every PC, egr_ready high. Prints FIGURE page_cycles N, the core
-              cycles per page, which Section 13 limits. Gives the activity for
-              power.
-random        Two seeds. Random credits, queues, offsets, read latencies, gaps
-              and egr_ready. Every beat is checked.
-burst         32 credits after idle, lanes at full rate, egress streaming,
-              alignment chosen to put the oldest words of several lanes on one
-              bank. The lane-buffer, grant and release assertions hold.
-egr_toggle    egr_ready toggled at random during pages. No beat is lost,
-              repeated or changed.
-core_reset    core_rst_n alone in mid-traffic, with FIFOs not empty, pointers
-              wrapped and reads outstanding. No transfer while it is low, no
-              stale word afterwards, a credit and a register access in the
-              first cycle after release.
-chan_reset    chN_phy_rst_n of each channel alone, in mid-fragment. Dropped
-              fragments leave as zeros and are counted. The controller model
-              sends its first credit pulse and its first word in the first
-              cycle that Section 6.4 of the interface document allows.
-ecc           Single-bit errors in data and check bits, double-bit errors.
-              Corrections, counters and the capture registers are read back.
-regs          Every register read and written, unmapped indices, a counter
-              clear meeting an event, an OFFSET write meeting an advance.
-refresh       refresh-busy rising with commands pending on each PC, held for
-              the longest allowed period. The refresh assertion holds and the
-              page rate recovers.
-============  =================================================================
+=============  ================================================================
+Run            Stimulus and checks
+=============  ================================================================
+workload       At least 64 back-to-back pages in steady state, inside the
+               operating condition of Section 4.2 with refresh-busy periods on
+               every PC, egr_ready high. Prints FIGURE page_cycles N, the core
+               cycles per page, which Section 13 limits. Gives the activity for
+               power.
+random         Two seeds. Random credits, queues, offsets, read latencies, gaps
+               and egr_ready. Every beat is checked.
+burst          32 credits after idle, lanes at full rate, egress streaming,
+               alignment chosen to put the oldest words of several lanes on one
+               bank. The lane-buffer, grant and release assertions hold.
+egress_ready   egr_ready toggled at random during pages. No beat is lost,
+               repeated or changed.
+core_reset     core_rst_n alone in mid-traffic, with FIFOs not empty, pointers
+               wrapped and reads outstanding. No transfer while it is low, no
+               stale word afterwards, a credit and a register access in the
+               first cycle after release.
+channel_reset  chN_phy_rst_n of each channel alone, in mid-fragment. Dropped
+               fragments leave as zeros and are counted. The controller model
+               sends its first credit pulse and its first word in the first
+               cycle that Yarrow-DQE Interface and Register Map, Section 6.4
+               allows.
+ecc            Single-bit errors in data and check bits, double-bit errors.
+               Corrections, counters and the capture registers are read back.
+registers      Every register read and written, unmapped indices, a counter
+               clear meeting an event, an OFFSET write meeting an advance.
+refresh        refresh-busy rising with commands pending on each PC, held for
+               the longest allowed period. The refresh assertion holds and the
+               page rate recovers.
+=============  ================================================================
 
 The RTL holds the assertions listed below, which every run checks.
 
@@ -724,8 +739,8 @@ dqe_regs              No register access is acknowledged while core_rst_n is
 12.2 Reference model
 --------------------
 
-The reference model is a cycle model of the lanes, the wavefront arbiter,
-the slot table and egress, as Section 3 specifies them. It sizes the lane
+The reference model is a cycle model of the lanes, the two-pass wavefront
+arbiter, the slot table and egress, as Section 3 specifies them. It sizes the lane
 buffer, the output FIFO and the request queue before the RTL is written. Its
 cases are listed below.
 

@@ -1,0 +1,292 @@
+==========================
+Yarrow-DQE Reference Model
+==========================
+
+1. Model
+========
+
+The reference model is a cycle-approximate model of the Yarrow-DQE data path,
+from the credit port to the egress port, written in Python 3 with the standard
+library alone. ``model/dqe_sim.py`` holds the cycle model and
+``model/dqe_model.py`` the cases that size the design. A run is
+deterministic for a given seed.
+
+The core side advances one core_clk cycle (941 ps) per step. phy_clk and
+rd_clk run at 1250 ps, and each channel and lane has a separate phase, drawn
+from the seed. A value that crosses between clocks carries a time stamp and
+becomes visible in the receiving domain after a two-flop synchronizer.
+
+The model contains the units below.
+
+=================  ============================================================
+Unit               Modelled behaviour
+=================  ============================================================
+Credit intake      Input register, 8-entry credit FIFO, registered
+                   ``crd_ready``
+Stripe scheduler   Offset table (fragment k to PC (OFFSET[q] + k) mod 8, offset
+                   advanced per page), free list of 32 slots, order FIFO, one
+                   request register held until all four partitions have taken
+                   it
+Request queue      One per PC, REQ_QUEUE_DEPTH entries, both pointers crossing
+                   through synchronizers, registered ``req_ready``, 32-entry
+                   tag FIFO
+Command issue      One command per phy_clk cycle per channel, round robin of
+                   the two PCs, request credits, refresh-busy hold
+Controller         First word at the lane pins L (up to 400 ns) after the
+                   command, 16 words per fragment at one word per rd_clk cycle,
+                   fragments of a PC in command order
+Return path        Capture flop, 8-entry return FIFO, one read per core cycle,
+                   two SEC-DED stages
+Lane buffer        Circular buffer, requests for the four oldest unwritten
+                   words within 8 entries of the oldest
+Write crossbar     Two passes of a wrapped wavefront arbiter over 8 lanes and
+                   8 banks, first each lane's oldest request and then every
+                   other request, with the masks and cell order of Yarrow-DQE
+                   Interface and Register Map, Section 4
+Banks, slot table  16 SRAMs addressed as in the same section, registered write
+                   event, complete flag
+Egress reader      Beat decision 3 cycles before the bank read, read data one
+                   cycle later into the output FIFO of D entries (output
+                   register included), reads issued only against free entries
+=================  ============================================================
+
+Words carry their page, fragment and word numbers in place of data. Each
+beat is compared with the words that its four bank addresses must hold, and
+beats are checked in credit order. A run stops with an error when two writes
+meet on a bank, a write meets a read on an SRAM, a return FIFO or the output
+FIFO overflows, or a beat is out of order.
+
+2. Implementation choices
+=========================
+
+Yarrow-DQE Interface and Register Map leaves the items below to the
+implementation.
+The model makes the choices listed, and the RTL is expected to match them or
+to do better.
+
+=========================  ====================================================
+Item                       Choice in the model
+=========================  ====================================================
+Word to request            A word read from the return FIFO in cycle c is in
+                           the lane buffer from cycle c+3 and first requested
+                           in cycle c+4
+Lane-buffer entry freed    When its word moves to the write register. Entries
+                           are reclaimed in order, so a waiting word holds the
+                           entries behind it
+Complete flag              Visible 2 cycles after the last bank write
+Egress loop                ``egr_ready`` is registered before the decision
+                           logic, so the decision logic sees a pop one cycle
+                           late
+Request credits            32 per PC after reset. The controller returns one
+                           with the first word of each fragment
+Refresh-busy reaction      Capture flop, two-flop synchronizer and a registered
+                           hold. The fourth phy_clk edge after the capture edge
+                           is the first that can no longer issue
+Refresh pattern            350 ns in each 3.9 us on each PC (9.0% duty), either
+                           staggered by 487.5 ns from one PC to the next or
+                           aligned on all PCs
+=========================  ====================================================
+
+3. Omissions
+============
+
+The model leaves out resets and the drain after them, dropped fragments, the
+register port (offsets are loaded before the first credit), error correction
+and counting (SEC-DED is modelled as its latency), the command word and its
+check bits, scan, and delays within a cycle. Credits for the sustained cases
+are always offered, so the credit port does not limit them.
+
+4. Cases
+========
+
+Each case runs with ``python3 model/dqe_model.py --case NAME``, and all of
+them with ``--all``. The cases are numbered as in Yarrow-DQE Specification,
+Section 12.2, and are listed below with the findings of Yarrow-DQE Design
+Review that they answer.
+
+====  =============  ========  ================================================
+Case  Name           Finding   Set-up
+====  =============  ========  ================================================
+1     burst          DR-1,     32 credits after idle, lanes at full rate (0.753
+                     DR-17     words per core cycle), ``egr_ready`` high. One
+                               plain burst (random queues, L = 400 ns),
+                               16 aligned set-ups and 200 random set-ups
+2     egress_fifo    DR-2      48 credits, L = 400 ns, D from 4 to 8.
+                               ``egr_ready`` high, high in alternate cycles
+                               (1-in-2), two high and two low (2-low), and
+                               random at 50%. Pages 18 to 48 are measured
+3     sustained      DR-3      Credits on random queues, L = 400 ns, refresh
+                               on all PCs (staggered and aligned),
+                               REQ_QUEUE_DEPTH 16, 12 and 8. 512 pages are
+                               measured after 64
+4     release                  16 single pages, 700 cycles apart, L = 400 ns
+5     refresh_queue  DR-4,     Steady state as in case 3 with one 350 ns
+                     DR-9      refresh-busy period on one PC, at eight
+                               placements of PC and phase. Depth rises from 8
+                               until no stall is seen. The reaction to
+                               refresh-busy is counted with the PC's queue
+                               backlogged
+====  =============  ========  ================================================
+
+In the aligned burst set-ups the lanes share one rd_clk phase and lane p
+starts p words late (p + 16 words for odd lanes in the second eight). With a
+single queue and slots taken in order, all lanes then want the same bank in
+the same cycle. The eight start offsets of the queue move the egress reads
+against the lane writes. The random set-ups draw the queues, the offset table
+and the order of the free slots. Half of them give each lane a skew of 0 to 15
+words and a random rd_clk phase, and half skew lane p by p times an odd stride
+(mod 8) on a shared phase. In the aligned and random set-ups the controller
+holds the first fragment of each PC until its start, about 300 ns after the
+credits.
+
+5. Results
+==========
+
+The results in this section were produced by
+``python3 model/dqe_model.py --all`` with the default seed (1). The run took
+about 85 seconds.
+
+5.1 Lane buffer
+---------------
+
+The peak lane-buffer occupancy in words is given per lane below.
+
+=====================  ==  ==  ==  ==  ==  ==  ==  ==  ===
+Set-up                 L0  L1  L2  L3  L4  L5  L6  L7  Max
+=====================  ==  ==  ==  ==  ==  ==  ==  ==  ===
+Plain burst            10  9   10  8   12  9   9   13  13
+Worst of 217 set-ups   20  31  25  31  25  31  23  20  31
+=====================  ==  ==  ==  ==  ==  ==  ==  ==  ===
+
+No set-up went above 32 words. The worst (random set-up 3) peaks at 31
+words, which needs 39 entries with 25% headroom, and the RTL uses 40. This
+is well within the 64 entries that ``retM_grant_id`` can name. The 217
+set-ups are a search for bad alignments and do not cover every case, so the
+peak is the worst found, not a bound.
+
+While the lanes stream, the crossbar writes 5.93 of the 6.00 words per cycle
+that arrive in the plain burst, and 5.85 of 5.94 in the set-up with the
+lowest rate.
+
+The comparison runs below use the same 217 set-ups.
+
+=====================================  ====================
+Arbitration                            Peak over set-ups
+=====================================  ====================
+Two passes, oldest request first       31 words at most
+Single wavefront pass                  16 to 53 words
+Word order with a one-word lookahead   39 to 134 words
+=====================================  ====================
+
+A single pass takes a lane's cells in diagonal order, not by age, so the
+oldest word can lose its bank for many cycles while the 8-entry window
+closes behind it. Its worst peak of 53 words would need 67 entries, more
+than 64, and this is why the arbiter offers each lane's oldest request in a
+first pass.
+
+The return FIFO held at most 5 of its 8 entries, counted as its write side
+sees them.
+
+5.2 Egress output FIFO
+----------------------
+
+The beat rate with ``egr_ready`` high, and the share of ``egr_ready``-high
+cycles that carried a beat under each pattern, are given below for each depth.
+
+=  =====  ======  =====  ======
+D  High   1-in-2  2-low  Random
+=  =====  ======  =====  ======
+4  0.667  1.000   1.000  0.914
+5  0.833  1.000   1.000  0.983
+6  1.000  1.000   1.000  1.000
+7  1.000  1.000   1.000  1.000
+8  1.000  1.000   1.000  1.000
+=  =====  ======  =====  ======
+
+No beat was lost or reordered in any of the 20 runs, and no output FIFO held
+more than D beats. The loop from a read decision to the pop seen by the
+decision logic is 6 cycles (read 3 cycles after the decision, data into the
+output register 1 cycle later, ``egr_valid`` in the next cycle, the pop seen
+1 cycle after it). Yarrow-DQE Specification, Section 3.3 gives about seven
+cycles, counting the decision cycle as well. Six entries are the least for
+one beat per cycle, so the RTL's 8 entries have 2 to spare.
+
+5.3 Sustained workload
+----------------------
+
+The page rate and the steady-state figures of the sustained workload are
+given below. Stall cycles are core cycles in which a partition refused the
+scheduler's request. Queue and lane peaks are in entries and words.
+
+=========  =====  ===========  ============  ==========  =========
+Refresh    Depth  page_cycles  Stall cycles  Queue peak  Lane peak
+=========  =====  ===========  ============  ==========  =========
+Staggered  16     32.00        0             12          12
+Staggered  12     32.00        0             12          12
+Staggered  8      32.00        3483          8           19
+Aligned    16     32.00        0             12          22
+Aligned    12     32.00        0             12          22
+Aligned    8      32.00        472           8           22
+=========  =====  ===========  ============  ==========  =========
+
+page_cycles meets the specification's limit of 32 at all three depths. At
+depth 8 the scheduler stalls during refresh, but 32 slots still cover the
+slot life, so egress does not idle.
+
+5.4 Release bound
+-----------------
+
+The first page's pipeline, counted from its last bank write in cycle W, is
+given below.
+
+=================================  =====
+Step                               Cycle
+=================================  =====
+Last bank write                    W
+Complete flag visible              W+2
+First beat decided                 W+2
+First bank read                    W+5
+Read data into output register     W+6
+``egr_valid`` and ``egr_start``    W+7
+=================================  =====
+
+All 16 pages showed their first beat in cycle W+7, within the W+8 of
+Yarrow-DQE Interface and Register Map, Section 2.3.
+
+5.5 Request queue for one refresh
+---------------------------------
+
+The scheduler stall cycles at the worst of the eight placements are given
+below for each depth.
+
+=====  ============
+Depth  Stall cycles
+=====  ============
+8      126
+9      93
+10     61
+11     28
+12     0
+=====  ============
+
+Twelve entries are the least that hold one 350 ns refresh-busy period without
+a stall. With the queue backlogged and the other PC of the channel held, at
+most 4 commands of a PC left after its refresh-busy rose, over 50 phase
+placements, as the specification allows.
+
+6. Sizing
+=========
+
+The figures that the RTL takes from the model are summarized below.
+
+==================  ========================  ================================
+Parameter           Model figure              Value for the RTL
+==================  ========================  ================================
+LANE_BUFFER_DEPTH   31-word peak, 39 entries  40
+                    with headroom
+Egress output FIFO  6 entries                 8, as planned
+REQ_QUEUE_DEPTH     12 for one refresh        12 to 24. page_cycles is 32.00
+                                              at 8, 12 and 16
+Release             W+7                       Limit W+8
+Return FIFO         5 of 8 entries            8, as planned
+==================  ========================  ================================
