@@ -215,7 +215,7 @@ Port                   Dir    Width  Description
 retM_req_valid         out    4      Write request r valid
 retM_req_bank          out    12     Bank of request r, bits 3r+2:3r
 retM_req_half          out    4      SRAM half of request r
-retM_req_id            out    24     Lane-buffer entry of request r, 3 x 6 bits
+retM_req_id            out    24     Lane-buffer entry of request r, 4 x 6 bits
 retM_grant_valid       in     1      Grant valid
 retM_grant_id          in     6      Lane-buffer entry granted
 retM_wr_valid          out    1      Granted word valid
