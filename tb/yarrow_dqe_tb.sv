@@ -1,0 +1,1106 @@
+// =============================================================================
+// yarrow_dqe_tb.sv : self-checking top-level testbench of yarrow_dqe
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module yarrow_dqe_tb;
+
+    import tb_bench_pkg::*;
+
+    // -------------------------------------------------------------------------
+    // Register map
+    // -------------------------------------------------------------------------
+
+    localparam logic [11:0] REG_ID          = 12'h000;
+    localparam logic [11:0] REG_STATUS      = 12'h001;
+    localparam logic [11:0] REG_CREDITS     = 12'h002;
+    localparam logic [11:0] REG_PAGES       = 12'h003;
+    localparam logic [11:0] REG_DROPPED     = 12'h004;
+    localparam logic [11:0] REG_DED_CAPTURE = 12'h005;
+    localparam logic [11:0] REG_DED_PAGE_LO = 12'h006;
+    localparam logic [11:0] REG_DED_PAGE_HI = 12'h007;
+    localparam logic [11:0] REG_SEC_COUNT   = 12'h010;
+    localparam logic [11:0] REG_DED_COUNT   = 12'h018;
+    localparam logic [11:0] REG_OFFSET      = 12'h040;
+
+    localparam logic [31:0] ID_VALUE        = 32'h5944_0001;
+    localparam logic [31:0] STATUS_IDLE     = 32'h0000_031F;
+
+    // -------------------------------------------------------------------------
+    // Design ports
+    // -------------------------------------------------------------------------
+
+    logic         core_clk;
+    logic         core_rst_n;
+    logic         phy_clk      [4];
+    logic         phy_rst_n    [4];
+    logic         rd_clk       [8];
+    logic         cmd_clk      [4];
+    logic [65:0]  cmd_link     [4];
+    logic [63:0]  rl_data      [8];
+    logic [7:0]   rl_ecc       [8];
+    logic         rl_valid     [8];
+    logic         rl_refresh_busy [8];
+    logic         rl_credit    [8];
+
+    logic         scan_en;
+    logic [23:0]  scan_in;
+    logic [23:0]  scan_out;
+
+    logic         crd_valid;
+    logic [5:0]   crd_queue;
+    logic [33:0]  crd_page;
+    logic         crd_ready;
+
+    logic         egr_valid;
+    logic [255:0] egr_data;
+    logic [5:0]   egr_queue;
+    logic         egr_start;
+    logic         egr_end;
+    logic         egr_ready;
+
+    logic         reg_req;
+    logic         reg_we;
+    logic [11:0]  reg_addr;
+    logic [31:0]  reg_wdata;
+    logic         reg_ack;
+    logic [31:0]  reg_rdata;
+
+    // -------------------------------------------------------------------------
+    // Clocks
+    // -------------------------------------------------------------------------
+
+    real core_period;
+    real core_high;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", core_period))
+            core_period = 0.941;
+        core_high = $floor(core_period * 500.0) / 1000.0;
+        core_clk  = 1'b0;
+        forever begin
+            #(core_period - core_high) core_clk = 1'b1;
+            #(core_high) core_clk = 1'b0;
+        end
+    end
+
+    // 800 MHz clocks start at a phase drawn from the seed
+    for (genvar n = 0; n < 4; n++) begin : g_phy_clock
+        initial begin
+            phy_clk[n] = 1'b0;
+            #0.001;
+            #(clock_phase(300 + n));
+            forever begin
+                #0.625 phy_clk[n] = 1'b1;
+                #0.625 phy_clk[n] = 1'b0;
+            end
+        end
+    end
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_rd_clock
+        initial begin
+            rd_clk[lane] = 1'b0;
+            #0.001;
+            #(clock_phase(400 + lane));
+            forever begin
+                #0.625 rd_clk[lane] = 1'b1;
+                #0.625 rd_clk[lane] = 1'b0;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Design
+    // -------------------------------------------------------------------------
+
+    yarrow_dqe dut (
+        .core_clk             (core_clk),
+        .core_rst_n           (core_rst_n),
+        .scan_en              (scan_en),
+        .scan_in              (scan_in),
+        .scan_out             (scan_out),
+
+        .crd_valid            (crd_valid),
+        .crd_queue            (crd_queue),
+        .crd_page             (crd_page),
+        .crd_ready            (crd_ready),
+
+        .egr_valid            (egr_valid),
+        .egr_data             (egr_data),
+        .egr_queue            (egr_queue),
+        .egr_start            (egr_start),
+        .egr_end              (egr_end),
+        .egr_ready            (egr_ready),
+
+        .reg_req              (reg_req),
+        .reg_we               (reg_we),
+        .reg_addr             (reg_addr),
+        .reg_wdata            (reg_wdata),
+        .reg_ack              (reg_ack),
+        .reg_rdata            (reg_rdata),
+
+        .ch0_phy_clk          (phy_clk[0]),
+        .ch0_phy_rst_n        (phy_rst_n[0]),
+        .ch0_rd_clk0          (rd_clk[0]),
+        .ch0_rd_clk1          (rd_clk[1]),
+        .ch0_cmd_clk          (cmd_clk[0]),
+        .ch0_cmd_link         (cmd_link[0]),
+        .ch0_rl0_data         (rl_data[0]),
+        .ch0_rl0_ecc          (rl_ecc[0]),
+        .ch0_rl0_valid        (rl_valid[0]),
+        .ch0_rl0_refresh_busy (rl_refresh_busy[0]),
+        .ch0_rl0_credit       (rl_credit[0]),
+        .ch0_rl1_data         (rl_data[1]),
+        .ch0_rl1_ecc          (rl_ecc[1]),
+        .ch0_rl1_valid        (rl_valid[1]),
+        .ch0_rl1_refresh_busy (rl_refresh_busy[1]),
+        .ch0_rl1_credit       (rl_credit[1]),
+
+        .ch1_phy_clk          (phy_clk[1]),
+        .ch1_phy_rst_n        (phy_rst_n[1]),
+        .ch1_rd_clk0          (rd_clk[2]),
+        .ch1_rd_clk1          (rd_clk[3]),
+        .ch1_cmd_clk          (cmd_clk[1]),
+        .ch1_cmd_link         (cmd_link[1]),
+        .ch1_rl0_data         (rl_data[2]),
+        .ch1_rl0_ecc          (rl_ecc[2]),
+        .ch1_rl0_valid        (rl_valid[2]),
+        .ch1_rl0_refresh_busy (rl_refresh_busy[2]),
+        .ch1_rl0_credit       (rl_credit[2]),
+        .ch1_rl1_data         (rl_data[3]),
+        .ch1_rl1_ecc          (rl_ecc[3]),
+        .ch1_rl1_valid        (rl_valid[3]),
+        .ch1_rl1_refresh_busy (rl_refresh_busy[3]),
+        .ch1_rl1_credit       (rl_credit[3]),
+
+        .ch2_phy_clk          (phy_clk[2]),
+        .ch2_phy_rst_n        (phy_rst_n[2]),
+        .ch2_rd_clk0          (rd_clk[4]),
+        .ch2_rd_clk1          (rd_clk[5]),
+        .ch2_cmd_clk          (cmd_clk[2]),
+        .ch2_cmd_link         (cmd_link[2]),
+        .ch2_rl0_data         (rl_data[4]),
+        .ch2_rl0_ecc          (rl_ecc[4]),
+        .ch2_rl0_valid        (rl_valid[4]),
+        .ch2_rl0_refresh_busy (rl_refresh_busy[4]),
+        .ch2_rl0_credit       (rl_credit[4]),
+        .ch2_rl1_data         (rl_data[5]),
+        .ch2_rl1_ecc          (rl_ecc[5]),
+        .ch2_rl1_valid        (rl_valid[5]),
+        .ch2_rl1_refresh_busy (rl_refresh_busy[5]),
+        .ch2_rl1_credit       (rl_credit[5]),
+
+        .ch3_phy_clk          (phy_clk[3]),
+        .ch3_phy_rst_n        (phy_rst_n[3]),
+        .ch3_rd_clk0          (rd_clk[6]),
+        .ch3_rd_clk1          (rd_clk[7]),
+        .ch3_cmd_clk          (cmd_clk[3]),
+        .ch3_cmd_link         (cmd_link[3]),
+        .ch3_rl0_data         (rl_data[6]),
+        .ch3_rl0_ecc          (rl_ecc[6]),
+        .ch3_rl0_valid        (rl_valid[6]),
+        .ch3_rl0_refresh_busy (rl_refresh_busy[6]),
+        .ch3_rl0_credit       (rl_credit[6]),
+        .ch3_rl1_data         (rl_data[7]),
+        .ch3_rl1_ecc          (rl_ecc[7]),
+        .ch3_rl1_valid        (rl_valid[7]),
+        .ch3_rl1_refresh_busy (rl_refresh_busy[7]),
+        .ch3_rl1_credit       (rl_credit[7])
+    );
+
+    // -------------------------------------------------------------------------
+    // Controllers, queue manager and egress receiver
+    // -------------------------------------------------------------------------
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+        tb_lane #(
+            .CHANNEL (lane / 2),
+            .LANE    (lane % 2)
+        ) u_lane (
+            .phy_rst_n    (phy_rst_n[lane / 2]),
+            .cmd_clk      (cmd_clk[lane / 2]),
+            .cmd_link     (cmd_link[lane / 2]),
+            .rd_clk       (rd_clk[lane]),
+            .data         (rl_data[lane]),
+            .ecc          (rl_ecc[lane]),
+            .valid        (rl_valid[lane]),
+            .refresh_busy (rl_refresh_busy[lane]),
+            .credit       (rl_credit[lane])
+        );
+    end
+
+    tb_credit_source u_credit_source (
+        .core_clk   (core_clk),
+        .core_rst_n (core_rst_n),
+        .crd_ready  (crd_ready),
+        .crd_valid  (crd_valid),
+        .crd_queue  (crd_queue),
+        .crd_page   (crd_page)
+    );
+
+    tb_egress_sink u_egress_sink (
+        .core_clk   (core_clk),
+        .core_rst_n (core_rst_n),
+        .egr_valid  (egr_valid),
+        .egr_data   (egr_data),
+        .egr_queue  (egr_queue),
+        .egr_start  (egr_start),
+        .egr_end    (egr_end),
+        .egr_ready  (egr_ready)
+    );
+
+    always @(negedge core_rst_n) begin
+        if (book != null && $realtime > 0)
+            book.core_reset();
+    end
+
+    // -------------------------------------------------------------------------
+    // Register port
+    // -------------------------------------------------------------------------
+
+    bit     register_busy;
+    longint reset_cycles;
+
+    initial begin
+        reg_req       = 1'b0;
+        reg_we        = 1'b0;
+        reg_addr      = '0;
+        reg_wdata     = '0;
+        register_busy = 0;
+        reset_cycles  = 0;
+    end
+
+    // reg_ack only answers an access, and never while core_rst_n is low
+    always @(posedge core_clk) begin
+        if (core_rst_n !== 1'b1) begin
+            reset_cycles++;
+            if (reset_cycles > 2 && reg_ack !== 1'b0)
+                tb_fail("reg_ack is not low while core_rst_n is low");
+        end else if ($isunknown(reg_ack))
+            tb_fail("reg_ack is unknown after reset");
+        else if (reg_ack && !register_busy)
+            tb_fail("reg_ack without an access");
+    end
+
+    // One access. reg_ack must come two to four cycles after the start, and an
+    // access under way when the core reset is asserted starts again after it.
+    task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                                   output logic [31:0] read_data, output realtime ack_time);
+        int cycles   = -1;
+        bit finished = 0;
+
+        while (register_busy)
+            @(negedge core_clk);
+        register_busy = 1;
+        @(negedge core_clk);
+        reg_req   = 1'b1;
+        reg_we    = write;
+        reg_addr  = address;
+        reg_wdata = write_data;
+        read_data = '0;
+        ack_time  = 0;
+
+        while (!finished) begin
+            @(posedge core_clk);
+            if (core_rst_n !== 1'b1)
+                cycles = -1;
+            else begin
+                cycles++;
+                if (reg_ack === 1'b1) begin
+                    if (cycles < 2)
+                        tb_fail($sformatf("reg_ack %0d cycles after the access to %h started", cycles, address));
+                    read_data = reg_rdata;
+                    ack_time  = $realtime;
+                    finished  = 1;
+                end else if (cycles >= 4) begin
+                    tb_fail($sformatf("no reg_ack 4 cycles after the access to %h started", address));
+                    finished = 1;
+                end
+            end
+        end
+
+        @(negedge core_clk);
+        reg_req = 1'b0;
+        if (write && ack_time > 0)
+            register_written(address, write_data, ack_time);
+        @(posedge core_clk);
+        if (reg_ack !== 1'b0)
+            tb_fail("reg_ack high for more than one cycle");
+        @(negedge core_clk);
+        register_busy = 0;
+    endtask
+
+    // What a write does to the bench's own copy of the registers
+    function automatic void register_written(input logic [11:0] address, input logic [31:0] value, input realtime when);
+        if (address == REG_CREDITS)
+            book.credits_floor = when;
+        else if (address == REG_PAGES)
+            book.pages_floor = when;
+        else if (address == REG_DROPPED)
+            book.dropped_count = 0;
+        else if (address == REG_DED_CAPTURE)
+            book.capture_valid = 0;
+        else if (address >= REG_SEC_COUNT && address < REG_SEC_COUNT + 8)
+            book.sec_count[address - REG_SEC_COUNT] = 0;
+        else if (address >= REG_DED_COUNT && address < REG_DED_COUNT + 8)
+            book.ded_count[address - REG_DED_COUNT] = 0;
+        else if (address >= REG_OFFSET && address < REG_OFFSET + 64)
+            book.offset[address - REG_OFFSET] = int'(value[2:0]);
+    endfunction
+
+    task automatic register_write(input logic [11:0] address, input logic [31:0] value);
+        logic [31:0] unused;
+        realtime     when;
+        register_access(1, address, value, unused, when);
+    endtask
+
+    task automatic register_read(input logic [11:0] address, output logic [31:0] value);
+        realtime when;
+        register_access(0, address, '0, value, when);
+    endtask
+
+    task automatic register_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+        logic [31:0] value;
+        register_read(address, value);
+        if (value !== expected)
+            tb_fail($sformatf("%s (%h) reads %h, expected %h", name, address, value, expected));
+    endtask
+
+    // A counter read while its events go on lies between the counts at the
+    // start and at the end of the access
+    task automatic register_expect_counting(input logic [11:0] address, input string name);
+        logic [31:0] value;
+        int          low = (address == REG_CREDITS) ? book.credits_count() : book.pages_count();
+        int          high;
+        register_read(address, value);
+        high = (address == REG_CREDITS) ? book.credits_count() : book.pages_count();
+        if (int'(value) < low || int'(value) > high)
+            tb_fail($sformatf("%s reads %0d, expected %0d to %0d", name, value, low, high));
+    endtask
+
+    // Offsets change only while no credit of the queue waits for the scheduler
+    task automatic set_offset(input int queue, input logic [31:0] value);
+        book.queue_locked[queue] = 1;
+        @(posedge core_clk);
+        @(negedge core_clk);
+        while (!book.queue_scheduled(queue))
+            @(negedge core_clk);
+        register_write(REG_OFFSET + 12'(queue), value);
+        book.queue_locked[queue] = 0;
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Common steps
+    // -------------------------------------------------------------------------
+
+    string    test_name;
+    realtime  time_limit;
+    int       last_beats;
+    realtime  last_progress;
+
+    task automatic configure_lanes(input real latency_min, input real latency_max, input int gap_permille,
+                                   input int credit_delay_min, input int credit_delay_max, input int initial_credits);
+        for (int pc = 0; pc < 8; pc++) begin
+            book.lane[pc].latency_min      = latency_min;
+            book.lane[pc].latency_max      = latency_max;
+            book.lane[pc].gap_permille     = gap_permille;
+            book.lane[pc].credit_delay_min = credit_delay_min;
+            book.lane[pc].credit_delay_max = credit_delay_max;
+            book.lane[pc].initial_credits  = initial_credits;
+        end
+    endtask
+
+    task automatic start_up();
+        realtime release_time [5];
+        core_rst_n = 1'b0;
+        foreach (phy_rst_n[n])
+            phy_rst_n[n] = 1'b0;
+        scan_en = 1'b0;
+        scan_in = '0;
+        foreach (release_time[i])
+            release_time[i] = test_random.real_range(40.0, 48.0);
+        fork
+            begin
+                #(release_time[0]);
+                phy_rst_n[0] = 1'b1;
+            end
+            begin
+                #(release_time[1]);
+                phy_rst_n[1] = 1'b1;
+            end
+            begin
+                #(release_time[2]);
+                phy_rst_n[2] = 1'b1;
+            end
+            begin
+                #(release_time[3]);
+                phy_rst_n[3] = 1'b1;
+            end
+            begin
+                #(release_time[4]);
+                core_rst_n = 1'b1;
+            end
+        join
+    endtask
+
+    task automatic wait_drained();
+        int quiet = 0;
+        while (quiet < 40) begin
+            @(posedge core_clk);
+            quiet = book.drained() ? quiet + 1 : 0;
+        end
+    endtask
+
+    task automatic wait_pages_left(input int count);
+        while (book.pages_left < count)
+            @(posedge core_clk);
+    endtask
+
+    task automatic add_pages(input int count, input int queue_low, input int queue_high, input int gap_max);
+        for (int i = 0; i < count; i++)
+            book.add_credit(6'(test_random.range(queue_low, queue_high)), 34'(test_random.next()),
+                            test_random.chance(400) ? 0 : test_random.range(0, gap_max));
+    endtask
+
+    task automatic random_refresh(input int pc, input realtime from, input realtime to,
+                                  input real length_min, input real length_max, input real space_min, input real space_max);
+        realtime at = from + test_random.real_range(0.0, space_max);
+        while (at < to) begin
+            realtime length = test_random.real_range(length_min, length_max);
+            book.lane[pc].add_refresh(at, at + length);
+            at += length + test_random.real_range(space_min, space_max);
+        end
+    endtask
+
+    task automatic check_registers();
+        logic [31:0] capture;
+        register_expect(REG_ID, ID_VALUE, "ID");
+        register_expect(REG_STATUS, STATUS_IDLE, "STATUS");
+        register_expect(REG_CREDITS, book.credits_count(), "CREDITS");
+        register_expect(REG_PAGES, book.pages_count(), "PAGES");
+        register_expect(REG_DROPPED, book.dropped_count, "DROPPED");
+        for (int pc = 0; pc < 8; pc++) begin
+            register_expect(REG_SEC_COUNT + 12'(pc), book.sec_count[pc], $sformatf("SEC_COUNT[%0d]", pc));
+            register_expect(REG_DED_COUNT + 12'(pc), book.ded_count[pc], $sformatf("DED_COUNT[%0d]", pc));
+        end
+
+        // A clearing write leaves the whole capture register at zero
+        capture = '0;
+        if (book.capture_valid) begin
+            capture[31]    = 1'b1;
+            capture[26:24] = 3'(book.capture_pc);
+            capture[21:16] = 6'(book.capture_queue);
+            capture[4:0]   = 5'(book.capture_slot);
+        end
+        register_expect(REG_DED_CAPTURE, capture, "DED_CAPTURE");
+        if (book.capture_valid) begin
+            register_expect(REG_DED_PAGE_LO, book.capture_page[31:0], "DED_PAGE_LO");
+            register_expect(REG_DED_PAGE_HI, {30'b0, book.capture_page[33:32]}, "DED_PAGE_HI");
+        end
+        for (int queue = 0; queue < 64; queue++)
+            register_expect(REG_OFFSET + 12'(queue), book.offset[queue], $sformatf("OFFSET[%0d]", queue));
+    endtask
+
+    task automatic finish_run();
+        wait_drained();
+        repeat (20)
+            @(posedge core_clk);
+        book.final_checks();
+        check_registers();
+        check_registers();
+        tb_note($sformatf("%0d pages checked, %0d fragments dropped, %0d egress stall cycles",
+                          book.pages_left, book.zero_fragments, book.stall_cycles));
+        tb_note($sformatf("%0d refresh-busy periods, at most %0d commands of a PC after a rise, longest read latency %0.1f ns",
+                          refresh_periods(), most_after_rise(), max_latency()));
+        if (error_count == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL: %0d errors", error_count);
+        $finish;
+    endtask
+
+    function automatic int refresh_periods();
+        int count = 0;
+        for (int pc = 0; pc < 8; pc++)
+            count += book.lane[pc].refresh_periods;
+        return count;
+    endfunction
+
+    function automatic int most_after_rise();
+        int most = 0;
+        for (int pc = 0; pc < 8; pc++)
+            if (book.lane[pc].most_after_rise > most)
+                most = book.lane[pc].most_after_rise;
+        return most;
+    endfunction
+
+    function automatic real max_latency();
+        real latency = 0.0;
+        for (int pc = 0; pc < 8; pc++)
+            if (book.lane[pc].max_latency > latency)
+                latency = book.lane[pc].max_latency;
+        return latency;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Watchdog
+    // -------------------------------------------------------------------------
+
+    initial begin
+        time_limit    = 60_000.0;
+        last_beats    = 0;
+        last_progress = 0;
+        forever begin
+            #1000;
+            if ($realtime > time_limit) begin
+                $display("BENCH FAIL: watchdog, run %s still going at %0.0f ns", test_name, $realtime);
+                $finish;
+            end
+            if (book.beats_taken != last_beats || book.pages.size() == 0 || book.egress_hold) begin
+                last_beats    = book.beats_taken;
+                last_progress = $realtime;
+            end else if ($realtime - last_progress > 20_000.0) begin
+                $display("BENCH FAIL: watchdog, no egress beat for 20 us with %0d pages outstanding", book.pages.size());
+                $finish;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Runs
+    // -------------------------------------------------------------------------
+
+    initial begin
+        read_plusargs();
+        book        = new();
+        core_rst_n  = 1'b0;
+        foreach (phy_rst_n[n])
+            phy_rst_n[n] = 1'b0;
+        scan_en     = 1'b0;
+        scan_in     = '0;
+        test_random = new(seed_value, 1);
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "random";
+        tb_note($sformatf("run %s, seed %0d", test_name, seed_value));
+
+        case (test_name)
+            "workload":       run_workload();
+            "random":         run_random();
+            "burst":          run_burst();
+            "egress_ready":   run_egress_ready();
+            "core_reset":     run_core_reset();
+            "channel_reset":  run_channel_reset();
+            "ecc":            run_ecc();
+            "registers":      run_registers();
+            "refresh":        run_refresh();
+            default: begin
+                $display("BENCH FAIL: unknown run %s", test_name);
+                $finish;
+            end
+        endcase
+        finish_run();
+    end
+
+    // Sustained workload with back-to-back credits, egr_ready high and
+    // refresh-busy periods on every PC inside the measured window
+    task automatic run_workload();
+        localparam int WARM_UP  = 96;
+        localparam int MEASURED = 192;
+        realtime window_start;
+        real     page_cycles;
+
+        configure_lanes(140.0, 180.0, 20, 2, 12, 16);
+        book.ready_mode = READY_HIGH;
+        add_pages(WARM_UP + MEASURED + 32, 0, 63, 0);
+        start_up();
+
+        wait_pages_left(WARM_UP);
+        window_start = $realtime;
+        book.latency_from = window_start;
+        for (int pc = 0; pc < 8; pc++)
+            book.lane[pc].max_latency = 0.0;
+        for (int pc = 0; pc < 8; pc++) begin
+            realtime from = window_start + 100.0 + 430.0 * pc + test_random.real_range(0.0, 40.0);
+            book.lane[pc].add_refresh(from, from + test_random.real_range(300.0, 350.0));
+        end
+
+        while (book.start_cycle.size() <= WARM_UP + MEASURED)
+            @(posedge core_clk);
+        page_cycles = real'(book.start_cycle[WARM_UP + MEASURED] - book.start_cycle[WARM_UP]) / real'(MEASURED);
+        $display("FIGURE page_cycles %0.2f", page_cycles);
+        tb_note($sformatf("%0d pages measured, longest read latency of a command in the window %0.1f ns", MEASURED, max_latency()));
+        for (int pc = 0; pc < 8; pc++)
+            if (book.lane[pc].refresh_periods == 0)
+                tb_fail($sformatf("PC%0d had no refresh-busy period", pc));
+        if (max_latency() > 400.0)
+            tb_fail($sformatf("the controller model answered in %0.1f ns, outside the operating condition", max_latency()));
+        if (page_cycles > 32.0)
+            tb_fail($sformatf("%0.2f core cycles per page, more than 32", page_cycles));
+    endtask
+
+    // Random traffic with credit, refresh and egress stalls, and register
+    // accesses alongside
+    task automatic run_random();
+        bit traffic_done = 0;
+
+        for (int pc = 0; pc < 8; pc++) begin
+            real low = test_random.real_range(40.0, 250.0);
+            book.lane[pc].latency_min      = low;
+            book.lane[pc].latency_max      = test_random.real_range(low, 400.0);
+            book.lane[pc].gap_permille     = test_random.range(0, 250);
+            book.lane[pc].credit_delay_min = test_random.range(1, 20);
+            book.lane[pc].credit_delay_max = test_random.range(20, 320);
+            book.lane[pc].initial_credits  = test_random.range(2, 16);
+            book.lane[pc].initial_wait     = test_random.range(0, 20);
+            random_refresh(pc, 200.0, 12_000.0, 30.0, 350.0, 300.0, 2500.0);
+        end
+        book.ready_mode     = READY_RANDOM;
+        book.ready_permille = 700;
+        add_pages(60, 0, 63, 6);
+        add_pages(40, 4, 7, 3);
+        add_pages(60, 0, 63, 6);
+        start_up();
+
+        fork
+            begin
+                wait_pages_left(40);
+                book.ready_mode = READY_BURSTS;
+                wait_pages_left(80);
+                book.ready_mode     = READY_RANDOM;
+                book.ready_permille = 350;
+                wait_pages_left(120);
+                book.ready_mode = READY_HIGH;
+                wait_drained();
+                traffic_done = 1;
+            end
+            while (!traffic_done) begin
+                case (test_random.range(0, 5))
+                    0: register_expect(REG_ID, ID_VALUE, "ID");
+                    1: register_expect(12'(test_random.range(8, 15)), 32'h0, "unmapped index");
+                    2: register_expect_counting(REG_CREDITS, "CREDITS");
+                    3: register_expect_counting(REG_PAGES, "PAGES");
+                    4: set_offset(test_random.range(0, 63), 32'(test_random.next()));
+                    default: begin
+                        logic [31:0] status;
+                        register_read(REG_STATUS, status);
+                        if (status & ~32'h0000_031F)
+                            tb_fail($sformatf("STATUS reads %h, bits outside 9:8 and 4:0 set", status));
+                    end
+                endcase
+                repeat (test_random.range(5, 80))
+                    @(posedge core_clk);
+            end
+        join
+    endtask
+
+    // 32 credits after idle with the lanes at full rate and their returns
+    // skewed by one fragment per PC, so that every lane aims at one bank
+    task automatic run_burst();
+        configure_lanes(100.0, 100.0, 0, 2, 4, 16);
+        book.ready_mode = READY_HIGH;
+        start_up();
+        repeat (200)
+            @(posedge core_clk);
+
+        for (int pc = 0; pc < 8; pc++) begin
+            book.lane[pc].latency_min = 100.0 + 20.0 * pc;
+            book.lane[pc].latency_max = book.lane[pc].latency_min;
+        end
+        for (int queue = 0; queue < 32; queue++)
+            book.add_credit(6'(queue), 34'(test_random.next()), 0);
+        wait_drained();
+
+        for (int queue = 32; queue < 64; queue++)
+            set_offset(queue, 5);
+        for (int pc = 0; pc < 8; pc++) begin
+            book.lane[pc].latency_min = 100.0 + 20.0 * (7 - pc);
+            book.lane[pc].latency_max = book.lane[pc].latency_min;
+        end
+        for (int queue = 32; queue < 64; queue++)
+            book.add_credit(6'(queue), 34'(test_random.next()), 0);
+        wait_drained();
+
+        for (int pc = 0; pc < 8; pc++) begin
+            book.lane[pc].latency_min = 100.0 + 10.0 * ((3 * pc) % 8);
+            book.lane[pc].latency_max = book.lane[pc].latency_min;
+        end
+        for (int i = 0; i < 32; i++)
+            book.add_credit(6'(test_random.range(0, 63)), 34'(test_random.next()), 0);
+        wait_drained();
+
+        // Another skew, with egress stalls moving the reads against the writes
+        for (int pc = 0; pc < 8; pc++) begin
+            book.lane[pc].latency_min = 100.0 + 20.0 * ((5 * pc) % 8);
+            book.lane[pc].latency_max = book.lane[pc].latency_min;
+        end
+        book.ready_mode = READY_BURSTS;
+        for (int i = 0; i < 32; i++)
+            book.add_credit(6'(test_random.range(0, 63)), 34'(test_random.next()), 0);
+        wait_drained();
+        book.ready_mode = READY_HIGH;
+    endtask
+
+    // egr_ready toggles at random during pages, and the sink checks every beat
+    task automatic run_egress_ready();
+        configure_lanes(80.0, 150.0, 50, 2, 12, 16);
+        book.ready_mode     = READY_RANDOM;
+        book.ready_permille = 500;
+        add_pages(160, 0, 63, 0);
+        start_up();
+        wait_pages_left(40);
+        book.ready_mode = READY_TOGGLE;
+        wait_pages_left(80);
+        book.ready_mode = READY_BURSTS;
+        wait_pages_left(120);
+        book.ready_mode     = READY_RANDOM;
+        book.ready_permille = 200;
+    endtask
+
+    // Core reset alone in mid-traffic, with a credit and a register write held
+    // across it, and an offset written before its queue's first credit
+    task automatic run_core_reset();
+        logic [5:0]  written_queue = 6'd9;
+        logic [31:0] value;
+        realtime     hold_start;
+        int          busy_lanes;
+
+        configure_lanes(250.0, 400.0, 50, 2, 12, 16);
+        book.ready_mode = READY_RANDOM;
+        book.ready_permille = 800;
+        for (int pc = 0; pc < 8; pc++)
+            random_refresh(pc, 300.0, 1200.0, 50.0, 200.0, 200.0, 600.0);
+        start_up();
+        set_offset(3, 5);
+        set_offset(written_queue, 2);
+        add_pages(50, 0, 20, 1);
+        add_pages(100, 0, 20, 0);
+
+        // Every FIFO is filled before the reset. Egress is held so that slots
+        // and the credit FIFO fill, every PC is in refresh so that the request
+        // queues hold commands, and the lanes are in mid-fragment, half of
+        // them waiting before the last word.
+        wait_pages_left(45);
+        book.egress_hold = 1;
+        hold_start = $realtime;
+        for (int pc = 0; pc < 8; pc++) begin
+            book.lane[pc].add_refresh(hold_start, hold_start + 350.0);
+            book.lane[pc].hold_last_word = (pc % 2 == 0);
+        end
+        repeat (test_random.range(150, 250))
+            @(posedge core_clk);
+        busy_lanes = 0;
+        for (int cycle = 0; cycle < 400 && busy_lanes < 6; cycle++) begin
+            @(posedge core_clk);
+            busy_lanes = 0;
+            for (int pc = 0; pc < 8; pc++)
+                busy_lanes += (book.lane[pc].word > 0);
+        end
+        if (book.pages.size() < 8 || busy_lanes < 2)
+            tb_fail($sformatf("core reset test: %0d pages and %0d busy lanes before the reset", book.pages.size(), busy_lanes));
+        register_read(REG_STATUS, value);
+        if (value[9] !== 1'b0 || value[4:0] !== 5'h1F || (book.pages.size() > 34 && value[8] !== 1'b0))
+            tb_fail($sformatf("STATUS reads %h with %0d pages waiting", value, book.pages.size()));
+
+        // Register write under way as the reset is asserted
+        book.queue_locked[written_queue] = 1;
+        fork
+            register_write(REG_OFFSET + 12'(written_queue), 32'h0000_0006);
+        join_none
+        @(posedge core_clk);
+        @(posedge core_clk);
+        #(test_random.real_range(0.05, 0.4));
+        core_rst_n = 1'b0;
+        for (int pc = 0; pc < 8; pc++)
+            book.lane[pc].hold_last_word = 0;
+
+        // New plan once the queue manager has seen the last transfer. A credit
+        // is held from the first cycle after the reset, and the credit of the
+        // queue whose offset is being written follows it.
+        @(negedge core_clk);
+        #0.1;
+        book.plan_queue.delete();
+        book.plan_page.delete();
+        book.plan_gap.delete();
+        book.add_credit(6'd3, 34'(test_random.next()), 0);
+        book.add_credit(written_queue, 34'(test_random.next()), 0);
+        repeat (test_random.range(6, 20))
+            @(posedge core_clk);
+        book.egress_hold = 0;
+        @(negedge core_clk);
+        #(test_random.real_range(0.0, 0.3));
+        core_rst_n = 1'b1;
+
+        // The held write completes after the reset, then the queue may go on
+        while (register_busy)
+            @(negedge core_clk);
+        book.queue_locked[written_queue] = 0;
+        wait_drained();
+        register_read(REG_OFFSET + 12'(written_queue), value);
+        if (value !== 32'd7)
+            tb_fail($sformatf("OFFSET[%0d] reads %h after one page from offset 6", written_queue, value));
+
+        // A short reset in free-flowing traffic with a register read in the
+        // first cycle after it, then further resets at different points of
+        // the drain and restart
+        book.ready_mode = READY_HIGH;
+        add_pages(80, 0, 20, 0);
+        wait_pages_left(book.pages_left + 20);
+        for (int pulse = 0; pulse < 6; pulse++) begin
+            @(negedge core_clk);
+            #(test_random.real_range(0.05, 0.4));
+            core_rst_n = 1'b0;
+            repeat (pulse == 0 ? 3 : 2 + 4 * pulse)
+                @(posedge core_clk);
+            #(test_random.real_range(0.05, 0.4));
+            core_rst_n = 1'b1;
+            if (pulse == 0)
+                register_expect_counting(REG_CREDITS, "CREDITS in the first cycle after the reset");
+            repeat (5 + 10 * pulse)
+                @(posedge core_clk);
+        end
+        wait_drained();
+    endtask
+
+    // Each channel reset alone in mid-traffic, twice, with both request queues
+    // of the channel held by refresh. In the first round one lane is streaming
+    // in mid-fragment. In the second both lanes wait before the last word of
+    // a fragment, so that a fragment lacking one word is dropped.
+    task automatic run_channel_reset();
+        logic [31:0] status;
+        int          pc;
+        int          waited;
+
+        configure_lanes(100.0, 250.0, 30, 2, 12, 16);
+        book.ready_mode = READY_RANDOM;
+        book.ready_permille = 850;
+        add_pages(230, 0, 63, 1);
+        start_up();
+
+        for (int round = 0; round < 2; round++)
+            for (int channel = 0; channel < 4; channel++) begin
+                pc = 2 * channel + (channel + round) % 2;
+                wait_pages_left(20 + 25 * (4 * round + channel));
+                book.lane[2 * channel].add_refresh($realtime, $realtime + 300.0);
+                book.lane[2 * channel + 1].add_refresh($realtime, $realtime + 300.0);
+                repeat (test_random.range(100, 200))
+                    @(posedge core_clk);
+
+                if (round == 0) begin
+                    for (waited = 0; waited < 2000 && (book.lane[pc].word < 9 || book.lane[pc].word > 14); waited++)
+                        @(posedge core_clk);
+                    if (book.lane[pc].word < 9)
+                        tb_fail($sformatf("channel reset test: PC%0d is not in mid-fragment", pc));
+                end else begin
+                    book.lane[2 * channel].hold_last_word = 1;
+                    book.lane[2 * channel + 1].hold_last_word = 1;
+                    for (waited = 0; waited < 2000 && (book.lane[2 * channel].word != 15 || book.lane[2 * channel + 1].word != 15); waited++)
+                        @(posedge core_clk);
+                    repeat (30)
+                        @(posedge core_clk);
+                end
+                #(test_random.real_range(0.05, 0.5));
+                phy_rst_n[channel] = 1'b0;
+                tb_note($sformatf("channel %0d reset", channel));
+                book.lane[2 * channel].initial_wait = 0;
+                book.lane[2 * channel + 1].initial_wait = 0;
+                book.lane[2 * channel].hold_last_word = 0;
+                book.lane[2 * channel + 1].hold_last_word = 0;
+
+                repeat (20)
+                    @(posedge core_clk);
+                register_read(REG_STATUS, status);
+                if (status[0] !== 1'b0 || status[channel + 1] !== 1'b0)
+                    tb_fail($sformatf("STATUS reads %h with channel %0d in reset", status, channel));
+                repeat (test_random.range(5, 40))
+                    @(posedge core_clk);
+
+                #(test_random.real_range(0.0, 0.9));
+                phy_rst_n[channel] = 1'b1;
+                register_read(REG_DROPPED, status);
+            end
+
+        // Short resets of channels 2 and 3, each following the one before at
+        // a different point of the restart
+        wait_pages_left(book.pages_left + 5);
+        for (int pulse = 0; pulse < 12; pulse++) begin
+            #(test_random.real_range(0.05, 0.5));
+            phy_rst_n[2 + pulse % 2] = 1'b0;
+            #(3.0);
+            phy_rst_n[2 + pulse % 2] = 1'b1;
+            #(5.0 + 8.0 * (pulse / 2));
+        end
+        wait_drained();
+        if (book.dropped_count == 0)
+            tb_fail("no fragment was dropped by the channel resets");
+    endtask
+
+    // Single- and double-bit errors on the lanes, with the counters and the
+    // capture read back
+    task automatic run_ecc();
+        logic [33:0] page;
+        int          pc;
+        int          word;
+        int          position;
+
+        configure_lanes(60.0, 120.0, 0, 2, 12, 16);
+        book.ready_mode = READY_HIGH;
+        start_up();
+
+        // Single-bit errors in data and check bits
+        for (int i = 0; i < 24; i++) begin
+            page = 34'(test_random.next());
+            for (int j = 0; j < 3; j++) begin
+                pc   = test_random.range(0, 7);
+                word = test_random.range(0, 15);
+                position = (j == 0) ? test_random.range(0, 63) : (j == 1) ? 64 + test_random.range(0, 6) : 71;
+                book.injection[word_key(pc, page, word)] = 72'(1) << position;
+            end
+            book.add_credit(6'(test_random.range(0, 63)), page, test_random.range(0, 3));
+        end
+        wait_drained();
+        check_registers();
+        for (int i = 0; i < 8; i++)
+            register_write(REG_SEC_COUNT + 12'(i), 32'hFFFF_FFFF);
+        check_registers();
+
+        // A double-bit word alone, then a second one that must not replace it
+        page = 34'h2_8765_4321;
+        book.injection[word_key(5, page, 9)] = (72'(1) << 3) | (72'(1) << 40);
+        book.add_credit(6'd17, page, 0);
+        wait_drained();
+        check_registers();
+
+        page = 34'h1_0000_0ABC;
+        book.injection[word_key(2, page, 0)] = (72'(1) << 0) | (72'(1) << 4) | (72'(1) << 63);
+        book.add_credit(6'd40, page, 0);
+        wait_drained();
+        check_registers();
+
+        // Writes to other registers leave the capture armed as it is
+        register_write(REG_SEC_COUNT + 12'd2, 32'h0);
+        register_write(REG_DED_COUNT + 12'd5, 32'h0);
+        register_write(REG_CREDITS, 32'h0);
+        set_offset(40, 3);
+        register_write(12'h00D, 32'hFFFF_FFFF);
+        check_registers();
+
+        // Re-arm, then a double error in the check bits alone
+        register_write(REG_DED_CAPTURE, 32'h0);
+        check_registers();
+        page = 34'h3_FFFF_0001;
+        book.injection[word_key(6, page, 15)] = (72'(1) << 65) | (72'(1) << 70);
+        book.add_credit(6'd63, page, 0);
+        wait_drained();
+        check_registers();
+
+        // Both kinds on every PC, left in the counters for the final reads
+        for (int i = 0; i < 32; i++) begin
+            page = 34'(test_random.next());
+            pc   = i % 8;
+            word = test_random.range(0, 15);
+            book.injection[word_key(pc, page, word)] = (i < 16)
+                ? 72'(1) << test_random.range(0, 71)
+                : (72'(1) << test_random.range(0, 35)) | (72'(1) << test_random.range(36, 71));
+            book.add_credit(6'(test_random.range(0, 63)), page, 0);
+        end
+        wait_drained();
+    endtask
+
+    // Identity, status, counters and their clearing, offsets and unmapped
+    // indices
+    task automatic run_registers();
+        logic [31:0] value;
+        logic [11:0] address;
+        realtime     ack_time;
+
+        configure_lanes(60.0, 120.0, 0, 2, 12, 16);
+        book.ready_mode = READY_HIGH;
+        start_up();
+
+        value = 0;
+        for (int i = 0; i < 200 && value !== STATUS_IDLE; i++)
+            register_read(REG_STATUS, value);
+        if (value !== STATUS_IDLE)
+            tb_fail($sformatf("STATUS reads %h after reset, expected %h", value, STATUS_IDLE));
+        check_registers();
+
+        // Read-only registers ignore writes
+        register_write(REG_ID, 32'h0);
+        register_write(REG_STATUS, 32'h0);
+        register_write(REG_DED_PAGE_LO, 32'hFFFF_FFFF);
+        register_write(REG_DED_PAGE_HI, 32'hFFFF_FFFF);
+        register_expect(REG_ID, ID_VALUE, "ID");
+        register_expect(REG_STATUS, STATUS_IDLE, "STATUS");
+
+        // Unmapped indices read zero, and writes there change nothing
+        foreach (book.offset[queue])
+            set_offset(queue, 32'(test_random.next()));
+        for (int i = 0; i < 40; i++) begin
+            case (i % 5)
+                0: address = 12'(test_random.range(8, 15));
+                1: address = 12'(test_random.range(32, 63));
+                2: address = 12'(test_random.range(128, 4095));
+                3: address = 12'h040 | (12'(test_random.range(1, 31)) << 7);
+                default: address = 12'h080 + 12'(test_random.range(0, 127));
+            endcase
+            register_write(address, 32'hFFFF_FFFF);
+            register_expect(address, 32'h0, "unmapped index");
+        end
+        register_expect(12'hFFF, 32'h0, "unmapped index");
+        check_registers();
+
+        // Traffic through the new offsets
+        for (int i = 0; i < 48; i++)
+            book.add_credit(6'(i % 8), 34'(test_random.next()), test_random.range(0, 2));
+        wait_drained();
+        check_registers();
+
+        // Clearing writes while the events go on. An event in the ack cycle
+        // counts after the clear. Credits are taken every cycle after idle,
+        // and the page clears step through the beat of egr_end.
+        add_pages(80, 0, 63, 0);
+        while (book.credits_count() < 3)
+            @(posedge core_clk);
+        register_write(REG_CREDITS, 32'h1234_5678);
+        register_expect_counting(REG_CREDITS, "CREDITS after a clear in traffic");
+        for (int phase = 0; phase < 8; phase++) begin
+            while (book.egress_beat != 24 + phase)
+                @(posedge core_clk);
+            register_write(REG_PAGES, 32'h0);
+            register_expect_counting(REG_PAGES, "PAGES after a clear in traffic");
+        end
+        wait_drained();
+        check_registers();
+
+        register_write(REG_DROPPED, 32'h0);
+        register_write(REG_DED_CAPTURE, 32'h0);
+        for (int pc = 0; pc < 8; pc++) begin
+            register_write(REG_SEC_COUNT + 12'(pc), 32'h0);
+            register_write(REG_DED_COUNT + 12'(pc), 32'h0);
+        end
+        register_access(1, REG_CREDITS, 32'h0, value, ack_time);
+        register_access(1, REG_PAGES, 32'h0, value, ack_time);
+        check_registers();
+    endtask
+
+    // Refresh-busy periods back to back on every PC with read latency near
+    // the operating limit
+    task automatic run_refresh();
+        configure_lanes(360.0, 400.0, 20, 2, 12, 16);
+        book.ready_mode = READY_HIGH;
+        // Short gaps between long periods leave a backlog of commands at
+        // every rise, which is where the four-command limit is tested
+        for (int pc = 0; pc < 8; pc++) begin
+            random_refresh(pc, 150.0, 3000.0, 150.0, 350.0, 2.0, 40.0);
+            random_refresh(pc, 3000.0, 12_000.0, 150.0, 350.0, 20.0, 250.0);
+        end
+        add_pages(140, 0, 63, 0);
+        start_up();
+        wait_pages_left(140);
+        for (int pc = 0; pc < 8; pc++)
+            if (book.lane[pc].refresh_periods < 3)
+                tb_fail($sformatf("PC%0d had only %0d refresh-busy periods", pc, book.lane[pc].refresh_periods));
+    endtask
+
+endmodule
