@@ -1,0 +1,80 @@
+# ==============================================================================
+# config.mk : channel partition layout settings
+# ==============================================================================
+
+export DESIGN_NAME     = dqe_channel
+export DESIGN_NICKNAME = dqe_channel
+export PLATFORM        = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ROOT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# ------------------------------------------------------------------------------
+# Sources and corner
+# ------------------------------------------------------------------------------
+
+# The flow starts from the synthesized netlist, which flow/flow.mk puts in
+# place; the sources are named for the record.
+export VERILOG_FILES = $(filter-out %/dqe_sram_256x64.sv, \
+                           $(sort $(wildcard $(ROOT_DIR)/rtl/common/*.sv $(ROOT_DIR)/rtl/channel/*.sv)))
+export SDC_FILE      = $(ROOT_DIR)/constraints/dqe_channel.func.sdc
+
+# Timing and repair at the slow corner, SS 0.63 V 100 C
+export CORNER       = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export NUM_CORES   ?= 4
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export PLACE_SITE             = asap7sc7p5t
+export CORE_START_UTILIZATION = 58
+export CORE_EDGE_MARGIN       = 1.08
+export CORE_DIE_WIDTH         = 120
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M5
+
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/pre_floorplan.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/pin_placement.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/post_floorplan.tcl
+export POST_TAPCELL_TCL   = $(FLOW_DIR)/scripts/lane_capture.tcl
+export PDN_TCL            = $(FLOW_DIR)/scripts/power_grid.tcl
+export POST_PDN_TCL       = $(FLOW_DIR)/scripts/check_grid.tcl
+
+# Pins on the top and bottom edges
+export PIN_LAYER_VERTICAL = M5
+export LANE_PIN_PITCH     = 0.5
+
+# Core-side output registers, held in a band under the top edge
+export PORT_REGISTER_OUTPUTS = req_ready ret0_* ret1_* stat_*
+export PORT_REGISTER_BAND    = 6.0
+
+# Capture register of each lane, by instance name, and its clock
+export LANE_CAPTURE_CELLS  = u_capture0.capture_* u_capture1.capture_*
+export LANE_CAPTURE_CLOCKS = rd_clk0 rd_clk1
+export LANE_CAPTURE_ROWS   = 3
+
+# M1 and M2 rails, M5 straps that are also the supply pins
+export PDN_RAIL_LAYERS = M1 M2
+export PDN_STRAPS      = M5 0.12 0.072 5.4 0.3
+export PDN_CONNECTS    = M1 M2 M2 M5
+export PDN_PIN_LAYERS  = M5
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.66
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/lane_capture.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_placed.tcl
+
+# Scan: one chain a clock domain, two for core_clk
+export SCAN_ENABLE        = scan_en
+export SCAN_IN            = scan_in
+export SCAN_OUT           = scan_out
+export SCAN_CHAIN_CLOCKS  = core_clk core_clk phy_clk rd_clk0 rd_clk1
+export SCAN_ENABLE_FANOUT = 64
