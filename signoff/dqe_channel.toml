@@ -5,6 +5,10 @@ design = "designs/dqe_channel.json"
 synth = "build/dqe_channel/synth/dqe_channel.v"
 def = "build/dqe_channel/3_place.def"
 
+# The top's SRAMs, which the partition's bench runs around it
+[[macro]]
+name = "fakeram_256x64"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dqe_channel.func.sdc"]

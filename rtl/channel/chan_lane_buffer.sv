@@ -5,7 +5,6 @@
 module chan_lane_buffer (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
 
     // Fragment tags, written as requests are accepted
     input  logic        tag_push,
@@ -146,36 +145,29 @@ module chan_lane_buffer (
     assign write_bank  = write_word[2:0] + write_frag + write_slot[2:0];
     assign grant_index = ret_grant_id[INDEX_WIDTH-1:0];
 
-    // One clock gate per entry, so that its 77 flops need no load multiplexer
-    for (genvar entry = 0; entry < LANE_BUFFER_DEPTH; entry++) begin : g_entry
-        logic load;
-        logic entry_clk;
-
-        assign load = write_in & (tail == INDEX_WIDTH'(entry));
-
-        dqe_clock_gate u_entry_gate (
-            .clk         (clk),
-            .enable      (load),
-            .test_enable (scan_en),
-            .gated_clk   (entry_clk)
-        );
-
-        always_ff @(posedge entry_clk) begin
-            entry_data[entry] <= write_data;
-            entry_slot[entry] <= write_slot;
-            entry_frag[entry] <= write_frag;
-            entry_bank[entry] <= write_bank;
-            entry_half[entry] <= write_word[3];
-            entry_drop[entry] <= write_drop;
+    // Writes decode the whole index, because the depth is not a power of two
+    // and an index past the last entry must reach no entry at all.
+    always_ff @(posedge clk) begin
+        for (int entry = 0; entry < LANE_BUFFER_DEPTH; entry++) begin
+            if (write_in && (tail == INDEX_WIDTH'(entry))) begin
+                entry_data[entry] <= write_data;
+                entry_slot[entry] <= write_slot;
+                entry_frag[entry] <= write_frag;
+                entry_bank[entry] <= write_bank;
+                entry_half[entry] <= write_word[3];
+                entry_drop[entry] <= write_drop;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (write_in) begin
-            written[tail] <= 1'b0;
-        end
-        if (ret_grant_valid) begin
-            written[grant_index] <= 1'b1;
+        for (int entry = 0; entry < LANE_BUFFER_DEPTH; entry++) begin
+            if (write_in && (tail == INDEX_WIDTH'(entry))) begin
+                written[entry] <= 1'b0;
+            end
+            if (ret_grant_valid && (grant_index == INDEX_WIDTH'(entry))) begin
+                written[entry] <= 1'b1;
+            end
         end
     end
 
@@ -232,12 +224,32 @@ module chan_lane_buffer (
         end
     end
 
+    // Reads decode the whole index as well, and give zero past the last entry
+    logic [WINDOW-1:0]      ahead_written;
+    logic [WINDOW-1:0][2:0] ahead_bank;
+    logic [WINDOW-1:0]      ahead_half;
+
+    always_comb begin
+        for (int offset = 0; offset < WINDOW; offset++) begin
+            ahead_written[offset] = 1'b0;
+            ahead_bank[offset]    = '0;
+            ahead_half[offset]    = 1'b0;
+            for (int entry = 0; entry < LANE_BUFFER_DEPTH; entry++) begin
+                if (window_index_next[offset] == INDEX_WIDTH'(entry)) begin
+                    ahead_written[offset] = written[entry];
+                    ahead_bank[offset]    = entry_bank[entry];
+                    ahead_half[offset]    = entry_half[entry];
+                end
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int offset = 0; offset < WINDOW; offset++) begin
-            window_written[offset] <= written[window_index_next[offset]]
+            window_written[offset] <= ahead_written[offset]
                                     | (ret_grant_valid & (grant_index == window_index_next[offset]));
-            window_bank[offset]    <= entry_bank[window_index_next[offset]];
-            window_half[offset]    <= entry_half[window_index_next[offset]];
+            window_bank[offset]    <= ahead_bank[offset];
+            window_half[offset]    <= ahead_half[offset];
         end
     end
 
@@ -357,6 +369,26 @@ module chan_lane_buffer (
     // Granted word
     // -------------------------------------------------------------------------
 
+    logic [63:0] granted_data;
+    logic [4:0]  granted_slot;
+    logic [2:0]  granted_frag;
+    logic        granted_drop;
+
+    always_comb begin
+        granted_data = '0;
+        granted_slot = '0;
+        granted_frag = '0;
+        granted_drop = 1'b0;
+        for (int entry = 0; entry < LANE_BUFFER_DEPTH; entry++) begin
+            if (grant_index == INDEX_WIDTH'(entry)) begin
+                granted_data = entry_data[entry];
+                granted_slot = entry_slot[entry];
+                granted_frag = entry_frag[entry];
+                granted_drop = entry_drop[entry];
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             ret_wr_valid <= 1'b0;
@@ -365,15 +397,15 @@ module chan_lane_buffer (
         end else begin
             ret_wr_valid <= ret_grant_valid;
             if (ret_grant_valid) begin
-                ret_wr_drop <= entry_drop[grant_index];
-                ret_wr_addr <= {entry_slot[grant_index], entry_frag[grant_index]};
+                ret_wr_drop <= granted_drop;
+                ret_wr_addr <= {granted_slot, granted_frag};
             end
         end
     end
 
     always_ff @(posedge clk) begin
         if (ret_grant_valid) begin
-            ret_wr_data <= entry_data[grant_index];
+            ret_wr_data <= granted_data;
         end
     end
 
