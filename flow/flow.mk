@@ -143,14 +143,18 @@ $(CHANNEL_DIR)/reports/3_place_timing.rpt: $(CHANNEL_RESULTS)/3_place.odb flow/s
 	@grep -A12 "Worst slack by clock" $@
 
 # Abstract of the placed partition, for the top's floorplan and placement.
-# The flow reads the slow corner alone, so its one timing view is the slow one.
+# Each corner's timing view is written in a session of its own, since a
+# session with several corners gives the fast view the slow clock-to-output.
 channel-abstract: $(CHANNEL_DIR)/abstract/dqe_channel.lef
 
 $(CHANNEL_DIR)/abstract/dqe_channel.lef: $(CHANNEL_RESULTS)/3_place.odb
-	$(CHANNEL_ORFS) ABSTRACT_SOURCE=3_place do-generate_abstract > $(CHANNEL_DIR)/logs/orfs_abstract.log 2>&1 \
-	    || { grep -h "ERROR\|Error" $(CHANNEL_DIR)/logs/orfs_abstract.log | tail -20; exit 1; }
 	@mkdir -p $(CHANNEL_DIR)/abstract
-	cp $(CHANNEL_RESULTS)/dqe_channel_typ.lib $(CHANNEL_DIR)/abstract/dqe_channel_slow.lib
+	for corner in WC:slow TC:typical BC:fast; do \
+	    $(CHANNEL_ORFS) ABSTRACT_SOURCE=3_place CORNER=$${corner%%:*} do-generate_abstract \
+	        > $(CHANNEL_DIR)/logs/orfs_abstract_$${corner#*:}.log 2>&1 \
+	        || { grep -h "ERROR\|Error" $(CHANNEL_DIR)/logs/orfs_abstract_$${corner#*:}.log | tail -20; exit 1; }; \
+	    cp $(CHANNEL_RESULTS)/dqe_channel_typ.lib $(CHANNEL_DIR)/abstract/dqe_channel_$${corner#*:}.lib; \
+	done
 	cp $(CHANNEL_RESULTS)/dqe_channel.lef $@
 
 # ------------------------------------------------------------------------------
@@ -184,3 +188,13 @@ check-floorplan-selftest: $(CHANNEL_DIR)/2_floorplan.def $(CHANNEL_DIR)/3_place.
 	fi
 
 channel-ci: channel-place channel-eqcheck channel-early channel-check check-floorplan-selftest
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+
+channel-picture: $(CHANNEL_DIR)/3_place.def flow/scripts/picture.tcl
+	PICTURE_LEFS='$(KIT_LEFS)' PICTURE_DEF=$< PICTURE_FILE=$(CHANNEL_DIR)/dqe_channel_place.png \
+	PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/scripts/picture.tcl > $(CHANNEL_DIR)/logs/picture.log 2>&1 \
+	    || { tail -20 $(CHANNEL_DIR)/logs/picture.log; exit 1; }

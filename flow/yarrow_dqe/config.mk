@@ -1,0 +1,81 @@
+# ==============================================================================
+# config.mk : top-level layout settings
+# ==============================================================================
+
+export DESIGN_NAME     = yarrow_dqe
+export DESIGN_NICKNAME = yarrow_dqe
+export PLATFORM        = asap7
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_DIR     := $(abspath $(TOP_FLOW_DIR)/..)
+ROOT_DIR     := $(abspath $(FLOW_DIR)/..)
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+export SDC_FILE = $(ROOT_DIR)/constraints/yarrow_dqe.func.sdc
+
+# Timing and repair at the slow corner, SS 0.63 V 100 C
+export CORNER       = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export NUM_CORES   ?= 4
+
+# ------------------------------------------------------------------------------
+# Macros: the hardened partition and the SRAM
+# ------------------------------------------------------------------------------
+
+export PARTITION_LEF ?= $(ROOT_DIR)/build/dqe_channel/abstract/dqe_channel.lef
+export PARTITION_LIB ?= $(ROOT_DIR)/build/dqe_channel/abstract/dqe_channel_slow.lib
+export SRAM_LEF      := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+export SRAM_LIB      := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(wildcard $(PARTITION_LIB))
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The L outline follows from the partition's and the SRAM's sizes.
+OUTLINE = PARTITION_LEF=$(PARTITION_LEF) SRAM_LEF=$(SRAM_LEF) tclsh $(TOP_FLOW_DIR)/outline.tcl
+
+export DIE_AREA  := $(shell $(OUTLINE) die)
+export CORE_AREA := $(shell $(OUTLINE) core)
+export PLACE_SITE = asap7sc7p5t
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+export PRE_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export IO_CONSTRAINTS     = $(TOP_FLOW_DIR)/pins.tcl
+export PDN_TCL            = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL       = $(FLOW_DIR)/scripts/check_grid.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/link_nets.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+
+# Scan: four core_clk chains of the top's own flops. The partitions bring
+# their own chains.
+export SCAN_ENABLE        = scan_en
+export SCAN_IN            = scan_in
+export SCAN_OUT           = scan_out
+export SCAN_CHAIN_CLOCKS  = core_clk core_clk core_clk core_clk
+export SCAN_SYNC_FIRST    = *sync*.stage1*
+export SCAN_ENABLE_FANOUT = 24
+
+# Inputs without a delay: none, the resets start on their clocks too
+export ASYNC_INPUTS =

@@ -1,0 +1,132 @@
+# ==============================================================================
+# top.mk : top-level synthesis, floorplan and placement
+# ==============================================================================
+
+BUILD   ?= build
+THREADS ?= 4
+SIGNOFF ?= signoff
+
+TOP_DIR     := $(BUILD)/yarrow_dqe
+TOP_RESULTS := $(TOP_DIR)/results
+TOP_CONFIG  := flow/yarrow_dqe/config.mk
+TOP_SDC     := constraints/yarrow_dqe.func.sdc constraints/yarrow_dqe.scan.sdc \
+               constraints/yarrow_dqe.clocks.sdc constraints/yarrow_dqe.ports.sdc
+TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/yarrow_dqe/,pre_floorplan.tcl outline.tcl macro_place.tcl pins.tcl \
+                                                   pdn.tcl) \
+                         $(addprefix flow/scripts/,scan_swap.tcl check_grid.tcl)
+TOP_PLACE_SCRIPTS     := $(addprefix flow/yarrow_dqe/,link_nets.tcl place_repair.tcl) \
+                         $(addprefix flow/scripts/,scan_stitch.tcl clock_trace.tcl check_placed.tcl \
+                                                   constraint_checks.tcl)
+
+# The partition's views, as its own flow writes them
+PARTITION_DIR ?= $(BUILD)/dqe_channel/abstract
+PARTITION_LEF ?= $(PARTITION_DIR)/dqe_channel.lef
+PARTITION_LIB ?= $(PARTITION_DIR)/dqe_channel_slow.lib
+SRAM_LIB      := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+# Packages first. The partition's module is read for its ports alone.
+TOP_SOURCES := $(sort $(wildcard rtl/common/*.sv rtl/channel/*_pkg.sv rtl/top/*.sv)) \
+               rtl/channel/dqe_channel.sv
+TOP_RTL     := $(filter %_pkg.sv,$(TOP_SOURCES)) $(filter-out %_pkg.sv,$(TOP_SOURCES))
+
+.PHONY: top-synth top-constraints top-floorplan top-place top-early
+
+# ------------------------------------------------------------------------------
+# Synthesis: the top's own logic, the partitions as black boxes
+# ------------------------------------------------------------------------------
+
+TOP_NETLIST := $(TOP_DIR)/synth/yarrow_dqe.v
+
+top-synth: $(TOP_NETLIST)
+	@cat $(TOP_DIR)/synth/reports/synth_count.txt
+
+# The SRAM's and the partition's views come last, after the cells.
+$(TOP_NETLIST): KIT_SLOW_LIBS += $(SRAM_LIB) $(wildcard $(PARTITION_LIB))
+
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(wildcard $(PARTITION_LIB))
+	@mkdir -p $(TOP_DIR)/synth
+	SYNTH_BLACKBOXES=dqe_channel \
+	$(call run_synthesis,yarrow_dqe,$(TOP_RTL),constraints/yarrow_dqe.func.sdc,$@,$(TOP_DIR)/synth)
+	awk '/^cells /{print "cells     ", $$2} /^registers /{print "registers ", $$2} \
+	     /^area /{print "area_um2  ", $$2}' $(TOP_DIR)/synth/reports/synth_results.txt \
+	    > $(TOP_DIR)/synth/reports/synth_count.txt
+	awk '$$NF ~ /_ASAP7_75t_/ {n += $$1; if ($$NF ~ /_SL$$/) s += $$1} \
+	     END {printf "slvt_pct   %.1f\n", 100 * s / n}' $(TOP_DIR)/synth/reports/synth_stat.txt \
+	    >> $(TOP_DIR)/synth/reports/synth_count.txt
+
+# ------------------------------------------------------------------------------
+# Constraints: nothing unmatched, nothing unconstrained, in each mode
+# ------------------------------------------------------------------------------
+
+# Inputs without a delay: none, the resets start on their clocks too
+TOP_ASYNC_INPUTS :=
+
+top-constraints: $(TOP_DIR)/constraints.ok
+
+$(TOP_DIR)/constraints.ok: $(TOP_NETLIST) $(TOP_SDC) flow/scripts/check_constraints.tcl \
+                           flow/scripts/constraint_checks.tcl
+	@mkdir -p $(TOP_DIR)/reports
+	for mode in func scan; do \
+	    CHECK_LIBS='$(KIT_SLOW_LIBS) $(SRAM_LIB) $(wildcard $(PARTITION_LIB))' \
+	    CHECK_NETLIST=$(TOP_NETLIST) CHECK_TOP=yarrow_dqe \
+	    CHECK_SDC=constraints/yarrow_dqe.$$mode.sdc ASYNC_INPUTS='$(TOP_ASYNC_INPUTS)' \
+	    CHECK_REPORT=$(TOP_DIR)/reports/check_setup_$$mode.rpt \
+	    $(LAYOUT) flow/scripts/check_constraints.tcl > $(TOP_DIR)/reports/constraints_$$mode.log 2>&1 \
+	        || { tail -20 $(TOP_DIR)/reports/constraints_$$mode.log; exit 1; }; \
+	done
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Floorplan and placement
+# ------------------------------------------------------------------------------
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
+    WORK_HOME=$(CURDIR)/$(TOP_DIR) \
+    RESULTS_DIR=$(CURDIR)/$(TOP_RESULTS) \
+    LOG_DIR=$(CURDIR)/$(TOP_DIR)/logs \
+    REPORTS_DIR=$(CURDIR)/$(TOP_DIR)/reports \
+    OBJECTS_DIR=$(CURDIR)/$(TOP_DIR)/objects \
+    NUM_CORES=$(THREADS) \
+    DONT_USE_CELLS='$(KIT_DONT_USE)' \
+    PARTITION_LEF=$(abspath $(PARTITION_LEF)) \
+    PARTITION_LIB=$(abspath $(PARTITION_LIB)) \
+    ASYNC_INPUTS='$(TOP_ASYNC_INPUTS)'
+
+top-floorplan: $(TOP_DIR)/2_floorplan.def
+
+top-place: $(TOP_DIR)/2_floorplan.def $(TOP_DIR)/3_place.def $(TOP_DIR)/reports/3_place_timing.rpt
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_DIR)/constraints.ok $(TOP_CONFIG) $(PARTITION_LEF)
+	@mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/constraints/yarrow_dqe.func.sdc" > $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_SCRIPTS)
+	$(TOP_ORFS) do-floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
+	$(TOP_ORFS) do-place
+
+# DEF and netlist of a stage
+$(TOP_DIR)/%.def: $(TOP_RESULTS)/%.odb flow/scripts/write_views.tcl
+	VIEW_DB=$< VIEW_DEF=$@ VIEW_NETLIST=$(TOP_DIR)/$*.v $(LAYOUT) flow/scripts/write_views.tcl \
+	    > $(TOP_DIR)/logs/write_$*.log 2>&1 || { tail -20 $(TOP_DIR)/logs/write_$*.log; exit 1; }
+
+$(TOP_DIR)/reports/3_place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/yarrow_dqe/report_place.tcl
+	REPORT_DB=$< REPORT_SDC=$(TOP_RESULTS)/3_place.sdc \
+	REPORT_LIBS='$(KIT_SLOW_LIBS) $(SRAM_LIB) $(wildcard $(PARTITION_LIB))' REPORT_FILE=$@ \
+	$(LAYOUT) flow/yarrow_dqe/report_place.tcl > $(TOP_DIR)/logs/report_place.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/report_place.log; exit 1; }
+	@sed -n '/^Worst slack/,/^$$/p' $@
+
+# ------------------------------------------------------------------------------
+# Early sign-off: the placed DEF, or else the synthesized netlist
+# ------------------------------------------------------------------------------
+
+TOP_SIGNOFF     ?= signoff/yarrow_dqe.toml
+TOP_EARLY_INPUT := $(firstword $(wildcard $(TOP_DIR)/3_place.def) $(TOP_NETLIST))
+
+top-early: $(TOP_EARLY_INPUT)
+	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(THREADS) --early $<
