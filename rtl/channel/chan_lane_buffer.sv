@@ -403,10 +403,10 @@ module chan_lane_buffer (
         end
     end
 
+    // No load enable on the data: the grant arrives late in the cycle, and
+    // the top reads the word only with ret_wr_valid.
     always_ff @(posedge clk) begin
-        if (ret_grant_valid) begin
-            ret_wr_data <= granted_data;
-        end
+        ret_wr_data <= granted_data;
     end
 
     // -------------------------------------------------------------------------
