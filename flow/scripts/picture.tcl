@@ -7,11 +7,9 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and pins only: wires would hide the placement at this size
+# Cells, macros and pins only: straps and wires would hide the placement
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Pins" visible true
-gui::set_display_controls "Layers/M4" visible true
-gui::set_display_controls "Layers/M5" visible true
 
 save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)

@@ -130,3 +130,13 @@ TOP_EARLY_INPUT := $(firstword $(wildcard $(TOP_DIR)/3_place.def) $(TOP_NETLIST)
 
 top-early: $(TOP_EARLY_INPUT)
 	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(THREADS) --early $<
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+
+top-picture: $(TOP_DIR)/3_place.def flow/scripts/picture.tcl
+	PICTURE_LEFS='$(KIT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PARTITION_LEF)' \
+	PICTURE_DEF=$< PICTURE_FILE=$(TOP_DIR)/yarrow_dqe_place.png PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/scripts/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }

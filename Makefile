@@ -1,0 +1,75 @@
+# ==============================================================================
+# Makefile : build, test and sign-off of Yarrow-DQE
+# ==============================================================================
+
+SHELL   := /bin/bash
+THREADS ?= 4
+BUILD   := build
+SIGNOFF ?= signoff
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include flow/yarrow_dqe/top.mk
+-include model/murphi/model.mk
+
+LEVELS := dqe_channel yarrow_dqe
+
+.PHONY: help ci lock bench mutants unit top-early-ci clean
+
+help:
+	@echo "make ci          checks run on every landing"
+	@echo "make bench       bench of both levels on the RTL"
+	@echo "make model       Murphi models of the protocol (outside CI)"
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+lock:
+	$(SIGNOFF) lock
+
+bench:
+	@for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --only lock,design,bench \
+	        --out $(BUILD)/signoff/ci/$$level || exit 1; \
+	done
+
+mutants:
+	@for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --only mutants \
+	        --out $(BUILD)/signoff/mutants/$$level || exit 1; \
+	done
+
+clean:
+	rm -rf $(BUILD)/*
+
+# ------------------------------------------------------------------------------
+# Unit test
+# ------------------------------------------------------------------------------
+
+unit:
+	bash tests/unit/run_req_queue.sh
+
+# ------------------------------------------------------------------------------
+# Landing checks
+# ------------------------------------------------------------------------------
+
+# The top's early run reads the partition's abstract, so the partition is
+# placed first.
+top-early-ci: channel-abstract
+	$(MAKE) --no-print-directory top-early
+
+CI_STEPS := lock bench mutants unit channel-ci top-early-ci
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "=== $$step failed"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,63 @@
+=========================================
+Run function-1: bench and mutants
+=========================================
+
+1. Purpose
+==========
+
+The sign-off command ran the checks that need only the sources, on both
+levels: lock, design and bench (``make bench``), then mutants
+(``make mutants``). The partition is tested where it stands, through the
+top's bench.
+
+2. Bench
+========
+
+All twelve runs pass on the RTL at both levels. The workload run prints
+``FIGURE page_cycles 32.00`` at REQ_QUEUE_DEPTH 8, which the sign-off
+records as ``bench_page_cycles=32`` against the limit of 32. The runs
+apply every clock at its period (core_clk 0.941 ns, every phy_clk and
+rd_clk 1.25 ns). They take about 13 s of simulation together, against the
+40 s that the sign-off allows.
+
+=============================  ======  ===================================
+Run                            Result  Covers
+=============================  ======  ===================================
+test=workload                  pass    Sustained rate, refresh on every PC
+test=random, seeds 1 and 2     pass    Credit, refresh and egress stalls
+test=burst                     pass    32 pages after idle (DR-1)
+test=egress_ready              pass    egr_ready toggling mid-page (DR-2)
+test=core_reset, seeds 1, 2    pass    DR-5, DR-8, DR-15, DR-16
+test=channel_reset, seeds 1,2  pass    DR-5, DR-6, DR-7, DR-14
+test=ecc                       pass    Single and double-bit words (DR-7)
+test=registers                 pass    Register port and map
+test=refresh                   pass    Refresh reaction (DR-9)
+=============================  ======  ===================================
+
+3. Mutants
+==========
+
+The first mutant run at the top caught 25 of 30 mutants over all modules,
+one short of the bar of 26, and 19 of 20 in control logic. Two more seeds
+of the reset runs were added as runs 11 and 12, and the next run caught 26
+of 30 and 19 of 20, which passes::
+
+    PASS  mutants      2 of 2 items passed, 612 s
+    note: survivor 5 (all): rtl/channel/chan_handshake.sv:94 ... u_wr_handshake.clear
+    note: survivor 23 (all): rtl/common/dqe_clock_forward.sv:15 ... u_forward_gate
+    note: survivor 25 (all): rtl/top/dqe_slot_table.sv:177 ... u_slot_table.drop_hit
+    note: survivor 26 (all): rtl/top/dqe_write_xbar.sv:144 ... u_write_xbar.first_request
+    note: survivor 98 (control): rtl/channel/chan_handshake.sv:95 ... running
+
+The survivors still need better tests. Survivor 25 needs a dropped fragment
+whose missing words fall in one bank. Survivors 5 and 98 change the reset
+handshake only when a word or command comes within the controller's
+8-cycle quiet window after a reset. Survivor 23 changes only whether
+cmd_clk runs during a channel reset, which the specification leaves open.
+Survivor 26 is an arbitration corner that only timing inside the crossbar
+shows.
+
+4. Not checked
+==============
+
+Coverage is not yet in CI, and the gate-level simulation has not run.

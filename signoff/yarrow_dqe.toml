@@ -1,0 +1,104 @@
+# ==============================================================================
+# yarrow_dqe.toml : top-level sign-off configuration
+# ==============================================================================
+
+include = "signoff/yarrow_dqe.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/yarrow_dqe/synth/yarrow_dqe.v"
+def   = "build/yarrow_dqe/3_place.def"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/yarrow_dqe.func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc  = ["constraints/yarrow_dqe.scan.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "dqe_channel"
+lef  = "build/dqe_channel/abstract/dqe_channel.lef"
+lib  = { slow = "build/dqe_channel/abstract/dqe_channel_slow.lib", typical = "build/dqe_channel/abstract/dqe_channel_typical.lib", fast = "build/dqe_channel/abstract/dqe_channel_fast.lib" }
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement; the RTL ties the scan outputs low"
+
+# ------------------------------------------------------------------------------
+# Port budgets of the project's own
+# ------------------------------------------------------------------------------
+
+# Clock ports first: the first entry that names a port binds
+[[timing.port]]
+name   = ["core_clk", "ch*_phy_clk", "ch*_rd_clk0", "ch*_rd_clk1"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Resets start on their clocks with no delay
+[[timing.port]]
+name     = ["core_rst_n", "ch*_phy_rst_n"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["scan"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# The functional ports keep their budgets in the scan mode
+[[timing.port]]
+name      = ["crd_*"]
+modes     = ["scan"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["scan"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name      = ["egr_*"]
+modes     = ["scan"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name     = ["ch*_rl0_*", "ch*_rl1_*"]
+modes    = ["scan"]
+input_ns = [0.30, 0.95]
+
+[[timing.port]]
+name      = ["ch*_cmd_link*"]
+modes     = ["scan"]
+output_ns = [-0.10, 2.5]
