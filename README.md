@@ -47,7 +47,7 @@ the reference model and its sizing, the RTL of both levels, the testbench
 constraints of both levels in both modes, and placement of both levels with
 setup within the placement target.
 
-Open, each with its figure in `signoff/pending` or `tb/pending`:
+Open, each with its figure in `signoff/pending`:
 
 - clock trees, routing, GDS, the hand-off views and the whole sign-off run
   at both levels, and the project's own scripts that run on the routed
