@@ -37,11 +37,11 @@ module chan_handshake #(
     assign far_ahead = (far_state == next_phase(state));
     assign far_apart = (far_state == ~state);
 
-    // A reset in RUN is kept until the side can leave RUN, which it may not
-    // do while the far side is still in READY. A short reset is therefore
-    // never lost.
+    // A reset in RUN or READY is kept until the side reaches STOP, since it
+    // may not leave RUN while the far side is still in READY. A short reset
+    // is therefore never lost, also one that comes while READY is shown.
     always_ff @(posedge clk) begin
-        if (state != RUN) begin
+        if (state == STOP || state == ZERO) begin
             reset_pending <= 1'b0;
         end else if (!rst_n) begin
             reset_pending <= 1'b1;
@@ -90,8 +90,9 @@ module chan_handshake #(
     end
 
     // The pointer is zeroed on entry to ZERO, a cycle or more before READY is
-    // shown, so the far side sees the zero pointer no later than READY.
-    assign clear   = (state_next == ZERO);
+    // shown, so the far side sees the zero pointer no later than READY. It is
+    // held at zero through READY, where a power-up state may start.
+    assign clear   = state_next[1];
     assign running = (state == RUN) & rst_n & ~reset_pending;
 
 endmodule

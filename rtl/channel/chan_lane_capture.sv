@@ -15,6 +15,7 @@ module chan_lane_capture (
 
     // Drain after a core reset
     input  logic        core_go,
+    input  logic        fifo_running,
     input  logic [7:0]  issued_gray,
     output logic        discard,
 
@@ -118,13 +119,16 @@ module chan_lane_capture (
     assign all_returned = (returned_gray == issued_gray_sync) & (word_count == '0);
 
     // Words are dropped from a core reset until the core asks for the drain
-    // and every command issued before it has returned.
+    // and every command issued before it has returned. The drop ends only
+    // while the return FIFO's write end runs: a channel reset that stops it
+    // in the same cycle would otherwise let the core take a request whose
+    // tag the channel reset then drops.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             discard <= 1'b1;
         end else if (!core_go) begin
             discard <= 1'b1;
-        end else if (all_returned) begin
+        end else if (all_returned && fifo_running) begin
             discard <= 1'b0;
         end
     end

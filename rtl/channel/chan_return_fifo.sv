@@ -8,6 +8,7 @@ module chan_return_fifo (
     input  logic        wr_rst_n,
     input  logic        push,
     input  logic [71:0] push_word,
+    output logic        wr_running,
 
     // Read side, core_clk
     input  logic        rd_clk,
@@ -27,7 +28,6 @@ module chan_return_fifo (
     // -------------------------------------------------------------------------
 
     logic [1:0] wr_state;
-    logic       wr_running;
     logic [1:0] rd_state;
     logic [1:0] rd_state_sync;
     logic       wr_clear;

@@ -153,6 +153,8 @@ module dqe_channel #(
     logic [1:0]  refresh_busy;
     logic        push0;
     logic        push1;
+    logic        return_wr_running0;
+    logic        return_wr_running1;
     logic [71:0] push_word0;
     logic [71:0] push_word1;
 
@@ -165,6 +167,7 @@ module dqe_channel #(
         .lane_refresh_busy (rl0_refresh_busy),
         .lane_credit       (rl0_credit),
         .core_go           (core_go_rd0),
+        .fifo_running      (return_wr_running0),
         .issued_gray       (issued_gray0),
         .discard           (discard0),
         .push              (push0),
@@ -183,6 +186,7 @@ module dqe_channel #(
         .lane_refresh_busy (rl1_refresh_busy),
         .lane_credit       (rl1_credit),
         .core_go           (core_go_rd1),
+        .fifo_running      (return_wr_running1),
         .issued_gray       (issued_gray1),
         .discard           (discard1),
         .push              (push1),
@@ -206,6 +210,7 @@ module dqe_channel #(
         .wr_rst_n   (rd_reset_n0),
         .push       (push0),
         .push_word  (push_word0),
+        .wr_running (return_wr_running0),
         .rd_clk     (core_clk),
         .rd_rst_n   (core_reset_n),
         .pop_enable (~drop_active[0]),
@@ -219,6 +224,7 @@ module dqe_channel #(
         .wr_rst_n   (rd_reset_n1),
         .push       (push1),
         .push_word  (push_word1),
+        .wr_running (return_wr_running1),
         .rd_clk     (core_clk),
         .rd_rst_n   (core_reset_n),
         .pop_enable (~drop_active[1]),
