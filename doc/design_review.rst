@@ -15,7 +15,8 @@ reported. Every fault was then fixed in the plan, and the fixes are part of
 Yarrow-DQE Specification.
 
 DR-1 to DR-12 come from the first review. DR-13 to DR-17 come from a second
-review of the plan with those fixes in place.
+review of the plan with those fixes in place. DR-18 to DR-20 are faults that
+the Murphi message model found in the reset rules, with its counterexamples.
 
 2. Findings
 ===========
@@ -150,6 +151,25 @@ covers it. Bench runs are named as in Yarrow-DQE Specification, Section 12.1.
 |       | against an arrival rate of 75.3%.    |          | arbiter, oldest request first. The   |                    |
 |       |                                      |          | lane buffer holds 40 entries, sized  |                    |
 |       |                                      |          | by the reference model.              |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-18 | The plan's handshake, a stop flag    | serious  | Four-phase handshake (RUN, STOP,     | dqe_messages,      |
+|       | and a zero report, let an end take   |          | ZERO, READY) with Gray phases, each  | core_reset         |
+|       | the far end's old stop flag for a    |          | step taken only while the far end is |                    |
+|       | new one after a restart, clear its   |          | in the same phase or one ahead.      |                    |
+|       | pointer and lose a word already      |          |                                      |                    |
+|       | seen.                                |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-19 | A core reset followed within a few   | serious  | Discard falls only while the read    | dqe_messages,      |
+|       | cycles by a channel reset: discard   |          | side's end of the return FIFO runs,  | channel_reset      |
+|       | fell in the cycle in which the       |          | and the drain is a four-phase        |                    |
+|       | return FIFO stopped, the core took a |          | core_go and discard handshake.       |                    |
+|       | request and dropped its tag, and the |          |                                      |                    |
+|       | word later found no tag.             |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-20 | A channel reset that reached a       | minor    | A reset is kept in RUN and READY     | dqe_messages       |
+|       | crossing's end while it showed READY |          | until the end next enters STOP.      |                    |
+|       | was lost there, so the two crossings |          |                                      |                    |
+|       | of a channel ran different rounds.   |          |                                      |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
 
 3. Figures found sound

@@ -323,20 +323,27 @@ An uncorrectable word is passed on as received.
 released through a synchronizer in every clock domain that they reset.
 ``core_rst_n`` resets the core domain. ``chN_phy_rst_n`` resets channel N's
 phy_clk, rd_clk0 and rd_clk1 domains. A crossing between two domains is reset
-at both ends when either end's reset is asserted, by this handshake:
+at both ends when either end's reset is asserted, by a four-phase
+handshake. Each end steps through the phases below and back to RUN, and
+takes a step only while its synchronized view of the far end is in the same
+phase or one ahead. The phase code is Gray, so a late view can delay a step
+but never be taken for a later phase.
 
-1. The side that is reset stops its port (no write or no read) and raises its
-   stop flag to the other side.
-2. The other side sees the flag through a synchronizer, stops its port and
-   raises its own stop flag.
-3. Each side zeroes its pointer only after it has stopped and has seen the
-   other side's stop flag.
-4. Each side returns to normal work only when its own reset is released, its
-   pointer is zero and the other side reports, through a synchronizer, that
-   its pointer is zero as well.
+=======  ==================================================================
+Phase    The end
+=======  ==================================================================
+RUN      Works normally. It leaves RUN when its reset is asserted or kept
+         and the far end is in RUN, or when the far end is in STOP
+STOP     Has stopped its port (no write or no read)
+ZERO     Clears its pointer on entry, and leaves only out of reset
+READY    Holds its pointer at zero until both ends return to RUN
+=======  ==================================================================
 
-No pointer is compared with the other side's while either side is stopped,
-so a word that was already read is never read again.
+A reset that reaches an end in RUN or READY is kept until that end next
+enters STOP, so a short reset is never lost. The pointer is cleared at least
+one cycle before READY is shown, so the far end never sees READY with the
+old pointer, and no pointer is compared with the other end's while either
+end is stopped. A word that was already read is therefore never read again.
 
 6.2 Core reset alone
 --------------------
@@ -347,7 +354,17 @@ issue stops before the next command, and every request queue and return
 FIFO is flushed. The read side of each lane then discards returned words
 before the return FIFO, so that none enters it, until its count of returned
 fragments equals the count of issued commands of its PC. The issued and
-returned counts that decide this are reset only by the channel reset. ``req_ready``, and so
+returned counts that decide this are reset only by the channel reset.
+
+The drain is itself a four-phase handshake between the core side (core_go)
+and each read side (discard). The core lowers core_go at its reset and
+whenever a crossing of the channel stops. A read side raises discard when it
+sees core_go low, and counts every fragment that it captures, kept or
+discarded. The core raises core_go only when every crossing of the channel
+runs and it sees discard high on both lanes. A read side lowers discard only
+when it sees core_go high, its returned count equals its copy of the issued
+count, no fragment is partly captured, and its end of the return FIFO runs.
+``req_ready`` waits until the core sees discard low on both lanes. ``req_ready``, and so
 ``crd_ready``, stay low until every partition has drained. Nothing is sent on
 egress for a dropped page.
 
