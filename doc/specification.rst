@@ -396,16 +396,20 @@ Interface and Register Map, Section 6. Their effect is summarized below.
 ==========================  ===================================================
 Event                       Effect
 ==========================  ===================================================
-Either reset at a crossing  Both ends stop and raise stop flags. Pointers are
-                            zeroed only after both ends have stopped, and work
-                            restarts when both report a zero pointer.
+Either reset at a crossing  Both ends step through RUN, STOP, ZERO and READY
+                            in a four-phase handshake. Pointers are zeroed
+                            only after both ends have stopped, and work
+                            restarts when both show READY.
 Core reset alone            Every page in flight is dropped and the offsets
                             return to zero. The partitions stop issuing, and
                             each rd side discards returned words until its
                             returned count equals the issued count, so no old
-                            word enters the return FIFO. These counts are
-                            cleared only by a channel reset. crd_ready stays
-                            low until every partition has drained.
+                            word enters the return FIFO. The drain is a
+                            four-phase handshake of core_go and discard, and
+                            discard falls only while the return FIFO runs.
+                            The counts are cleared only by a channel reset.
+                            crd_ready stays low until every partition has
+                            drained.
 Channel reset alone         The channel's request queues, credits and return
                             FIFOs are cleared. Outstanding fragments of its PCs
                             are completed with zero words and marked dropped,
