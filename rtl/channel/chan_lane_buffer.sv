@@ -5,6 +5,7 @@
 module chan_lane_buffer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // Fragment tags, written as requests are accepted
     input  logic        tag_push,
@@ -115,12 +116,12 @@ module chan_lane_buffer (
 
     // Each entry keeps the bank and half of its word rather than the word
     // index, which they determine, so that the requests need no adder.
-    logic [63:0] entry_data [LANE_BUFFER_DEPTH];
-    logic [4:0]  entry_slot [LANE_BUFFER_DEPTH];
-    logic [2:0]  entry_frag [LANE_BUFFER_DEPTH];
-    logic [2:0]  entry_bank [LANE_BUFFER_DEPTH];
-    logic        entry_half [LANE_BUFFER_DEPTH];
-    logic        entry_drop [LANE_BUFFER_DEPTH];
+    logic [LANE_BUFFER_DEPTH-1:0][63:0] entry_data;
+    logic [LANE_BUFFER_DEPTH-1:0][4:0]  entry_slot;
+    logic [LANE_BUFFER_DEPTH-1:0][2:0]  entry_frag;
+    logic [LANE_BUFFER_DEPTH-1:0][2:0]  entry_bank;
+    logic [LANE_BUFFER_DEPTH-1:0]       entry_half;
+    logic [LANE_BUFFER_DEPTH-1:0]       entry_drop;
 
     logic [LANE_BUFFER_DEPTH-1:0] written;
     logic [INDEX_WIDTH-1:0]       tail;
@@ -145,19 +146,43 @@ module chan_lane_buffer (
     assign write_bank  = write_word[2:0] + write_frag + write_slot[2:0];
     assign grant_index = ret_grant_id[INDEX_WIDTH-1:0];
 
-    // Writes decode the whole index, because the depth is not a power of two
-    // and an index past the last entry must reach no entry at all.
-    always_ff @(posedge clk) begin
-        for (int entry = 0; entry < LANE_BUFFER_DEPTH; entry++) begin
-            if (write_in && (tail == INDEX_WIDTH'(entry))) begin
-                entry_data[entry] <= write_data;
-                entry_slot[entry] <= write_slot;
-                entry_frag[entry] <= write_frag;
-                entry_bank[entry] <= write_bank;
-                entry_half[entry] <= write_word[3];
-                entry_drop[entry] <= write_drop;
-            end
+    // One clock gate per entry, so that its 77 flops need no load
+    // multiplexer. The gate decodes the whole index, because the depth is
+    // not a power of two and an index past the last entry must load nothing.
+    for (genvar entry = 0; entry < LANE_BUFFER_DEPTH; entry++) begin : g_entry
+        logic        load;
+        logic        entry_clk;
+        logic [63:0] data;
+        logic [4:0]  slot;
+        logic [2:0]  frag;
+        logic [2:0]  bank;
+        logic        half;
+        logic        drop;
+
+        assign load = write_in & (tail == INDEX_WIDTH'(entry));
+
+        dqe_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (load),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            data <= write_data;
+            slot <= write_slot;
+            frag <= write_frag;
+            bank <= write_bank;
+            half <= write_word[3];
+            drop <= write_drop;
         end
+
+        assign entry_data[entry] = data;
+        assign entry_slot[entry] = slot;
+        assign entry_frag[entry] = frag;
+        assign entry_bank[entry] = bank;
+        assign entry_half[entry] = half;
+        assign entry_drop[entry] = drop;
     end
 
     always_ff @(posedge clk) begin

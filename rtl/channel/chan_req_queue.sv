@@ -9,6 +9,7 @@ module chan_req_queue #(
     // Write side, core_clk
     input  logic             wr_clk,
     input  logic             wr_rst_n,
+    input  logic             scan_en,
     input  logic             push,
     input  logic [WIDTH-1:0] push_entry,
     output logic             room_one,
@@ -42,7 +43,7 @@ module chan_req_queue #(
         return binary;
     endfunction
 
-    logic [WIDTH-1:0] storage [DEPTH];
+    logic [DEPTH-1:0][WIDTH-1:0] storage;
 
     // -------------------------------------------------------------------------
     // Write side
@@ -102,10 +103,26 @@ module chan_req_queue #(
         end
     end
 
-    always_ff @(posedge wr_clk) begin
-        if (write) begin
-            storage[wr_index] <= push_entry;
+    // One clock gate per entry, so that its flops need no load multiplexer
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+        logic             load;
+        logic             entry_clk;
+        logic [WIDTH-1:0] stored;
+
+        assign load = write & (wr_index == INDEX_WIDTH'(entry));
+
+        dqe_clock_gate u_entry_gate (
+            .clk         (wr_clk),
+            .enable      (load),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            stored <= push_entry;
         end
+
+        assign storage[entry] = stored;
     end
 
     // -------------------------------------------------------------------------

@@ -305,6 +305,7 @@ module dqe_channel #(
     chan_lane_buffer u_buffer0 (
         .clk             (core_clk),
         .rst_n           (core_reset_n),
+        .scan_en         (scan_en),
         .tag_push        (accept),
         .tag_slot        (req_slot),
         .tag_frag        (req_frag0),
@@ -337,6 +338,7 @@ module dqe_channel #(
     chan_lane_buffer u_buffer1 (
         .clk             (core_clk),
         .rst_n           (core_reset_n),
+        .scan_en         (scan_en),
         .tag_push        (accept),
         .tag_slot        (req_slot),
         .tag_frag        (req_frag1),
@@ -381,6 +383,7 @@ module dqe_channel #(
     ) u_queue0 (
         .wr_clk     (core_clk),
         .wr_rst_n   (core_reset_n),
+        .scan_en    (scan_en),
         .push       (accept),
         .push_entry ({req_page, req_frag0, req_queue, req_slot}),
         .room_one   (queue_room_one[0]),
@@ -399,6 +402,7 @@ module dqe_channel #(
     ) u_queue1 (
         .wr_clk     (core_clk),
         .wr_rst_n   (core_reset_n),
+        .scan_en    (scan_en),
         .push       (accept),
         .push_entry ({req_page, req_frag1, req_queue, req_slot}),
         .room_one   (queue_room_one[1]),

@@ -68,6 +68,7 @@ module chan_req_queue_tb;
         ) u_dut (
             .wr_clk     (core_clk),
             .wr_rst_n   (wr_rst_n),
+            .scan_en    (1'b0),
             .push       (push),
             .push_entry (push_entry),
             .room_one   (room_one),
