@@ -276,9 +276,10 @@ must still pass at the depth chosen. Below 12 entries the scheduler stalls
 during a full refresh-busy period. The queue must work at every allowed
 depth, including depths that are not a power of two.
 
-The first syntheses gave the partition 38,782 cells at depth 8 and 41,723 at
-depth 16, so every allowed depth lies above the plan and depth 8 is the
-nearest. REQ_QUEUE_DEPTH is therefore 8. The scheduler then stalls during a
+With a clock gate on every lane-buffer and request-queue entry, synthesis
+gives the partition 25,360 cells at depth 8, against 26,270 at depth 16, so
+every allowed depth lies above the plan and depth 8 is the nearest.
+REQ_QUEUE_DEPTH is therefore 8. The scheduler then stalls during a
 refresh-busy period, but the 32 slots carry the egress rate through it: the
 reference model and the workload run both give 32.00 core cycles per page
 at depth 8.

@@ -33,16 +33,16 @@ interface document's Section 4 states it.
 
 The table below gives the figures of the two runs, seed 1.
 
-==============================  ===========  ==========
-Figure                          Single pass  Two passes
-==============================  ===========  ==========
-Worst peak, 217 set-ups         53 words     31 words
-Plain burst peak                22 words     13 words
-Depth with 25% headroom         67           39 (40 built)
-Grant rate while streaming      5.90 of 6.00 5.93 of 6.00
-page_cycles, queue depth 16     32.00        32.00
-Release, last write to beat     W+7          W+7
-==============================  ===========  ==========
+==============================  ============  =============
+Figure                          Single pass   Two passes
+==============================  ============  =============
+Worst peak, 217 set-ups         53 words      31 words
+Plain burst peak                22 words      13 words
+Depth with 25% headroom         67            39 (40 built)
+Grant rate while streaming      5.90 of 6.00  5.93 of 6.00
+page_cycles, queue depth 16     32.00         32.00
+Release, last write to beat     W+7           W+7
+==============================  ============  =============
 
 5. Not checked
 ==============

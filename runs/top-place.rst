@@ -1,6 +1,6 @@
-========================================
-Run top-place-1: top level on the L
-========================================
+====================================================
+Runs top-place-1 and top-place-2: top level on the L
+====================================================
 
 1. Purpose
 ==========
@@ -8,16 +8,18 @@ Run top-place-1: top level on the L
 The top level was taken through floorplan, power grid, scan swap, global
 placement, scan stitching and detailed placement (``make top-place``) on
 the partition's placed abstract, to judge the floorplan and the core_clk
-target for this stage (WNS no worse than -47 ps).
+target for this stage (WNS no worse than -47 ps). The first run used the
+partition of channel-place-2 (98.82 um tall), the second that of
+channel-place-3 (82.62 um tall, with the entry clock gates).
 
 2. Floorplan
 ============
 
-The die is the L itself: a six-point outline of 496.368 x 241.92 um with a
-notch of 266.544 x 112.32 um (24.9% of the box) cut from the upper right,
-90,143 um2 in all. The notch is smaller than the plan's third because the
-partitions came out 98.82 um tall against the planned 76 um, while the left
-arm's width is set by the SRAM groups. The four partitions stand along the
+The die is the L itself: a six-point outline with a notch of 266.544 x
+112.32 um cut from the upper right. In the second run the bounding box is
+496.368 x 226.8 um, the notch 26.6% of it. The notch is smaller than the
+plan's third because the partitions came out 82.62 um tall against the
+planned 76 um, while the left arm's width is set by the SRAM groups. The four partitions stand along the
 bottom edge with 3.996 um channels. The two SRAM groups sit in the bend with
 each bank pair facing the channel that carries its write multiplexer.
 
@@ -49,18 +51,19 @@ u_channel3    127.8   138.0   49.9    99.0    179.7   133.6   141.1   94.3
 4. Figures
 ==========
 
-The run's figures are listed below.
+The figures of both runs are listed below. The crossbar table above is the
+first run's. In the second every entry is 107 ps or more.
 
-=============================  ==========================================
-Figure                         Value
-=============================  ==========================================
-core_clk WNS, TNS              -17.0 ps, -294.2 ps
-cmd_clk WNS                    +4.9 ps
-Top's own cells, synthesis     26,653 (6,061 registers)
-Cells after placement          40,547
-Utilization after repair       55%, macros included
-SLVT share after placement     20.4%
-=============================  ==========================================
+=============================  ====================  ====================
+Figure                         top-place-1           top-place-2
+=============================  ====================  ====================
+core_clk WNS, TNS              -17.0 ps, -294.2 ps   -5.8 ps, -46.6 ps
+Failing endpoints              39                    15
+cmd_clk WNS                    +4.9 ps               +6.2 ps
+Top's own cells, synthesis     26,653                26,653
+Utilization after repair       55%, with macros      52%, with macros
+SLVT share after placement     20.4%                 22.1%
+=============================  ====================  ====================
 
 Earlier trial runs on placeholder abstracts gave between -11 and -52 ps, so
 the margin to the -47 ps target is small. A trial global route read -34 ps

@@ -11,7 +11,7 @@ and placed four times.
 
 ![Placed top level](runs/images/yarrow_dqe_place.png)
 
-The picture shows the placed top level (run `top-place-1`): the L outline
+The picture shows the placed top level (run `top-place-2`): the L outline
 with the queue manager's notch at the upper right, the four channel
 partitions along the bottom edge and the two groups of eight SRAMs in the
 bend. `runs/images/dqe_channel_place.png` shows the placed partition.
@@ -22,20 +22,20 @@ The design is **not signed off**. The RTL, testbench, reference model and
 constraints of both levels are complete, and both levels are placed on their
 designed floorplans at full size. Clock trees, routing, the GDS and the
 whole sign-off run are not done yet. Figures below come from commit
-`5373758` unless a row says otherwise, and each names the run that
+`c6f0c28` unless a row says otherwise, and each names the run that
 made it (see `runs/runs.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained egress rate | at most 32 core cycles per page | 32.00 | bench, workload run |
 | Release after the last bank write | at most 8 cycles | 7 (reference model), RTL assertion holds in every bench run | model `release`, bench |
-| Partition setup at SS after placement, core_clk | WNS no worse than -47 ps | -41.4 ps | `channel-place-2` |
-| Partition setup at SS after placement, 800 MHz clocks | WNS no worse than -62 ps | -24.5 (cmd_clk) ps | `channel-place-2` |
-| Top setup at SS after placement, core_clk | WNS no worse than -47 ps | -17.0 ps | `top-place-1` |
-| Partition starting utilization | 58% | 58.0% at the start, 61% after placement | `channel-place-2` |
-| SLVT share of cells | at most 35% | 7.2% partition, 20.4% top | `channel-place-2`, `top-place-1` |
-| Partition size | 23,000 instances planned | 38,798 cells after synthesis (69% over; see `signoff/pending`) | `channel-synth` |
-| Top's own size | 18,000 instances planned | 26,653 cells after synthesis (48% over) | `top-place-1` |
+| Partition setup at SS after placement, core_clk | WNS no worse than -47 ps | -14.9 ps | `channel-place-3` |
+| Partition setup at SS after placement, 800 MHz clocks | WNS no worse than -62 ps | -23.7 ps (cmd_clk) | `channel-place-3` |
+| Top setup at SS after placement, core_clk | WNS no worse than -47 ps | -5.8 ps | `top-place-2` |
+| Partition starting utilization | 58% | 58.0% at the start, 61% after placement | `channel-place-3` |
+| SLVT share of cells | at most 35% | 12.4% partition, 22.1% top | `channel-place-3`, `top-place-2` |
+| Partition size | 23,000 instances planned | 25,360 cells after synthesis (10% over; see `signoff/pending`) | `channel-synth` |
+| Top's own size | 18,000 instances planned | 26,653 cells after synthesis (48% over) | `top-place-2` |
 | core_clk insertion and skew, rd_clk, phy_clk and cmd_clk targets | see the specification | not measured (no clock tree yet) | |
 | Hold at SS and FF, both modes | met | not measured | |
 | Static IR drop | 1.2% top, 0.8% partition | not measured | |
@@ -52,7 +52,7 @@ Open, each with its figure in `signoff/pending`:
 - clock trees, routing, GDS, the hand-off views and the whole sign-off run
   at both levels, and the project's own scripts that run on the routed
   design (flat timing, clock insertion and skew, per-lane skew, IR drop);
-- the partition is 69% and the top 48% over their planned instance counts;
+- the partition is 10% and the top 48% over their planned instance counts;
 - five mutants survive the bench, and line and branch coverage is not in CI
   yet;
 - the arbiter path at the top and the grant-to-word path in the partition
