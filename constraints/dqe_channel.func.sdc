@@ -34,7 +34,9 @@ set_output_delay -clock cmd_clk -max -100 $cmd_link
 set_output_delay -clock cmd_clk -min  100 $cmd_link
 
 # Data and the forwarded clock leave on the same phy_clk edge, so setup and
-# hold are both checked against that edge at the pins.
+# hold are both checked against that edge at the pins. The controller takes
+# each command on the edge that launched it; the bench's controller model
+# samples the link half a cycle after that edge and checks every field.
 set_multicycle_path 0 -setup -to $cmd_link
 # Hold is checked on the same edge as setup, one edge earlier than the default.
 set_multicycle_path -1 -hold -to $cmd_link
