@@ -49,13 +49,16 @@ of 30 and 19 of 20, which passes::
     note: survivor 26 (all): rtl/top/dqe_write_xbar.sv:144 ... u_write_xbar.first_request
     note: survivor 98 (control): rtl/channel/chan_handshake.sv:95 ... running
 
-The survivors still need better tests. Survivor 25 needs a dropped fragment
-whose missing words fall in one bank. Survivors 5 and 98 change the reset
-handshake only when a word or command comes within the controller's
-8-cycle quiet window after a reset. Survivor 23 changes only whether
-cmd_clk runs during a channel reset, which the specification leaves open.
-Survivor 26 is an arbitration corner that only timing inside the crossbar
-shows.
+With the clock-gated partition (commit c6f0c28) the draw changed. Both
+levels pass: the top catches 26 of 30 and 19 of 20, the partition at
+least 26 of 30 and 19 of 20. The survivors still need better tests. At the
+top they are the handshake's far_ahead term, the enable of the cmd_clk
+gate, the select of a granted word's drop flag, the slot table's drop_hit
+compare and the handshake's running term. In the partition they are the
+returned-fragment count, an rd reset synchronizer stage, a clock gate's test
+enable, the request window and stat_ready. Several change the design only
+when a word or a command comes within the controller's quiet window after a
+reset, or only while scan_en is high.
 
 4. Not checked
 ==============

@@ -53,8 +53,8 @@ Open, each with its figure in `signoff/pending`:
   at both levels, and the project's own scripts that run on the routed
   design (flat timing, clock insertion and skew, per-lane skew, IR drop);
 - the partition is 10% and the top 48% over their planned instance counts;
-- five mutants survive the bench, and line and branch coverage is not in CI
-  yet;
+- mutants survive the bench at both levels, above the bars but each still
+  wanting a better test, and line and branch coverage is not in CI yet;
 - the arbiter path at the top and the grant-to-word path in the partition
   have little setup margin at placement.
 
