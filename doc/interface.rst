@@ -164,7 +164,7 @@ Bits       Field    Meaning
 29:27      frag     Fragment of the page held in this PC
 26:21      queue    Queue of the credit
 20:16      slot     Page slot, for the controller's trace only
-15:8       seq      Command count of this PC, modulo 256, from 0 after reset
+15:8       seq      Command count of this PC, modulo 256, from 0 after channel reset
 7:0        check    Check bits of the (72,64) code over {6'b0, cmd_link[65:8]}
 =========  =======  ============================================================
 

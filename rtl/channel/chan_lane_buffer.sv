@@ -444,7 +444,7 @@ module chan_lane_buffer (
     assign grant_offset = (grant_index >= window_index[0])
                         ? {1'b0, grant_index - window_index[0]}
                         : {1'b0, grant_index} + (INDEX_WIDTH + 1)'(LANE_BUFFER_DEPTH) - {1'b0, window_index[0]};
-    assign grant_live   = (COUNT_WIDTH'(grant_offset) < count);
+    assign grant_live   = (grant_offset < (INDEX_WIDTH + 1)'(count));
 
     // Return lanes have no back-pressure, so a full buffer loses a word
     assert property (@(posedge clk) disable iff (!rst_n) !(write_in && !buffer_room))
