@@ -60,7 +60,22 @@ enable, the request window and stat_ready. Several change the design only
 when a word or a command comes within the controller's quiet window after a
 reset, or only while scan_en is high.
 
-4. Not checked
+4. Cases from the message model
+===============================
+
+The Murphi message model's counterexamples were then folded into the reset
+runs. The core_reset runs add core resets whose words return with no read
+latency, so that they reach the return FIFOs a few cycles after the drain
+ends (M-1). They also add a core reset followed within a few core cycles by
+a reset of one channel whose rd clocks lead its phy_clk, so that its rd
+domains leave reset a cycle after its phy domain, with the credit held
+across both resets taken as crd_ready rises (M-2, M-3). All twelve runs pass
+at both levels on the RTL with the fixes of DR-19 and DR-20. The mutant
+runs with this bench pass at both levels: the top catches 26 of 30 and 19
+of 20, the partition at least 26 of 30 and 19 of 20, and the survivors are
+those listed in ``signoff/pending``.
+
+5. Not checked
 ==============
 
 Coverage is not yet in CI, and the gate-level simulation has not run.

@@ -171,6 +171,7 @@ package tb_bench_pkg;
         realtime     returned_at  [8];
         bit          drop_allowed [8];
         bit          either       [8];
+        bit          late         [8];
 
         function int pc_of(input int fragment);
             return (offset + fragment) % 8;
@@ -262,6 +263,11 @@ package tb_bench_pkg;
     // Bench state shared by the models and the scoreboard
     // -------------------------------------------------------------------------
 
+    // A credit taken this long after a channel reset pin falls may still lose
+    // its fragments of that channel. The window covers a phy_clk cycle, the
+    // core side's two-flop synchronizer and the req_ready register.
+    localparam real LATE_CREDIT_WINDOW = 6.0;
+
     class tb_book;
         // Queue manager settings and plan
         logic [5:0]   plan_queue[$];
@@ -284,6 +290,8 @@ package tb_bench_pkg;
         bit           skip_allowed[8];
         int           offset[64];
         int           accepted;
+        realtime      channel_reset_at[4];
+        int           late_drops;
 
         // Register-visible counts since reset or clear
         realtime      credit_times[$];
@@ -343,10 +351,27 @@ package tb_bench_pkg;
             record.offset   = offset[queue_id];
             offset[queue_id] = (offset[queue_id] + 1) % 8;
             accepted++;
+
+            // Credits inside a channel reset's window
+            foreach (channel_reset_at[channel])
+                if (channel_reset_at[channel] > 0 && $realtime - channel_reset_at[channel] < LATE_CREDIT_WINDOW)
+                    for (int lane_index = 0; lane_index < 2; lane_index++) begin
+                        record.drop_allowed[record.fragment_of(2 * channel + lane_index)] = 1;
+                        record.late[record.fragment_of(2 * channel + lane_index)] = 1;
+                    end
             credit_times.push_back($realtime);
             pages.push_back(record);
             for (int fragment = 0; fragment < 8; fragment++)
                 pending[record.pc_of(fragment)].push_back(record);
+        endfunction
+
+        // Whether every fragment of every page in flight is back at the pins
+        function bit all_returned();
+            foreach (pages[i])
+                foreach (pages[i].returned[k])
+                    if (!pages[i].returned[k])
+                        return 0;
+            return plan_queue.size() == 0;
         endfunction
 
         // Whether every accepted page of a queue has reached the scheduler,
@@ -395,6 +420,7 @@ package tb_bench_pkg;
         // window before the reset may leave either way.
         function void channel_reset(input int channel, input realtime window);
             realtime now = $realtime;
+            channel_reset_at[channel] = now;
             foreach (pages[i])
                 for (int lane_index = 0; lane_index < 2; lane_index++) begin
                     int pc = 2 * channel + lane_index;
@@ -666,6 +692,11 @@ package tb_bench_pkg;
                 if (zero_fragment) begin
                     zero_fragments++;
                     dropped_count++;
+                    if (current.late[fragment]) begin
+                        late_drops++;
+                        tb_note($sformatf("page %0d: fragment %0d (PC%0d) dropped, credit taken just after the channel reset",
+                                          current.number, fragment, current.pc_of(fragment)));
+                    end
                 end
             end
 

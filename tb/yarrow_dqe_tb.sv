@@ -85,6 +85,21 @@ module yarrow_dqe_tb;
         end
     end
 
+    // The rd clocks of late_rd_channel lead its phy_clk by a fraction of a
+    // cycle, so that a channel reset released just before a phy_clk edge
+    // reaches the rd domains one cycle after the phy domain
+    int late_rd_channel = -1;
+
+    function automatic real rd_clock_phase(input int lane);
+        real phase = clock_phase(400 + lane);
+        if (lane / 2 == late_rd_channel) begin
+            phase = clock_phase(300 + lane / 2) - (0.2 + 0.1 * clock_phase(500 + lane) / 1.25);
+            if (phase < 0.0)
+                phase += 1.25;
+        end
+        return phase;
+    endfunction
+
     // 800 MHz clocks start at a phase drawn from the seed
     for (genvar n = 0; n < 4; n++) begin : g_phy_clock
         initial begin
@@ -102,7 +117,7 @@ module yarrow_dqe_tb;
         initial begin
             rd_clk[lane] = 1'b0;
             #0.001;
-            #(clock_phase(400 + lane));
+            #(rd_clock_phase(lane));
             forever begin
                 #0.625 rd_clk[lane] = 1'b1;
                 #0.625 rd_clk[lane] = 1'b0;
@@ -457,6 +472,58 @@ module yarrow_dqe_tb;
             @(posedge core_clk);
     endtask
 
+    // First word on each lane from a rising edge of rd_clk after watch_from
+    realtime watch_from;
+    realtime first_word_at [8];
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_word_watch
+        always @(posedge rd_clk[lane])
+            if (rl_valid[lane] === 1'b1 && watch_from > 0 && first_word_at[lane] < watch_from)
+                first_word_at[lane] = $realtime;
+    end
+
+    function automatic realtime first_word_after(input realtime from);
+        realtime first = 0;
+        foreach (first_word_at[lane])
+            if (first_word_at[lane] >= from && (first == 0 || first_word_at[lane] < first))
+                first = first_word_at[lane];
+        return first;
+    endfunction
+
+    // A new plan of credits with no gap, offered from the next cycle on
+    task automatic hold_credits(input int count);
+        book.plan_queue.delete();
+        book.plan_page.delete();
+        book.plan_gap.delete();
+        for (int i = 0; i < count; i++)
+            book.add_credit(6'(test_random.range(0, 63)), 34'(test_random.next()), 0);
+    endtask
+
+    // First cycle of crd_ready high after a core reset. The credit held across
+    // the reset must be taken in that cycle.
+    task automatic wait_first_credit(output realtime rise, output int cycles);
+        int   taken  = book.accepted;
+        logic ready;
+        cycles = 0;
+        do begin
+            @(posedge core_clk);
+            ready = crd_ready;
+            cycles++;
+        end while (ready !== 1'b1 && cycles < 4000);
+        rise       = $realtime;
+        watch_from = rise;
+        #0.01;
+        if (ready !== 1'b1)
+            tb_fail($sformatf("crd_ready still low %0d cycles after the core reset", cycles));
+        else if (book.accepted != taken + 1)
+            tb_fail("the credit held across the reset was not taken in the first cycle of crd_ready");
+    endtask
+
+    task automatic wait_all_returned();
+        for (int waited = 0; waited < 4000 && !book.all_returned(); waited++)
+            @(posedge core_clk);
+    endtask
+
     task automatic add_pages(input int count, input int queue_low, input int queue_high, input int gap_max);
         for (int i = 0; i < count; i++)
             book.add_credit(6'(test_random.range(queue_low, queue_high)), 34'(test_random.next()),
@@ -509,8 +576,8 @@ module yarrow_dqe_tb;
         book.final_checks();
         check_registers();
         check_registers();
-        tb_note($sformatf("%0d pages checked, %0d fragments dropped, %0d egress stall cycles",
-                          book.pages_left, book.zero_fragments, book.stall_cycles));
+        tb_note($sformatf("%0d pages checked, %0d fragments dropped (%0d just after a channel reset), %0d egress stall cycles",
+                          book.pages_left, book.zero_fragments, book.late_drops, book.stall_cycles));
         tb_note($sformatf("%0d refresh-busy periods, at most %0d commands of a PC after a rise, longest read latency %0.1f ns",
                           refresh_periods(), most_after_rise(), max_latency()));
         if (error_count == 0)
@@ -583,6 +650,8 @@ module yarrow_dqe_tb;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "random";
         tb_note($sformatf("run %s, seed %0d", test_name, seed_value));
+        if (test_name == "channel_reset")
+            late_rd_channel = 1 + seed_value % 3;
 
         case (test_name)
             "workload":       run_workload();
@@ -860,6 +929,9 @@ module yarrow_dqe_tb;
                 @(posedge core_clk);
         end
         wait_drained();
+
+        // Words back as soon as the drain ends
+        core_reset_early_words(8);
     endtask
 
     // Each channel reset alone in mid-traffic, twice, with both request queues
@@ -933,6 +1005,147 @@ module yarrow_dqe_tb;
         wait_drained();
         if (book.dropped_count == 0)
             tb_fail("no fragment was dropped by the channel resets");
+
+        // Channel resets in the restart after a core reset
+        if (seed_value % 2)
+            core_then_channel_reset(9, 17, 2);
+        else
+            core_then_channel_reset(9, 10, 1);
+    endtask
+
+    // Core resets in traffic whose words come back with no read latency. The
+    // credit held across each reset is taken as crd_ready rises, and its words
+    // reach the return FIFOs a few cycles after the drain has ended. Every
+    // other reset comes just after the lanes have returned every command, so
+    // that the drain ends as soon as the return FIFOs restart.
+    task automatic core_reset_early_words(input int pulses);
+        real     step = test_random.real_range(0.2, 0.45);
+        realtime release_time;
+        realtime rise;
+        realtime first;
+        int      cycles;
+
+        book.ready_mode = READY_HIGH;
+        for (int pc = 0; pc < 8; pc++) begin
+            book.lane[pc].gap_permille     = 0;
+            book.lane[pc].credit_delay_min = 1;
+            book.lane[pc].credit_delay_max = 4;
+        end
+        for (int pulse = 0; pulse < pulses; pulse++) begin
+            for (int pc = 0; pc < 8; pc++) begin
+                book.lane[pc].latency_min = step * pulse;
+                book.lane[pc].latency_max = step * pulse;
+            end
+            if (pulse % 2 == 0) begin
+                add_pages(2, 0, 63, 0);
+                repeat (test_random.range(12, 30))
+                    @(posedge core_clk);
+            end else
+                wait_all_returned();
+
+            @(negedge core_clk);
+            #(test_random.real_range(0.05, 0.4));
+            core_rst_n = 1'b0;
+            @(negedge core_clk);
+            #0.1;
+            hold_credits(4);
+            repeat (test_random.range(2, 6))
+                @(posedge core_clk);
+            #(test_random.real_range(0.05, 0.4));
+            core_rst_n = 1'b1;
+            release_time = $realtime;
+
+            wait_first_credit(rise, cycles);
+            wait_pages_left(book.pages_left + 2);
+            first = first_word_after(rise);
+            tb_note($sformatf("early words %0d: crd_ready %0.1f ns after the release, first word %0.2f ns after crd_ready",
+                              pulse, rise - release_time, first - rise));
+            if (first == 0)
+                tb_fail("no word returned after the first credit");
+        end
+        wait_drained();
+    endtask
+
+    // A core reset, then within a few core cycles a reset of late_rd_channel,
+    // released just before a phy_clk edge so that its rd domains leave reset
+    // one cycle after its phy domain. The credit held across both resets is
+    // taken as crd_ready rises. A core reset alone comes first, and the
+    // cycles that it takes to raise crd_ready place the channel resets of the
+    // later rounds, which step up to that cycle from the given offset.
+    task automatic core_then_channel_reset(input int rounds, input int first_offset, input int step);
+        int      channel = late_rd_channel;
+        int      restart_cycles = 0;
+        int      delay;
+        int      cycles;
+        realtime release_time;
+        realtime channel_time;
+        realtime rise;
+        realtime phy_edge;
+        realtime rd_edge [2];
+
+        configure_lanes(0.0, 10.0, 0, 1, 6, 16);
+        book.ready_mode = READY_HIGH;
+        add_pages(2, 0, 63, 0);
+        for (int round = 0; round <= rounds; round++) begin
+            wait_all_returned();
+            @(negedge core_clk);
+            #(test_random.real_range(0.05, 0.4));
+            core_rst_n = 1'b0;
+            @(negedge core_clk);
+            #0.1;
+            hold_credits(4);
+            delay = 2 + restart_cycles - first_offset + step * (round - 1);
+            fork
+                begin
+                    repeat (2)
+                        @(posedge core_clk);
+                    #(test_random.real_range(0.05, 0.4));
+                    core_rst_n   = 1'b1;
+                    release_time = $realtime;
+                    wait_first_credit(rise, cycles);
+                end
+                if (round > 0) begin
+                    repeat (delay > 1 ? delay : 1)
+                        @(posedge core_clk);
+                    #(test_random.real_range(0.05, 0.4));
+                    phy_rst_n[channel] = 1'b0;
+                    channel_time = $realtime;
+                    book.lane[2 * channel].initial_wait = 0;
+                    book.lane[2 * channel + 1].initial_wait = 0;
+                    #3.0;
+                    @(posedge phy_clk[channel]);
+                    #(1.25 - 0.08);
+                    phy_rst_n[channel] = 1'b1;
+                    fork
+                        begin
+                            @(posedge phy_clk[channel]);
+                            phy_edge = $realtime;
+                        end
+                        begin
+                            @(posedge rd_clk[2 * channel]);
+                            rd_edge[0] = $realtime;
+                        end
+                        begin
+                            @(posedge rd_clk[2 * channel + 1]);
+                            rd_edge[1] = $realtime;
+                        end
+                    join
+                end
+            join
+
+            if (round == 0) begin
+                restart_cycles = cycles;
+                tb_note($sformatf("reset order: crd_ready %0d cycles after a core reset alone", cycles));
+            end else begin
+                tb_note($sformatf("reset order %0d: channel %0d reset at %0.1f ns, rd domains %0.2f and %0.2f ns after phy, crd_ready at %0.1f ns",
+                                  round, channel, channel_time - release_time, rd_edge[0] - phy_edge,
+                                  rd_edge[1] - phy_edge, rise - release_time));
+                if (rd_edge[0] - phy_edge < 0.8 || rd_edge[1] - phy_edge < 0.8)
+                    tb_fail("the rd domains of the reset channel were not released after its phy domain");
+            end
+            wait_pages_left(book.pages_left + 2);
+        end
+        wait_drained();
     endtask
 
     // Single- and double-bit errors on the lanes, with the counters and the
