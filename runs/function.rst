@@ -66,10 +66,13 @@ reset, or only while scan_en is high.
 The Murphi message model's counterexamples were then folded into the reset
 runs. The core_reset runs add core resets whose words return with no read
 latency, so that they reach the return FIFOs a few cycles after the drain
-ends (M-1). They also add a core reset followed within a few core cycles by
-a reset of one channel whose rd clocks lead its phy_clk, so that its rd
-domains leave reset a cycle after its phy domain, with the credit held
-across both resets taken as crd_ready rises (M-2, M-3). All twelve runs pass
+ends (M-1). The channel_reset runs add a core reset followed within a few
+core cycles by a reset of one channel whose rd clocks lead its phy_clk, so
+that its rd domains leave reset a cycle after its phy domain, with the
+credit held across both resets taken as crd_ready rises (M-2, M-3). This
+case reaches the state of M-3, but it also passes on a copy of the RTL
+without the DR-19 fix, so it does not show that fix at the ports; it adds
+coverage only. All twelve runs pass
 at both levels on the RTL with the fixes of DR-19 and DR-20. The mutant
 runs with this bench pass at both levels: the top catches 26 of 30 and 19
 of 20, the partition at least 26 of 30 and 19 of 20, and the survivors are
