@@ -46,3 +46,12 @@ EQUIV_TOP='$(1)' EQUIV_RTL='$(2)' EQUIV_NETLIST='$(3)' EQUIV_DIR='$(4)' \
 EQUIV_CLOCKS='$(5)' EQUIV_HINTS='$(6)' EQUIV_LIBS='$(KIT_SLOW_LIBS)' \
 EQUIV_THREADS=$(THREADS) $(EQUIV)
 endef
+
+# ------------------------------------------------------------------------------
+# Netlist simulation
+# ------------------------------------------------------------------------------
+
+# Arguments: bench top, file list, log, threads. Four states from X, with the
+# cells' specify blocks off; the exit code is the simulator's.
+run_netsim = $(POPPY) sim -f $(2) --top $(1) -nospecify --seed 1 --threads $(4) --build-threads $(4) \
+                 > $(3) 2>&1
