@@ -17,6 +17,7 @@ Yarrow-DQE Specification.
 DR-1 to DR-12 come from the first review. DR-13 to DR-17 come from a second
 review of the plan with those fixes in place. DR-18 to DR-20 are faults that
 the Murphi message model found in the reset rules, with its counterexamples.
+DR-21 was found by the four-state reset simulation of the partition netlist.
 
 2. Findings
 ===========
@@ -170,6 +171,18 @@ covers it. Bench runs are named as in Yarrow-DQE Specification, Section 12.1.
 |       | crossing's end while it showed READY |          | until the end next enters STOP.      |                    |
 |       | was lost there, so the two crossings |          |                                      |                    |
 |       | of a channel ran different rounds.   |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-21 | A four-state simulation of the       | serious  | While both domains of a crossing are | four-state reset   |
+|       | partition netlist from X, with both  |          | in reset, both ends are held in ZERO | simulation of both |
+|       | resets held for 40 phy_clk cycles,   |          | until 8 cycles after the first       | levels,            |
+|       | leaves req_ready, stat_ready,        |          | release, which is long enough for    | dqe_messages       |
+|       | stat_sec, stat_ded, ret0_req_valid   |          | each end to see the other in ZERO    |                    |
+|       | and ret1_req_valid unknown after     |          | (Yarrow-DQE Interface and Register   |                    |
+|       | release, and crd_ready at the top.   |          | Map, Section 6.1). A phase forced at |                    |
+|       | The handshake phases had no reset,   |          | one end alone breaks the handshake.  |                    |
+|       | and synthesis drops the RTL's        |          |                                      |                    |
+|       | default that took an unknown phase   |          |                                      |                    |
+|       | as STOP.                             |          |                                      |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
 
 3. Figures found sound

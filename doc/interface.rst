@@ -345,6 +345,15 @@ one cycle before READY is shown, so the far end never sees READY with the
 old pointer, and no pointer is compared with the other end's while either
 end is stopped. A word that was already read is therefore never read again.
 
+When the domains at both ends of a crossing are in reset together, as at
+power-up, both ends are held in ZERO with their pointers cleared. Each end
+takes the hold from the two synchronized resets through a reset synchronizer
+of its own, so the hold is asserted at both ends at once. It is released at
+each end 8 cycles of that end's clock after the first of the two resets is
+released. Each end then sees the other in ZERO before it leaves the hold, and
+the handshake restarts from known phases. A phase forced at one end alone
+could be seen by the far end as a step back or a step of two.
+
 6.2 Core reset alone
 --------------------
 

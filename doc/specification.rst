@@ -373,6 +373,9 @@ Issued command count                          phy_clk,      Gray code,
 Reset handshake flags                         each end,     Two-flop
                                               the other     synchronizer
                                               end
+Synchronized resets of a crossing's ends      each end's    Reset synchronizer
+                                              domain, the   of their AND at
+                                              other end     each end
 core_rst_n, phy_rst_n                         pin, each     Reset synchronizer
                                               domain it
                                               resets
@@ -401,6 +404,10 @@ Either reset at a crossing  Both ends step through RUN, STOP, ZERO and READY
                             in a four-phase handshake. Pointers are zeroed
                             only after both ends have stopped, and work
                             restarts when both show READY.
+Both resets at a crossing   Both ends are held in ZERO, with their pointers
+                            zeroed, until 8 cycles of their own clock after
+                            the first release. The handshake then restarts
+                            from ZERO, also at power-up.
 Core reset alone            Every page in flight is dropped and the offsets
                             return to zero. The partitions stop issuing, and
                             each rd side discards returned words until its
@@ -423,6 +430,19 @@ Reset pin low               crd_ready and reg_ack are gated by core_rst_n, so
 
 After a core reset the HBM still holds the pages at their old start
 offsets, so software must load OFFSET[q] before a queue's first credit.
+
+The handshake phases have no reset of their own, because a phase forced at
+one end while the far end runs or steps breaks the handshake. The hold is
+asserted asynchronously at both ends at once, and it must last until each
+end's view of the other shows ZERO. The far end's phase is ZERO from its
+second clock edge after the hold starts, and a two-flop synchronizer shows
+it within three more edges of the near clock. This takes at most
+2 x 1250 + 3 x 941 = 5323 ps at a core_clk end and 2 x 941 + 3 x 1250 =
+5632 ps at an 800 MHz end. The hold is released through a two-stage reset
+synchronizer and 6 more flops, so an end takes its first step at least 8 of
+its own cycles after the hold starts, even when the two resets overlap only
+briefly. That is 7528 ps at core_clk and 10,000 ps at 800 MHz, which leaves
+margins of 2205 ps and 4368 ps.
 
 7. Interfaces and budgets
 =========================

@@ -42,7 +42,10 @@ Slot table and egress    Word count per fragment, dropped bit, the oldest
 =======================  =====================================================
 
 Both resets may be asserted at any time, alone or together, and each domain
-leaves reset on its own. The rules of the model fire in any order, so every
+leaves reset on its own. While both domains of a crossing are in reset, both
+of its ends are held in ZERO, and each end is let go on its own at any time
+after one of the two domains has left reset. The rules of the model fire in
+any order, so every
 interleaving of the clock domains is covered. Each domain refreshes all
 its synchronizer outputs in one step and reacts to what it then sees. A path
 through two synchronizers may therefore overtake a path through one into
@@ -182,6 +185,15 @@ without the lane buffer and the crossbar, which the pipeline model covers.
 request accepted one cycle late enters a queue whose far end is itself
 stopped by the same reset, and is cleared with it.
 
+The hold of a crossing whose two domains are both in reset is set at both
+ends in one step, together with each end's view of the other. This stands
+for a hold that is asserted at both ends at once and outlasts the
+synchronizers (M-7). The model starts with every crossing running and has no
+power-up from unknown phases. A power-up with both resets asserted reaches
+the state that the model reaches whenever both resets are asserted, since
+the two resets clear all that the model holds. A power-up without both
+resets, from which only the leader's step of the RTL recovers, is left out.
+
 4.2 Pipeline model
 ------------------
 
@@ -199,12 +211,16 @@ only, and the design's lane buffer is sized by reference model case 1.
 
 The results below come from ``make model`` on the project's machine with
 rumur 2025.02.02. The whole target took 5 minutes 29 seconds, compilation
-included. Run times vary by about 5% with the load of the machine.
+included. Run times vary by about 5% with the load of the machine. The
+message model's row was measured after the hold of M-8 was added, with
+``make model-dqe_messages MODEL_THREADS=2`` on two threads. On two threads
+the model without the hold took 195 s for 4,745,470 states, against 115 s
+on four.
 
 ========  ==========  ===========  ========  =======  ================
 Model     States      Rules fired  Time      Memory   Result
 ========  ==========  ===========  ========  =======  ================
-Messages  4,745,470   30,029,246   115 s     330 MB   No error found
+Messages  4,986,605   31,684,510   238 s     344 MB   No error found
 Pipeline  844,035     22,557,872   201 s     70 MB    No error found
 ========  ==========  ===========  ========  =======  ================
 
@@ -224,6 +240,10 @@ Messages  Discard ends while the rd end of    Word returned with no tag
           (M-3)
 Messages  Drain without core_go (M-4)         Word returned with no tag
                                               outstanding
+Messages  Hold at the core end of a crossing  Word returned with no tag
+          alone (M-8)                         outstanding
+Messages  An end let go before its view of    Word returned with no tag
+          the far end shows ZERO (M-8)        outstanding
 Pipeline  Own grant of the cycle before not   Word granted twice
           masked
 Pipeline  Read mask one cycle ahead instead   Granted write blocked by an
@@ -321,7 +341,21 @@ side in reset before the phy side leaves reset. An end takes an allowed
 step in the next cycle, before any path through another synchronizer can
 act. The controller sends no credit and no word until the rd domain is out
 of reset, which the rule of Yarrow-DQE Interface and Register Map, Section
-6.4, gives.
+6.4, gives. The hold of M-8 lasts until each end's view of the other shows
+ZERO, which Yarrow-DQE Specification, Section 6, derives.
+
+**M-8. Hold while both domains are in reset.** The phases have no reset, so
+they are unknown after power-up in a four-state simulation. While both
+domains of a crossing are in reset, both of its ends must be held in ZERO
+with their pointers cleared, from the same moment at both ends, and each end
+must stay held until its view of the other shows ZERO. Two copies of the
+model fail with the same error. In the first only the core end of each
+crossing is held, and in the second an end can be let go while its view
+still shows the far end's phase from before the hold. In both traces the
+core end of the request queue is let go while it still sees the phy end in
+READY, and steps through READY to RUN while the phy end is in ZERO. The
+handshake then no longer keeps the two ends in one round, and a word of a
+later page finds no tag.
 
 **P-1. Grant mask and look-ahead.** The arbiter masks its own grant of the
 cycle before, or a word is granted twice. The grants of cycle t mask the

@@ -158,12 +158,7 @@ netsim-reset-top: $(NETSIM_CELLS)
 NETSIM_SELFTEST_DIR     := $(NETSIM_DIR)/selftest
 NETSIM_SELFTEST_NETLIST ?= $(BUILD)/dqe_channel/3_place.v
 
-# The handshake phases have no reset and reach a known phase in four states
-# only through a preset, so the reset runs here use one to isolate the cut.
-NETSIM_HANDSHAKE_PRESET := *handshake.state[0]*=1 *handshake.state[1]*=0
-
-NETSIM_SELFTEST_MAKE = $(MAKE) --no-print-directory NETSIM_CHANNEL_STITCH=$(NETSIM_CHANNEL_STITCH) \
-                       NETSIM_RESET_PRESET='$(NETSIM_HANDSHAKE_PRESET)'
+NETSIM_SELFTEST_MAKE = $(MAKE) --no-print-directory NETSIM_CHANNEL_STITCH=$(NETSIM_CHANNEL_STITCH)
 
 # Arguments: case, check, expected message
 define netsim_case

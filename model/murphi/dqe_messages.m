@@ -53,6 +53,7 @@ type
   end_t : record
     phase   : phase_t;
     pending : boolean;
+    held    : boolean;
     ptr     : ptr_t;
   end;
 
@@ -184,6 +185,9 @@ var
   same  : boolean;
   ahead : boolean;
 begin
+  if e.held then
+    return false;
+  endif;
   same  := v.phase = e.phase;
   ahead := v.phase = next_phase(e.phase);
   switch e.phase
@@ -239,8 +243,21 @@ procedure start_end(var e : end_t; var v : view_t);
 begin
   e.phase   := RUN;
   e.pending := false;
+  e.held    := false;
   e.ptr     := 0;
   v.phase   := RUN;
+end;
+
+-- While both domains of a crossing are in reset, both ends are held in ZERO.
+-- The hold starts at both ends at once and outlasts the synchronizers, so the
+-- far end's view is set with the phase. No end steps while it is held.
+procedure hold(var e : end_t; var v : view_t);
+begin
+  e.phase   := ZERO;
+  e.pending := false;
+  e.held    := true;
+  e.ptr     := 0;
+  v.phase   := ZERO;
 end;
 
 function see(e : end_t) : view_t;
@@ -249,6 +266,16 @@ var
 begin
   v.phase := e.phase;
   return v;
+end;
+
+function queue_reset(p : pc_t) : boolean;
+begin
+  return core_reset & phy_reset;
+end;
+
+function fifo_reset(p : pc_t) : boolean;
+begin
+  return core_reset & rd_reset[p];
 end;
 
 -- -----------------------------------------------------------------------------
@@ -276,6 +303,23 @@ begin
       core[p].drop_active := true;
     endfor;
   endif;
+end;
+
+procedure hold_crossings();
+begin
+  for p : pc_t do
+    if queue_reset(p) then
+      hold(core[p].queue_end, phy[p].queue_view);
+      hold(phy[p].queue_end, core[p].queue_view);
+      undefine queue[p];
+    endif;
+    if fifo_reset(p) then
+      hold(core[p].fifo_end, rd[p].fifo_view);
+      hold(rd[p].fifo_end, core[p].fifo_view);
+      undefine fifo[p];
+    endif;
+  endfor;
+  follow_crossings();
 end;
 
 function drained() : boolean;
@@ -428,6 +472,7 @@ begin
       endif;
     endfor;
   endfor;
+  hold_crossings();
 end;
 
 rule "core reset released"
@@ -466,6 +511,7 @@ begin
     controller[p].word  := 0;
     controller[p].owed  := POOL;
   endfor;
+  hold_crossings();
 end;
 
 rule "channel reset released in phy domain"
@@ -481,6 +527,38 @@ ruleset p : pc_t do
   ==>
   begin
     rd_reset[p] := false;
+  end;
+endruleset;
+
+-- Each end is let go on its own, at any time after one of the two domains
+-- has left reset.
+ruleset p : pc_t do
+  rule "core request end let go"
+    core[p].queue_end.held & !queue_reset(p)
+  ==>
+  begin
+    core[p].queue_end.held := false;
+  end;
+
+  rule "phy request end let go"
+    phy[p].queue_end.held & !queue_reset(p)
+  ==>
+  begin
+    phy[p].queue_end.held := false;
+  end;
+
+  rule "core return end let go"
+    core[p].fifo_end.held & !fifo_reset(p)
+  ==>
+  begin
+    core[p].fifo_end.held := false;
+  end;
+
+  rule "rd return end let go"
+    rd[p].fifo_end.held & !fifo_reset(p)
+  ==>
+  begin
+    rd[p].fifo_end.held := false;
   end;
 endruleset;
 

@@ -8,6 +8,7 @@ module chan_handshake #(
 ) (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       far_rst_n,
     input  logic [1:0] far_state,
     output logic [1:0] state,
     output logic       running,
@@ -26,12 +27,43 @@ module chan_handshake #(
         return {phase[0], ~phase[1]};
     endfunction
 
-    logic       far_same;
-    logic       far_ahead;
-    logic       far_apart;
-    logic       reset_pending;
-    logic       step;
-    logic [1:0] state_next;
+    // Cycles that the hold outlasts its synchronizer's release
+    localparam int SETTLE_CYCLES = 6;
+
+    logic                     far_same;
+    logic                     far_ahead;
+    logic                     far_apart;
+    logic                     reset_pending;
+    logic                     step;
+    logic [1:0]               state_next;
+    logic                     both_reset_n;
+    logic [SETTLE_CYCLES-1:0] settle;
+    logic                     hold;
+
+    // -------------------------------------------------------------------------
+    // Hold while both domains are in reset
+    // -------------------------------------------------------------------------
+
+    // Both sides are held in ZERO from the moment both domains are in reset,
+    // since the hold is asserted asynchronously, and each lets go only after
+    // its view of the other shows ZERO. A phase forced on one side alone can
+    // be seen by the far side as a step back or two ahead. The hold also gives
+    // the phases a known value at power-up.
+    dqe_reset_sync u_both_reset (
+        .clk       (clk),
+        .rst_n_in  (rst_n | far_rst_n),
+        .rst_n_out (both_reset_n)
+    );
+
+    always_ff @(posedge clk) begin
+        settle <= {settle[SETTLE_CYCLES-2:0], both_reset_n};
+    end
+
+    assign hold = ~(both_reset_n & (&settle));
+
+    // -------------------------------------------------------------------------
+    // Phase steps
+    // -------------------------------------------------------------------------
 
     assign far_same  = (far_state == state);
     assign far_ahead = (far_state == next_phase(state));
@@ -41,14 +73,13 @@ module chan_handshake #(
     // may not leave RUN while the far side is still in READY. A short reset
     // is therefore never lost, also one that comes while READY is shown.
     always_ff @(posedge clk) begin
-        if (state == STOP || state == ZERO) begin
+        if (hold || state == STOP || state == ZERO) begin
             reset_pending <= 1'b0;
         end else if (!rst_n) begin
             reset_pending <= 1'b1;
         end
     end
 
-    // Phase steps
     always_comb begin
         case (state)
             RUN: begin
@@ -68,21 +99,17 @@ module chan_handshake #(
             end
         endcase
 
-        // Phases two apart are seen only after power-up from an unknown
-        // state. The leader then steps once, which restores the rule above.
+        // Phases two apart are seen only after a power-up without both
+        // resets. The leader then steps once, which restores the rule above.
         if (LEADER && far_apart) begin
             step = 1'b1;
         end
 
-        // An unknown state, in simulation, is taken as STOP
-        case (state)
-            RUN, STOP, ZERO, READY: begin
-                state_next = step ? next_phase(state) : state;
-            end
-            default: begin
-                state_next = STOP;
-            end
-        endcase
+        if (hold) begin
+            state_next = ZERO;
+        end else begin
+            state_next = step ? next_phase(state) : state;
+        end
     end
 
     always_ff @(posedge clk) begin

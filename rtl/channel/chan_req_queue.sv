@@ -79,6 +79,7 @@ module chan_req_queue #(
     ) u_wr_handshake (
         .clk       (wr_clk),
         .rst_n     (wr_rst_n),
+        .far_rst_n (rd_rst_n),
         .far_state (rd_state_sync),
         .state     (wr_state),
         .running   (wr_running),
@@ -161,6 +162,7 @@ module chan_req_queue #(
     chan_handshake u_rd_handshake (
         .clk       (rd_clk),
         .rst_n     (rd_rst_n),
+        .far_rst_n (wr_rst_n),
         .far_state (wr_state_sync),
         .state     (rd_state),
         .running   (rd_running),

@@ -56,6 +56,7 @@ module chan_return_fifo (
     ) u_wr_handshake (
         .clk       (wr_clk),
         .rst_n     (wr_rst_n),
+        .far_rst_n (rd_rst_n),
         .far_state (rd_state_sync),
         .state     (wr_state),
         .running   (wr_running),
@@ -109,6 +110,7 @@ module chan_return_fifo (
     chan_handshake u_rd_handshake (
         .clk       (rd_clk),
         .rst_n     (rd_rst_n),
+        .far_rst_n (wr_rst_n),
         .far_state (wr_state_sync),
         .state     (rd_state),
         .running   (rd_running),

@@ -7,6 +7,7 @@ verilator --binary --timing --assert --timescale 1ps/1ps -Wno-fatal -Wno-lint -W
     --top-module chan_req_queue_tb -Mdir "$build" -o chan_req_queue_tb \
     tb/models/ICGx2_ASAP7_75t_R.v \
     rtl/common/dqe_sync.sv \
+    rtl/common/dqe_reset_sync.sv \
     rtl/common/dqe_clock_gate.sv \
     rtl/channel/chan_handshake.sv \
     rtl/channel/chan_req_queue.sv \
