@@ -3,7 +3,8 @@ design = "designs/dqe_channel.json"
 
 [files]
 synth = "build/dqe_channel/synth/dqe_channel.v"
-def = "build/dqe_channel/3_place.def"
+def = "build/dqe_channel/6_final.def"
+gds = "build/dqe_channel/results/6_final.gds"
 
 # The top's SRAMs, which the partition's bench runs around it
 [[macro]]
@@ -80,6 +81,14 @@ reason = "Gray-coded pointers and counts, handshake states and one-bit flags, ea
 scheme = "qualified"
 from   = ["u_queue*.storage*", "u_return*.storage*"]
 reason = "FIFO words, read only from entries that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_ctrl.u_core_reset.stage2*", "u_reset_ctrl.u_phy_reset.stage2*",
+          "u_reset_ctrl.u_rd_reset0.stage2*", "u_reset_ctrl.u_rd_reset1.stage2*"]
+to     = ["*u_both_reset.stage*"]
+modes  = ["func"]
+reason = "each domain's released reset, with the far domain's, asserts a handshake hold asynchronously; the hold's own dqe_reset_sync releases it"
 
 [[crossing]]
 scheme = "reset"
