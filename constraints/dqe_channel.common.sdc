@@ -38,8 +38,12 @@ set data_inputs [get_ports {rl0_* rl1_* req_valid req_slot* req_queue* req_page*
                             req_frag* ret0_grant_* ret1_grant_* scan_en scan_in*
                             core_rst_n phy_rst_n}]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+# A timing view for the top is written without them (timing_view set), since
+# the top's own cells then drive the pins and every arc would count them twice.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+}
 
 # The top's wire to its first buffer and that buffer's pin
 set_load 10 [all_outputs]

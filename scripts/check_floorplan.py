@@ -436,6 +436,9 @@ def check_capture(settings, placed, masters, netlist, lane_groups, faults, notes
         for other, component in placed["components"].items():
             if other in group["members"] or component["place"] is None:
                 continue
+            # Fill closes the rows of a routed layout, fence rows too
+            if component["master"].startswith(("FILLER", "DECAP")):
+                continue
             _, x, y, _ = component["place"]
             if box[0] <= x < box[2] and box[1] <= y < box[3]:
                 faults.append(f"capture: {other} stands in fence {name}")
@@ -454,6 +457,7 @@ def check_scan(settings, placed, netlist, faults, notes):
     scan_flops = {name for name, component in placed["components"].items()
                   if component["master"].startswith("SDF")}
     stitched = set()
+    sync_first = settings.get("SCAN_SYNC_FIRST", "").split()
     if not clocks:
         faults.append("scan: SCAN_CHAIN_CLOCKS is empty")
     for chain, clock in enumerate(clocks):
@@ -488,7 +492,8 @@ def check_scan(settings, placed, netlist, faults, notes):
         if domains != {clock}:
             faults.append(f"scan: chain {chain} holds flops of {sorted(map(str, domains))}, planned {clock}")
         for position, flop in (("starts", members[0]), ("ends", members[-1])):
-            if netlist.is_first_stage(flop):
+            named = any(fnmatch.fnmatchcase(flop.replace("\\", ""), pattern) for pattern in sync_first)
+            if named or netlist.is_first_stage(flop):
                 faults.append(f"scan: chain {chain} {position} on synchronizer first stage {flop}")
         notes.append(f"scan chain {chain}: {len(members)} flops on {clock}")
     if scan_flops - stitched:

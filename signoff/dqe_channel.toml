@@ -73,13 +73,13 @@ from   = ["u_queue*.wr_gray*", "u_queue*.rd_gray*", "u_return*.wr_gray*", "u_ret
           "u_queue*.u_wr_handshake.state*", "u_queue*.u_rd_handshake.state*",
           "u_return*.u_wr_handshake.state*", "u_return*.u_rd_handshake.state*",
           "u_cmd_issue.issued_gray*", "u_capture*.credit_gray*", "u_capture*.capture_refresh_busy*",
-          "u_capture*.discard*", "u_reset_ctrl.core_go*", "u_reset_ctrl.rd_ready*",
+          "u_capture*.discard*", "u_reset_ctrl.core_go*", "u_capture*.rd_ready",
           "u_reset_ctrl.u_core_reset.stage2*"]
 reason = "Gray-coded pointers and counts, handshake states and one-bit flags, each into a two-flop dqe_sync"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_queue*.storage*", "u_return*.storage*"]
+from   = ["u_queue*.g_entry[*].stored*", "u_return*.storage*"]
 reason = "FIFO words, read only from entries that the synchronized write pointer shows written"
 
 [[crossing]]

@@ -78,3 +78,41 @@ export SCAN_IN            = scan_in
 export SCAN_OUT           = scan_out
 export SCAN_CHAIN_CLOCKS  = core_clk core_clk phy_clk rd_clk0 rd_clk1
 export SCAN_ENABLE_FANOUT = 64
+
+# ------------------------------------------------------------------------------
+# Corners after placement
+# ------------------------------------------------------------------------------
+
+# flow/flow.mk sets CORNERS = slow fast for the clock tree and later stages,
+# so that hold is repaired at FF while placement stays at SS alone.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/clock_trees.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+
+# Each lane's capture rows hang on a spine buffer and one driver a row
+export LANE_SPINE_CELL = BUFx12f_ASAP7_75t_R
+export LANE_ROW_CELL   = BUFx6f_ASAP7_75t_R
+
+# Port budgets count from the built tree, so repair waits for POST_CTS_TCL,
+# which reads the constraints again. The flow has unset SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CHANNEL_SDC_FILE       = $(ROOT_DIR)/constraints/dqe_channel.func.sdc
+
+# Flat timing at the top reads the partition's hold a few ps worse than the
+# partition alone, so repair keeps hold 15 ps clear.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 15
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/pre_global_route.tcl
+export ROUTE_LAYER_ADJUSTMENT = 0.15
+export SKIP_REPORT_METRICS    = 1

@@ -1,14 +1,25 @@
 # ==============================================================================
-# report_placed.tcl : timing, size and threshold mix after placement
+# report_placed.tcl : timing, size and threshold mix of a saved stage
 # ==============================================================================
 
 foreach lib $::env(REPORT_LIBS) {
     read_liberty $lib
 }
 read_db $::env(REPORT_DB)
+
+# A routed stage is timed on its extracted wires, against its tree
+set routed [expr {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""}]
+if {$routed} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(REPORT_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(REPORT_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 set report [open $::env(REPORT_FILE) w]
 
@@ -29,6 +40,18 @@ foreach group [concat $clocks {{path delay} asynchronous}] {
     puts $report [format "  %-12s %8.1f" $group [expr {[[lindex $paths 0] slack] * 1e12}]]
 }
 puts $report [format "  %-12s %8.1f" tns [total_negative_slack -max]]
+
+if {$routed} {
+    puts $report "\nWorst slack by clock (ps, hold)"
+    foreach group [concat $clocks {{path delay} asynchronous}] {
+        set paths [find_timing_paths -path_delay min -path_group $group -group_path_count 1]
+        if {[llength $paths] == 0} {
+            puts $report [format "  %-12s no path" $group]
+            continue
+        }
+        puts $report [format "  %-12s %8.1f" $group [expr {[[lindex $paths 0] slack] * 1e12}]]
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Size and threshold mix

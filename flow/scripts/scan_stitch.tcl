@@ -82,6 +82,22 @@ proc drives_port {net} {
     return 0
 }
 
+# A first stage by its structure, or by name where the netlist can't show it
+# (SCAN_SYNC_FIRST), as at the top, whose partitions are black boxes
+proc is_sync_first {inst} {
+    if {[is_first_stage $inst]} {
+        return 1
+    }
+    if {[info exists ::env(SCAN_SYNC_FIRST)]} {
+        foreach pattern $::env(SCAN_SYNC_FIRST) {
+            if {[string match $pattern [$inst getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 proc net_of {iterm name} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -143,12 +159,12 @@ foreach clock [lsort -unique $chain_clocks] {
         # on a synchronizer's first stage, so such a flop trades places with
         # the nearest other one.
         foreach end {0 end} {
-            if {![is_first_stage [lindex $members $end]]} {
+            if {![is_sync_first [lindex $members $end]]} {
                 continue
             }
             set inner {}
             foreach flop $members {
-                lappend inner [expr {![is_first_stage $flop]}]
+                lappend inner [expr {![is_sync_first $flop]}]
             }
             set inner [lsearch -all $inner 1]
             if {[llength $inner] == 0} {
