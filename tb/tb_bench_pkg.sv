@@ -439,6 +439,21 @@ package tb_bench_pkg;
             end
         endfunction
 
+        function bit lanes_idle();
+            foreach (lane[pc])
+                if (!lane[pc].idle())
+                    return 0;
+            return 1;
+        endfunction
+
+        function realtime last_channel_reset();
+            realtime latest = 0;
+            foreach (channel_reset_at[channel])
+                if (channel_reset_at[channel] > latest)
+                    latest = channel_reset_at[channel];
+            return latest;
+        endfunction
+
         // Events counted by a counter since its floor (reset or clear)
         function int count_since(input realtime times[$], input realtime floor);
             int count = 0;

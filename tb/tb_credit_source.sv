@@ -15,9 +15,13 @@ module tb_credit_source (
 
     import tb_bench_pkg::*;
 
-    bit     taken;
-    int     idle_cycles;
-    longint reset_cycles;
+    bit      taken;
+    int      idle_cycles;
+    longint  reset_cycles;
+    bit      first_rise;
+    bit      ready_held;
+    realtime ready_rise;
+    int      taken_since_rise;
 
     initial begin
         crd_valid    = 1'b0;
@@ -38,9 +42,12 @@ module tb_credit_source (
                 reset_cycles++;
                 if (reset_cycles > 2 && crd_ready !== 1'b0)
                     tb_fail("crd_ready is not low while core_rst_n is low");
+                first_rise = 1;
+                ready_held = 0;
             end else begin
                 if ($isunknown(crd_ready))
                     tb_fail("crd_ready is unknown after reset");
+                check_ready_held();
                 if (crd_valid && crd_ready === 1'b1) begin
                     book.accept(crd_queue, crd_page);
                     taken = 1;
@@ -48,6 +55,39 @@ module tb_credit_source (
             end
         end
     end
+
+    // -------------------------------------------------------------------------
+    // Ready after a core reset
+    // -------------------------------------------------------------------------
+
+    // After a core reset, crd_ready rises only once every partition has
+    // drained, which needs every command issued before the reset answered.
+    // The credit FIFO is then empty, so crd_ready may fall again only once
+    // the FIFO can be full, or for a channel reset that falls after the rise
+    // or just before it, within the time that the partition takes to lower
+    // stat_ready.
+    localparam int  FIFO_FILL    = 7;
+    localparam real RESET_NOTICE = 8.0;
+
+    function automatic void check_ready_held();
+        if (crd_ready === 1'b1) begin
+            if (first_rise && !ready_held) begin
+                ready_held       = 1;
+                ready_rise       = $realtime;
+                taken_since_rise = 0;
+                if (!book.lanes_idle())
+                    tb_fail("crd_ready rose after a core reset while a command issued before it was still unanswered");
+            end
+            if (ready_held && crd_valid)
+                taken_since_rise++;
+        end else if (ready_held) begin
+            if (taken_since_rise < FIFO_FILL && book.last_channel_reset() < ready_rise - RESET_NOTICE)
+                tb_fail($sformatf("crd_ready fell %0.1f ns after its first rise since the core reset, with %0d credits taken and no channel reset since %0.1f ns",
+                                  $realtime - ready_rise, taken_since_rise, book.last_channel_reset()));
+            ready_held = 0;
+            first_rise = 0;
+        end
+    endfunction
 
     // -------------------------------------------------------------------------
     // Next credit

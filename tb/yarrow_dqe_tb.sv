@@ -270,6 +270,18 @@ module yarrow_dqe_tb;
             book.core_reset();
     end
 
+    // cmd_clk stops while its channel is held in reset
+    for (genvar n = 0; n < 4; n++) begin : g_cmd_clock_watch
+        realtime reset_fall = 0;
+
+        always @(negedge phy_rst_n[n])
+            reset_fall = $realtime;
+
+        always @(posedge cmd_clk[n])
+            if (phy_rst_n[n] === 1'b0 && $realtime > reset_fall)
+                tb_fail($sformatf("ch%0d_cmd_clk rose while ch%0d_phy_rst_n was low", n, n));
+    end
+
     // -------------------------------------------------------------------------
     // Register port
     // -------------------------------------------------------------------------
@@ -1011,6 +1023,54 @@ module yarrow_dqe_tb;
             core_then_channel_reset(9, 17, 2);
         else
             core_then_channel_reset(9, 10, 1);
+
+        // Channel resets inside a core reset
+        channel_reset_in_core_reset(16);
+    endtask
+
+    // A short reset of late_rd_channel inside a long core reset, while the
+    // rd ends of its return FIFOs wait in READY, so that they restart with
+    // the channel reset kept (DR-19). Were discard to fall in the one cycle
+    // of RUN before such an end stops, the partition would show ready for a
+    // cycle, and crd_ready would rise and fall again. The core reset is
+    // released at a phase against rd_clk that steps across one rd_clk cycle
+    // over the rounds.
+    task automatic channel_reset_in_core_reset(input int rounds);
+        int      channel = late_rd_channel;
+        realtime rise;
+        int      cycles;
+
+        configure_lanes(0.0, 10.0, 0, 1, 6, 16);
+        book.ready_mode = READY_HIGH;
+        for (int round = 0; round < rounds; round++) begin
+            wait_all_returned();
+            @(negedge core_clk);
+            #(test_random.real_range(0.05, 0.4));
+            core_rst_n = 1'b0;
+            @(negedge core_clk);
+            #0.1;
+            hold_credits(2);
+            repeat (16)
+                @(posedge core_clk);
+
+            #(test_random.real_range(0.05, 0.4));
+            phy_rst_n[channel] = 1'b0;
+            book.lane[2 * channel].initial_wait = 0;
+            book.lane[2 * channel + 1].initial_wait = 0;
+            #3.0;
+            @(posedge phy_clk[channel]);
+            #(1.25 - 0.08);
+            phy_rst_n[channel] = 1'b1;
+            repeat (8)
+                @(posedge core_clk);
+
+            @(posedge rd_clk[2 * channel]);
+            #(0.01 + 1.25 * real'(round) / real'(rounds));
+            core_rst_n = 1'b1;
+            wait_first_credit(rise, cycles);
+            wait_pages_left(book.pages_left + 2);
+        end
+        wait_drained();
     endtask
 
     // Core resets in traffic whose words come back with no read latency. The
