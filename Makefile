@@ -11,6 +11,8 @@ SIGNOFF ?= signoff
 -include flow/flow.mk
 -include flow/yarrow_dqe/top.mk
 -include model/murphi/model.mk
+-include flow/measure.mk
+-include flow/netsim.mk
 
 LEVELS := dqe_channel yarrow_dqe
 
@@ -30,7 +32,7 @@ lock:
 
 bench:
 	@for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --only lock,design,bench \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,coverage \
 	        --out $(BUILD)/signoff/ci/$$level || exit 1; \
 	done
 
@@ -47,8 +49,18 @@ clean:
 # Unit test
 # ------------------------------------------------------------------------------
 
+# The request-window test must also fail when told that the window is a
+# cycle shorter than the specification's.
 unit:
 	bash tests/unit/run_req_queue.sh
+	sh tests/unit/run_reset_window.sh
+	@if sh tests/unit/run_reset_window.sh +window_cycles=3 > $(BUILD)/unit/window_3.log 2>&1; then \
+	    echo "the request-window test passed a window of 3 cycles"; exit 1; \
+	elif grep -q "^FAIL requests taken up to edge 4, limit 3" $(BUILD)/unit/window_3.log; then \
+	    echo "the request-window test rejects a window of 3 cycles"; \
+	else \
+	    tail -5 $(BUILD)/unit/window_3.log; exit 1; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Landing checks
@@ -59,7 +71,7 @@ unit:
 top-early-ci: channel-abstract
 	$(MAKE) --no-print-directory top-early
 
-CI_STEPS := lock bench mutants unit channel-ci top-early-ci
+CI_STEPS := lock bench mutants unit channel-ci measure-selftest netsim-selftest top-early-ci
 
 ci:
 	@passed=0; failed=0; \
