@@ -16,12 +16,13 @@ SIGNOFF ?= signoff
 
 LEVELS := dqe_channel yarrow_dqe
 
-.PHONY: help ci lock bench mutants unit top-early-ci clean
+.PHONY: help ci lock bench mutants unit top-early-ci clean signoff signoff-channel signoff-top
 
 help:
 	@echo "make ci          checks run on every landing"
 	@echo "make bench       bench of both levels on the RTL"
 	@echo "make model       Murphi models of the protocol (outside CI)"
+	@echo "make signoff     both levels to GDS, the sign-off command and own checks"
 
 # ------------------------------------------------------------------------------
 # Function
@@ -76,6 +77,34 @@ CI_STEPS := lock bench mutants unit channel-ci measure-selftest netsim-selftest 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "=== $$step failed"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Each level is built to its GDS and judged whole, the partition first, since
+# the top reads its views and its verdict. The own measurements read the
+# extracted netlists that the sign-off runs leave under build/signoff.
+SIGNOFF_STEPS := signoff-channel signoff-top measure netsim
+
+signoff-channel: channel-final channel-views
+	$(SIGNOFF) run signoff/dqe_channel.toml -j $(THREADS)
+
+signoff-top: top-final
+	$(SIGNOFF) run signoff/yarrow_dqe.toml -j $(THREADS)
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); \

@@ -1,0 +1,16 @@
+name,figure,value
+dqe_channel,bench_page_cycles,32
+dqe_channel,cell_area_um2,6425.36
+dqe_channel,core_area_um2,9544.07
+dqe_channel,die_area_um2,9978.2
+dqe_channel,excepted_endpoints,1544
+dqe_channel,exceptions,21
+dqe_channel,hold_slack_ns,0.010466
+dqe_channel,max_delays_ns,12.191
+dqe_channel,multicycles,-1
+dqe_channel,period_ns,0.941
+dqe_channel,power_mw,10.4544
+dqe_channel,setup_slack_ns,0.015358
+dqe_channel,synth_cells,25490
+dqe_channel,timed_endpoints,42596
+dqe_channel,wire_length_um,189827
