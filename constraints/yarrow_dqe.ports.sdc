@@ -53,8 +53,10 @@ foreach n $channels {
 
 # The partition's timing view checks its reset pins against its clocks, so
 # each reset also starts on its clock at no delay. The bound below then sets
-# the check, and the reset synchronizers take the release.
-set_input_delay {*}$outside 0 [get_ports core_rst_n]
+# the check, and the reset synchronizers take the release. core_rst_n starts
+# at the clock's source rather than at the registers' mean arrival, because
+# the bound ignores clock latency but would still count that arrival.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 foreach n $channels {
     set_input_delay -clock ch${n}_phy_clk 0 [get_ports ch${n}_phy_rst_n]
 }

@@ -24,10 +24,12 @@ source [file join $constraints_dir yarrow_dqe.ports.sdc]
 # ------------------------------------------------------------------------------
 
 # No command leaves while the chains shift, so the links get the scan budget
-# against their forwarded clock's next edge. Data that changes up to 100 ps
-# ahead of the clock at the pins still holds, as in functional mode.
+# against their forwarded clock's next edge. Hold is checked on the launching
+# edge, where data that changes up to 100 ps ahead of the clock at the pins
+# still holds, as in functional mode. A minimum of -100 would ask the data to
+# stay 100 ps after that edge, which a link launched with its clock can't.
 foreach n $channels {
     set cmd_link [get_ports ch${n}_cmd_link*]
     set_output_delay -clock ch${n}_cmd_clk -max $scan_budget $cmd_link
-    set_output_delay -clock ch${n}_cmd_clk -min -100         $cmd_link
+    set_output_delay -clock ch${n}_cmd_clk -min 100          $cmd_link
 }

@@ -7,7 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/yarrow_dqe/synth/yarrow_dqe.v"
-def   = "build/yarrow_dqe/3_place.def"
+def   = "build/yarrow_dqe/6_final.def"
+gds   = "build/yarrow_dqe/results/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -31,6 +32,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "dqe_channel"
 lef  = "build/dqe_channel/abstract/dqe_channel.lef"
+gds  = "build/dqe_channel/results/6_final.gds"
 lib  = { slow = "build/dqe_channel/abstract/dqe_channel_slow.lib", typical = "build/dqe_channel/abstract/dqe_channel_typical.lib", fast = "build/dqe_channel/abstract/dqe_channel_fast.lib" }
 
 # ------------------------------------------------------------------------------
@@ -101,4 +103,4 @@ input_ns = [0.30, 0.95]
 [[timing.port]]
 name      = ["ch*_cmd_link*"]
 modes     = ["scan"]
-output_ns = [-0.10, 2.5]
+output_ns = [0.10, 2.5]

@@ -25,13 +25,28 @@ export NUM_CORES   ?= 4
 # Macros: the hardened partition and the SRAM
 # ------------------------------------------------------------------------------
 
-export PARTITION_LEF ?= $(ROOT_DIR)/build/dqe_channel/abstract/dqe_channel.lef
-export PARTITION_LIB ?= $(ROOT_DIR)/build/dqe_channel/abstract/dqe_channel_slow.lib
-export SRAM_LEF      := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
-export SRAM_LIB      := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+export PARTITION_LEF      ?= $(ROOT_DIR)/build/dqe_channel/abstract/dqe_channel.lef
+export PARTITION_LIB      ?= $(ROOT_DIR)/build/dqe_channel/abstract/dqe_channel_slow.lib
+export PARTITION_FAST_LIB ?= $(ROOT_DIR)/build/dqe_channel/abstract/dqe_channel_fast.lib
+export PARTITION_GDS      ?= $(ROOT_DIR)/build/dqe_channel/results/6_final.gds
+export SRAM_LEF           := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+export SRAM_LIB           := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(wildcard $(PARTITION_LIB))
+
+# The platform has no layout of the SRAM, so its cells stay empty in the GDS.
+# So does the partition's until its routed GDS exists.
+export ADDITIONAL_GDS  = $(wildcard $(PARTITION_GDS))
+export GDS_ALLOW_EMPTY = fakeram_256x64$(if $(wildcard $(PARTITION_GDS)),,|dqe_channel)
+
+# ------------------------------------------------------------------------------
+# Corners: setup at SS, hold at SS and FF
+# ------------------------------------------------------------------------------
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(wildcard $(PARTITION_LIB))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(wildcard $(PARTITION_FAST_LIB))
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -79,3 +94,27 @@ export SCAN_ENABLE_FANOUT = 24
 
 # Inputs without a delay: none, the resets start on their clocks too
 export ASYNC_INPUTS =
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The trunk is built by hand and the tree builder grows the leaf trees below
+# its taps. Timing is repaired after the taps are balanced and the port
+# budgets are set again from the built tree.
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_PARTITION_LEAD   = 45
+export CLOCK_SDC_FILE         = $(ROOT_DIR)/constraints/yarrow_dqe.func.sdc
+
+# Routing took 50 to 70 ps from the arbiter's paths in the first routed run.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN  = 10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# The kit has no antenna rules.
+export SKIP_ANTENNA_REPAIR = 1

@@ -95,10 +95,15 @@ set notch_x [snap_up [expr {[lindex $group_x 1] + $group_width + $slot_width + $
 set sram_lift 4.32
 set sram_y    [snap_up [expr {$notch_y + $sram_lift}] $y_step]
 
+# The two rows of a group stand one y step apart. Abutted, a pin at the top of
+# a lower SRAM lies too close to the obstruction of the one above.
+set sram_gap $y_step
+set sram_pitch [um [expr {$sram_height + $sram_gap}]]
+
 # Above the SRAMs: slot table, egress control and the register port, whose
 # pins stand on the notch's vertical edge.
 set top_strip  21.6
-set die_height [snap_up [expr {$sram_y + 2 * $sram_height + $top_strip + $margin}] $y_step]
+set die_height [snap_up [expr {$sram_y + $sram_pitch + $sram_height + $top_strip + $margin}] $y_step]
 
 # ------------------------------------------------------------------------------
 # SRAM places
@@ -112,7 +117,7 @@ foreach bank {0 1 2 3 4 5 6 7} {
     set row    [expr {($bank % 4) / 2}]
     dict set pair_origin $bank [list \
         [um [expr {[lindex $group_x $group] + $column * $pair_width}]] \
-        [um [expr {$sram_y + $row * $sram_height}]]]
+        [um [expr {$sram_y + $row * $sram_pitch}]]]
 }
 
 # Half 0 stands left of the channel, mirrored so that its pins face right.

@@ -18,6 +18,12 @@ set ::pin_edges [dict create \
 # Pin shapes reach this far into the die from its edge
 set ::pin_depth 0.2
 
+# The router takes the notch for a wide obstruction, so a pin that touches
+# one of its edges shorts to it and breaks the end-of-line spacing (344
+# markers on 172 pins in a trial route). Pins on the notch's edges stand two
+# M4 pitches inside the edge, clear of the 72 nm kept from wide metal.
+set ::pin_inset [dict create bottom 0 left 0 notch_bottom 0.096 notch_side 0.096]
+
 # Track indexes taken, by edge and layer, so that no two pins come closer than
 # two tracks.
 set ::pin_tracks {}
@@ -69,7 +75,7 @@ proc put_pin {port edge layer_name position} {
     dict lappend ::pin_tracks $key $index
 
     set along [expr {($origin + $index * $step) / double($dbu)}]
-    set across [expr {$fixed + $inward * $::pin_depth / 2.0}]
+    set across [expr {$fixed + $inward * ([dict get $::pin_inset $edge] + $::pin_depth / 2.0)}]
     set width [expr {[$layer getWidth] / double($dbu)}]
     if {$axis eq "x"} {
         place_pin -pin_name $port -layer $layer_name -location [list $along $across] \

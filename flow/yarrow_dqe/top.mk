@@ -1,5 +1,5 @@
 # ==============================================================================
-# top.mk : top-level synthesis, floorplan and placement
+# top.mk : top-level synthesis, layout, views and checks
 # ==============================================================================
 
 BUILD   ?= build
@@ -18,8 +18,10 @@ TOP_PLACE_SCRIPTS     := $(addprefix flow/yarrow_dqe/,link_nets.tcl place_repair
                          $(addprefix flow/scripts/,scan_stitch.tcl clock_trace.tcl check_placed.tcl \
                                                    constraint_checks.tcl)
 
-# The partition's views, as its own flow writes them
-PARTITION_DIR ?= $(BUILD)/dqe_channel/abstract
+# The partition's views, as its own flow writes them. The absolute path keeps
+# the partition's make rules out of the top's builds, so that a top build
+# takes the views as they stand and never rebuilds the partition.
+PARTITION_DIR ?= $(abspath $(BUILD)/dqe_channel/abstract)
 PARTITION_LEF ?= $(PARTITION_DIR)/dqe_channel.lef
 PARTITION_LIB ?= $(PARTITION_DIR)/dqe_channel_slow.lib
 SRAM_LIB      := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
@@ -29,7 +31,8 @@ TOP_SOURCES := $(sort $(wildcard rtl/common/*.sv rtl/channel/*_pkg.sv rtl/top/*.
                rtl/channel/dqe_channel.sv
 TOP_RTL     := $(filter %_pkg.sv,$(TOP_SOURCES)) $(filter-out %_pkg.sv,$(TOP_SOURCES))
 
-.PHONY: top-synth top-constraints top-floorplan top-place top-early
+.PHONY: top-synth top-constraints top-floorplan top-place top-early top-cts top-route top-final \
+        top-iter top-clocks top-picture top-route-picture
 
 # ------------------------------------------------------------------------------
 # Synthesis: the top's own logic, the partitions as black boxes
@@ -122,6 +125,61 @@ $(TOP_DIR)/reports/3_place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/yarrow_dq
 	@sed -n '/^Worst slack/,/^$$/p' $@
 
 # ------------------------------------------------------------------------------
+# Clock tree, routing and final stage
+# ------------------------------------------------------------------------------
+
+# Each stage starts again from the database that the stage before saved, so
+# that a stage can be rerun alone while the ones before stand. A stage before
+# is built only when its database is missing.
+saved_stage = $(if $(wildcard $(TOP_RESULTS)/$(1).odb),,$(2))
+
+top-cts: $(call saved_stage,3_place,top-place)
+	$(TOP_ORFS) do-cts > $(TOP_DIR)/logs/orfs_cts.log 2>&1 \
+	    || { grep -h "ERROR\|Error" $(TOP_DIR)/logs/orfs_cts.log | tail -20; exit 1; }
+	@grep -A12 "groups after" $(TOP_DIR)/logs/4_1_cts.log | head -14
+
+top-route: $(call saved_stage,4_cts,top-cts)
+	$(TOP_ORFS) do-route > $(TOP_DIR)/logs/orfs_route.log 2>&1 \
+	    || { grep -h "ERROR\|Error" $(TOP_DIR)/logs/orfs_route.log | tail -20; exit 1; }
+
+top-final: $(call saved_stage,5_route,top-route)
+	$(TOP_ORFS) do-finish > $(TOP_DIR)/logs/orfs_final.log 2>&1 \
+	    || { grep -h "ERROR\|Error" $(TOP_DIR)/logs/orfs_final.log | tail -20; exit 1; }
+	$(TOP_ORFS) do-gds > $(TOP_DIR)/logs/orfs_gds.log 2>&1 \
+	    || { grep -h "ERROR\|Error" $(TOP_DIR)/logs/orfs_gds.log | tail -20; exit 1; }
+	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_DIR)/
+
+# Clock report of a stage at the slow and the fast corner
+TOP_CLOCK_STAGE ?= 4_cts
+TOP_FAST_LIBS    = $(subst _SS_,_FF_,$(KIT_SLOW_LIBS))
+
+$(TOP_DIR)/reports/clocks_%_slow.rpt $(TOP_DIR)/reports/clocks_%_fast.rpt: \
+        $(TOP_RESULTS)/%.odb flow/yarrow_dqe/report_clocks.tcl flow/yarrow_dqe/clock_common.tcl
+	@for corner in slow fast; do \
+	    libs='$(KIT_SLOW_LIBS) $(SRAM_LIB) $(abspath $(PARTITION_LIB))'; \
+	    partition_lib=$(abspath $(PARTITION_LIB)); \
+	    if [ $$corner = fast ]; then \
+	        libs='$(TOP_FAST_LIBS) $(SRAM_LIB) $(abspath $(PARTITION_DIR))/dqe_channel_fast.lib'; \
+	        partition_lib=$(abspath $(PARTITION_DIR))/dqe_channel_fast.lib; \
+	    fi; \
+	    REPORT_DB=$< REPORT_SDC=constraints/yarrow_dqe.func.sdc REPORT_LIBS="$$libs" \
+	    REPORT_PARTITION_LIB=$$partition_lib \
+	    REPORT_SPEF=$(if $(filter 6_final,$*),$(abspath $(TOP_RESULTS))/6_final.spef) \
+	    REPORT_FILE=$(TOP_DIR)/reports/clocks_$*_$$corner.rpt \
+	    $(LAYOUT) flow/yarrow_dqe/report_clocks.tcl > $(TOP_DIR)/logs/clocks_$*_$$corner.log 2>&1 \
+	        || { tail -20 $(TOP_DIR)/logs/clocks_$*_$$corner.log; exit 1; }; \
+	done
+
+top-clocks: $(TOP_DIR)/reports/clocks_$(TOP_CLOCK_STAGE)_slow.rpt
+	@cat $(TOP_DIR)/reports/clocks_$(TOP_CLOCK_STAGE)_slow.rpt $(TOP_DIR)/reports/clocks_$(TOP_CLOCK_STAGE)_fast.rpt
+
+# Sign-off checks that judge a layout, in a folder of their own
+TOP_ITER_OUT ?= $(BUILD)/signoff/top-iter
+
+top-iter:
+	$(SIGNOFF) run $(TOP_SIGNOFF) -j 4 --only slack,electrical,clocks,routing --out $(TOP_ITER_OUT)
+
+# ------------------------------------------------------------------------------
 # Early sign-off: the placed DEF, or else the synthesized netlist
 # ------------------------------------------------------------------------------
 
@@ -135,8 +193,16 @@ top-early: $(TOP_EARLY_INPUT)
 # Layout picture
 # ------------------------------------------------------------------------------
 
+TOP_PICTURE_LEFS = $(KIT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PARTITION_LEF)
+
 top-picture: $(TOP_DIR)/3_place.def flow/scripts/picture.tcl
-	PICTURE_LEFS='$(KIT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PARTITION_LEF)' \
+	PICTURE_LEFS='$(TOP_PICTURE_LEFS)' \
 	PICTURE_DEF=$< PICTURE_FILE=$(TOP_DIR)/yarrow_dqe_place.png PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit flow/scripts/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
+
+top-route-picture: $(TOP_DIR)/6_final.def flow/scripts/picture.tcl
+	PICTURE_LEFS='$(TOP_PICTURE_LEFS)' PICTURE_WIRES=1 \
+	PICTURE_DEF=$< PICTURE_FILE=$(TOP_DIR)/yarrow_dqe_route.png PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/scripts/picture.tcl > $(TOP_DIR)/logs/picture_route.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/picture_route.log; exit 1; }

@@ -1,0 +1,186 @@
+========================================================
+Runs top-route-1 to top-route-3: top level to routed GDS
+========================================================
+
+1. Purpose
+==========
+
+The top level was taken from the placed database through the core_clk tree,
+global and detailed routing and the final stage to a merged GDS
+(``make top-cts``, ``top-route`` and ``top-final``), on the routed
+partition's views and GDS, to judge it against the sign-off targets: setup at
+SS with 5% OCV, hold at SS and FF, core_clk insertion of at most 595 ps and
+skew of at most 100 ps across the hierarchy, clean routing and at most 35%
+SLVT. Each layout was judged with the sign-off's slack, electrical, clocks
+and routing checks.
+
+2. Clock tree
+=============
+
+The trunk is built before the tree builder runs. Eleven buffers lead from
+the core_clk pin on the notch's vertical edge down into the bend, where the
+trunk splits into nine branches: two buffers and a tap buffer to each
+partition's core_clk pin, four and a tap buffer to each SRAM group and to the
+scheduler, egress and register taps. Below each top tap, separate roots drive
+the registers, the clock gates and the ``crd_``, ``reg_`` or ``egr_`` port
+registers. The tree builder grows the trees under these roots and under every
+clock gate. Clock gates with more than 48 registers, or with registers more
+than 60 um apart, are copied first, so that no gated branch grows deep.
+
+After the tree is built, each SRAM clock pin gets a leaf buffer of its own on
+its group's register tree. The branch ends are then padded to match among
+the partition taps and among the top taps, and every root, clock gate and
+SRAM leaf is padded until the mean arrival of its sinks meets the latest.
+The partitions count their timing view's own insertion (188.9 ps at SS) and
+are aimed 45 ps ahead of the top's registers, because the arbiter's paths
+from their request registers are the top's longest.
+
+3. Failing paths and diagnosis
+==============================
+
+3.1 Routing
+-----------
+
+In the first run the router left 352 markers. 344 were the notch pins
+again: the router takes the notch for a wide obstruction, and each pin on its
+edges shorted to it and broke the end-of-line rule::
+
+    violation type: Short
+        srcs: net:core_clk obstruction:
+        bbox = (229.8240, 118.7600) - (229.8240, 118.8640) on Layer M4
+
+The other 8 lay where the two SRAMs of a pair abutted, between the top pin
+of the lower SRAM and the obstruction of the upper one. Sign-off failed these
+8 (``rules/Metal_Spacing/M4``) and did not see the notch markers.
+
+3.2 Setup
+---------
+
+Every failing setup endpoint is a grant register of the write arbiter, and
+the worst paths start at ``u_channel3``'s request registers, 304 ps after its
+core_clk pin. About 800 ps of the arbiter's two passes follow::
+
+    Startpoint: u_channel3/ret1_req_id[11]
+    Endpoint:   u_write_xbar.lane_grant_id[6]$_SDFF_PP0_/D
+    setup/func/SS: -25.95 ps; 64 of 20556 endpoints miss   (top-route-2)
+
+In top-route-2 the paths into the partitions kept 103 ps or more, and the
+paths from the partitions' write registers to the banks 44 ps or more.
+
+3.3 Clock tree
+--------------
+
+The first trees left two faults that the clock report showed:
+
+- Hung on a shared register leaf, four SRAMs loaded a BUFx2 with 114 fF. The
+  slew at their clock pins reached 890 ps, and their clock arrived 150 to
+  350 ps after the registers'.
+- A gated branch was not balanced against the free registers of its tap. An
+  egress gate clocks a whole 256-bit beat across the left arm, and its tree
+  alone took 213 ps, so the free registers of that tap came 150 ps early.
+
+3.4 Constraints
+---------------
+
+After the tree, the reset bound from core_rst_n counted the registers' mean
+clock arrival (629 ps) into the data path, and crd_ready missed by 364 ps.
+In the scan mode, the output hold failed by 106 ps on every command link
+bit, because the constraint asked the data to stay 100 ps after the edge
+that launches it together with the forwarded clock.
+
+4. Fixes
+========
+
+The fixes of each run are listed below.
+
+==============  ==============================================================
+Run             Changes
+==============  ==============================================================
+top-route-1     Trunk of 11 buffers and branches as in Section 2, but four
+                buffers to the partitions; gates with more than 48 registers
+                copied; SRAM leaf buffers of their own; every root, gate and
+                SRAM leaf padded to the latest group; core_rst_n delayed from
+                the clock's source
+top-route-2     Notch pins two M4 pitches inside the edge; the SRAMs of a
+                group one 2.16 um step apart (die 228.96 um tall); SRAM leaves
+                driven from their group's root; gates also copied where their
+                registers span over 60 um; shorter partition branches and the
+                partitions 45 ps ahead; setup margin of 20 ps in the repairs;
+                pad names without escapes, which had stopped the sign-off's
+                SPEF reader
+top-route-3     A pad that overshoots stays if it leaves its group nearer the
+                target; scan-mode command link minimum output delay of
+                +100 ps, as in the functional mode
+==============  ==============================================================
+
+5. Results
+==========
+
+The figures of the runs are listed below. Slacks are the final stage's own
+report at SS with extracted parasitics, and the sign-off's where marked
+(``make top-iter``).
+
+==========================  ================  ================  ================
+Figure                      top-route-1       top-route-2       top-route-3
+==========================  ================  ================  ================
+Setup WNS, core_clk         -63.7 ps          -25.1 ps          -46.3 ps
+                                              (sign-off -26.0)  (sign-off -42.7)
+Setup TNS                   -3,843 ps         -963 ps           -2,130 ps
+                                              (sign-off -1,075) (sign-off -2,134)
+Failing setup endpoints     not kept          64 (sign-off)     80 (sign-off)
+Setup at global route       -84.6 ps          -53.2 ps          -79.8 ps
+Hold, SS and FF, func       met               met (sign-off)    met (sign-off)
+Hold, scan                  not run           -106 ps (links)   met (sign-off)
+Worst hold, sign-off        not run           -106 ps           +5.0 ps
+Sign-off clocks             not run           pass              pass
+Router markers              352               0                 0
+Sign-off routing            fail (8)          pass              pass
+Global route overflow       none left         none left         none left
+Top's own cells             49,954            51,686            52,758
+Hold buffers                not counted       6,070             6,119
+SLVT share                  28.1%             24.9%             27.1%
+Design area with macros     57,778 um2        58,210 um2        58,291 um2
+==========================  ================  ================  ================
+
+Global routing ended each run with edges over the adjusted capacity (112 in
+top-route-3) that all had free tracks, and detailed routing closed them.
+
+The clock figures of top-route-3, from ``make top-clocks`` on the final
+database with its parasitics, are listed below.
+
+==================================  ==================  ======================
+Figure                              Target              top-route-3, SS (FF)
+==================================  ==================  ======================
+Tap spread, partitions              10 ps               9.7 ps (7.0 ps)
+Tap spread, top                     10 ps               13.5 ps (7.1 ps)
+Insertion, latest register or SRAM  595 ps              610.7 ps, one SRAM;
+                                                        579.2 ps registers
+Spread of group means and SRAMs     100 ps              89.7 ps (57.3 ps),
+                                                        partitions at their
+                                                        mean
+Port registers against the mean     20 ps               -4.7 to +12.4 ps
+                                                        (-4.3 to +9.4 ps)
+phy_clk, rd_clk, cmd_clk insertion  350, 150, 350 ps    95.0, 113.4, 137.9 ps
+==================================  ==================  ======================
+
+6. Not checked or still open
+============================
+
+- Setup misses on the arbiter's paths from ``u_channel3``: by 26 ps in
+  top-route-2 and by 46 ps in top-route-3, whose clock differs from it by a
+  few picoseconds of padding. The repairs reach the path's edge and no
+  further. A larger lead of the partitions would close it, but widen the skew
+  across the hierarchy. No repair stage on the routed database was written.
+- The skew across the hierarchy counts the partitions at their view's mean.
+  Their own spread of about 34 ps comes on top, so the 100 ps limit is not
+  shown to hold. One SRAM leaf arrives 31 ps after its group on routed wires,
+  which puts its insertion at 610.7 ps, over the 595 ps limit, and the top
+  taps are 13.5 ps apart at SS.
+- Sign-off's electrical check fails ``port_buffers`` on the 872 ports that
+  are wired straight to partition pins, as the floorplan intends. This needs
+  a decision rather than a layout change.
+- About 6,000 hold buffers sit mostly on scan-in pins, because the chains
+  were stitched by place before the tree.
+- The pins on the notch's edges now stand 96 nm inside the die, so the queue
+  manager's wires must reach that far into the block.
+- Flat timing, IR drop, DRC, LVS and the whole sign-off were not run.
