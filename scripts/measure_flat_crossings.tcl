@@ -31,3 +31,10 @@ foreach phy_clock [get_clocks -quiet ch*_phy_clk] {
     set_false_path -hold -from $phy_clock -to [concat $core_clock $read_clocks]
     set_false_path -hold -from $read_clocks -to [concat $core_clock $phy_clock]
 }
+
+# The partition's functional constraints hold its scan_en pin low, and its
+# scan constraints hold it high, so its scan enable tree is timed in neither.
+# The top's own scan_en paths stay timed.
+if {$::env(MEASURE_MODE) eq "func"} {
+    set_case_analysis 0 [get_pins u_channel*/scan_en]
+}

@@ -270,15 +270,23 @@ module yarrow_dqe_tb;
             book.core_reset();
     end
 
-    // cmd_clk stops while its channel is held in reset
+    // cmd_clk stops while its channel is held in reset. A netlist that
+    // starts from random state holds its reset synchronizer and the clock
+    // gate's latch as they power up until the first phy_clk edges, so the
+    // check starts at the second rising edge.
     for (genvar n = 0; n < 4; n++) begin : g_cmd_clock_watch
         realtime reset_fall = 0;
+        int      phy_edges = 0;
 
         always @(negedge phy_rst_n[n])
             reset_fall = $realtime;
 
+        always @(posedge phy_clk[n])
+            if (phy_edges < 2)
+                phy_edges++;
+
         always @(posedge cmd_clk[n])
-            if (phy_rst_n[n] === 1'b0 && $realtime > reset_fall)
+            if (phy_rst_n[n] === 1'b0 && $realtime > reset_fall && phy_edges >= 2)
                 tb_fail($sformatf("ch%0d_cmd_clk rose while ch%0d_phy_rst_n was low", n, n));
     end
 
