@@ -26,6 +26,11 @@ Chip clock spine               Notch's vertical edge,     core_clk
 Egress block                   Left edge, far away        ``egr_``
 =============================  =========================  ====================
 
+The pins on the notch's edges stand 96 nm inside the die outline, so the
+queue manager's wires reach that far into the block. The router takes the
+notch for a wide obstruction, and a pin on the outline itself breaks the
+end-of-line spacing to it.
+
 The port budgets are given in Yarrow-DQE Specification, Section 7.1. The
 supplies are taken from the block's M7 straps, and the static drop limit of
 the block counts from them.

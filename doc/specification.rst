@@ -545,19 +545,31 @@ and by flat timing.
 8.1 Outline and regions
 -----------------------
 
-The outline is an L whose bounding box is about 520 x 230 um. The queue
-manager's notch, about 300 x 124 um, is cut from the upper right, which
-leaves 82,400 um² (the notch is 31% of the box). These sizes are first
-estimates from the planned cell counts and are replaced after the first
-synthesis. The regions are placed as listed below.
+The outline is an L. Its sizes follow from the synthesized partition at 58%
+starting utilization and from the SRAM groups in the bend, and are fixed at
+the RTL freeze (Section 14) as listed below.
+
+=============================  ==================================
+Outline                        Size
+=============================  ==================================
+Partition                      119.988 x 83.16 um (9,978 um²)
+Top, bounding box              496.368 x 228.96 um
+Queue manager's notch          266.544 x 114.48 um, from the upper
+                               right corner (26.9% of the box)
+Top, die area of the L         83,134 um²
+Channels between partitions    4 um
+=============================  ==================================
+
+The notch is a little under the plan's third of the box, because the
+partition's height and the SRAM groups in the left arm set the bend. The
+regions are placed as listed below.
 
 ========================  =====================================================
 Region                    Placement
 ========================  =====================================================
-Partitions                About 120 x 76 um each at 58% starting utilization,
+Partitions                120 x 83.16 um each at 58% starting utilization,
                           in a row along the bottom edge from ch0 on the left
-                          to ch3, channels of at most 10 um (4 x 120 + 3 x 10 =
-                          510 um)
+                          to ch3, channels of at most 10 um
 SRAMs                     Two groups of eight in the bend, in the lower part of
                           the left arm above ch0 and ch1 (banks 0 to 3 and
                           banks 4 to 7). Pairs face each other across a logic
@@ -714,7 +726,7 @@ the RTL. It holds the design once as dut, and tests the partitions where
 they stand. A controller model per channel returns every word as a function
 of page pointer, fragment and word, with a chosen read latency and
 refresh-busy pattern, so that every egress beat can be checked. Each run
-ends with BENCH PASS, and all runs together take less than 40 seconds. A run
+ends with BENCH PASS, and the runs of one level take about a minute. A run
 is chosen with the plusarg +test=NAME (random when none is given) and its
 seed with +seed=N (1 by default). The runs are listed below.
 
@@ -736,12 +748,19 @@ egress_ready   egr_ready toggled at random during pages. No beat is lost,
 core_reset     core_rst_n alone in mid-traffic, with FIFOs not empty, pointers
                wrapped and reads outstanding. No transfer while it is low, no
                stale word afterwards, a credit and a register access in the
-               first cycle after release.
+               first cycle after release. crd_ready rises only once every
+               command issued before the reset has returned, and then stays
+               high for seven credits.
 channel_reset  chN_phy_rst_n of each channel alone, in mid-fragment. Dropped
                fragments leave as zeros and are counted. The controller model
                sends its first credit pulse and its first word in the first
                cycle that Yarrow-DQE Interface and Register Map, Section 6.4
-               allows.
+               allows. chN_cmd_clk must not rise while chN_phy_rst_n is low.
+               Also a channel reset a few core cycles after a core reset, with
+               the channel's rd clocks leading its phy_clk so that its rd
+               domains leave reset a cycle after its phy domain, and sixteen
+               rounds of a short channel reset inside a long core reset whose
+               release steps across one rd_clk cycle.
 ecc            Single-bit errors in data and check bits, double-bit errors.
                Corrections, counters and the capture registers are read back.
 registers      Every register read and written, unmapped indices, a counter
@@ -899,4 +918,13 @@ Planned size                    23,000 instances per           sign-off
                                 partition, 18,000 at the top,
                                 16 SRAMs
 ==============================  =============================  ===============
+
+14. RTL freeze
+==============
+
+The RTL is frozen at commit ``0e913c9``, the last change to ``rtl/`` (the
+handshake hold of DR-21), together with the outline of Section 8.1. Both
+levels were taken from that RTL through routing, GDS and the whole sign-off.
+A later change to the RTL needs a reason from a report, a review finding or a
+failing test, which its commit message gives.
 

@@ -7,32 +7,63 @@ Yarrow-DQE Run Table
 
 Each run that decided something is listed below, with the stage it reached.
 Slacks are setup slacks at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
-and the clock uncertainties, on ideal clocks before the clock tree. Hold,
-overflow and DRC are not measured before global routing, which no run has
-reached yet. The record of each run is the file of its name in this folder.
+and the clock uncertainties: on ideal clocks up to placement, and from the
+sign-off's own extraction after routing, worst over both modes. Hold is the
+worst over SS and FF. The record of each run is the file named in the last
+column, in this folder.
 
-=================  ==========  =================  ==========  ====  ========  ===  ============
-Run                Stage       WNS (ps)           TNS (ps)    Hold  Overflow  DRC  Cell area
-=================  ==========  =================  ==========  ====  ========  ===  ============
-model-arbiter      model       n/a                n/a         n/a   n/a       n/a  n/a
-channel-synth      synthesis   n/a                n/a         n/a   n/a       n/a  4,741 um2
-channel-place-1    placement   core +83.8,        not kept    n/a   n/a       n/a  5,493 um2
-                               cmd_clk -24.4                                       (synthesis)
-channel-place-2    placement   core -41.4,        -2,983      n/a   n/a       n/a  6,961 um2
+=================  ==========  ================  ==========  =======  ========  ======  ============  ====================
+Run                Stage       WNS (ps)          TNS (ps)    Hold     Overflow  DRC     Cell area     Record
+                                                             (ps)                       (um2)
+=================  ==========  ================  ==========  =======  ========  ======  ============  ====================
+model-arbiter      model       n/a               n/a         n/a      n/a       n/a     n/a           model-arbiter.rst
+channel-synth      synthesis   n/a               n/a         n/a      n/a       n/a     4,741         channel-synth.rst
+channel-place-1    placement   core +83.8,       not kept    n/a      n/a       n/a     5,493         channel-place.rst
+                               cmd_clk -24.4
+channel-place-2    placement   core -41.4,       -2,983      n/a      n/a       n/a     6,961         channel-place.rst
                                cmd_clk -24.5
-channel-place-3    placement   core -14.9,        -1,680      n/a   n/a       n/a  5,776 um2
+channel-place-3    placement   core -14.9,       -1,680      n/a      n/a       n/a     5,776         channel-place.rst
                                cmd_clk -23.7
-top-place-1        placement   core -17.0,        -294        n/a   n/a       n/a  61,186 um2
-                               cmd_clk +4.9                                        with SRAMs
-top-place-2        placement   core -5.8,         -47         n/a   n/a       n/a  56,876 um2
-                               cmd_clk +6.2                                        with SRAMs
-function-1         bench,      n/a                n/a         n/a   n/a       n/a  n/a
+top-place-1        placement   core -17.0,       -294        n/a      n/a       n/a     61,186 with   top-place.rst
+                               cmd_clk +4.9                                             SRAMs
+top-place-2        placement   core -5.8,        -47         n/a      n/a       n/a     56,876 with   top-place.rst
+                               cmd_clk +6.2                                             SRAMs
+function-1         bench,      n/a               n/a         n/a      n/a       n/a     n/a           function.rst
                    mutants
-=================  ==========  =================  ==========  ====  ========  ===  ============
+channel-route-1    GDS         +17.2             0           +12.4    1 edge    0       6,448         channel-route.rst
+channel-route-2    GDS         +17.2             0           +12.1    0         0       not kept      channel-route.rst
+channel-route-3    GDS         +15.4             0           +10.5    0         0       6,460         channel-route.rst
+function-2         bench,      n/a               n/a         n/a      n/a       n/a     n/a           function.rst
+                   coverage,
+                   mutants
+signoff-channel-0  sign-off    +14.7             0           +11.1    n/a       failed  6,417         signoff-channel.rst
+                   (fail)                                                       (files)
+signoff-channel-1  sign-off    +15.4             0           +10.5    n/a       0       6,425         signoff-channel.rst
+                   (pass)
+top-route-1        GDS         -63.7             -3,843      met      none      352     57,778 with   top-route.rst
+                                                                      left      markers SRAMs
+top-route-2        GDS         -26.0             -1,075      -106     none      0       58,210 with   top-route.rst
+                                                             (scan)   left              SRAMs
+top-route-3        GDS         -42.7             -2,134      +5.0     none      0       58,291 with   top-route.rst
+                                                                      left              SRAMs
+signoff-top-0      sign-off    -42.7             -2,134      +5.0     n/a       see     58,291 with   signoff-top.rst
+                   (fail)                                                       record  SRAMs
+flat-1             flat        -43.1 (func)      -1,940      +0.2     n/a       n/a     n/a           signoff-top.rst
+                   timing
+=================  ==========  ================  ==========  =======  ========  ======  ============  ====================
 
 2. Sign-off figures
 ===================
 
-No whole sign-off run has been made, so ``runs/signoff.csv`` does not exist
-yet. The checks run so far are lock, design, bench and mutants at both
-levels, and the early run (``--early``) on each placed level.
+``runs/signoff.csv`` holds the main figures of the partition's whole run
+signoff-channel-1, written by ``signoff run signoff/dqe_channel.toml
+--record``. The top has no recorded row yet, since its whole run failed.
+Short excerpts of the sign-off's and the own scripts' reports are kept in
+``runs/reports/``.
+
+3. Pictures
+===========
+
+The pictures in ``runs/images/`` are written by ``make channel-picture``,
+``channel-route-picture``, ``top-picture`` and ``top-route-picture`` and
+reduced to 800 pixels wide for the repository.
