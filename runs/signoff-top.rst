@@ -1,0 +1,93 @@
+=======================================================
+Runs signoff-top-0 and flat-1: top level, whole and flat
+=======================================================
+
+1. Purpose
+==========
+
+The routed top of run top-route-3, with the four partitions of
+channel-route-3 and 16 SRAMs, was judged by the whole sign-off
+(``signoff run signoff/yarrow_dqe.toml``) in both modes, and by the project's
+own scripts on the extracted layout of both levels (``make measure netsim``):
+flat timing with each partition's parasitics, core_clk insertion and skew
+across the hierarchy, the lane windows at the top's pins, the link clocks,
+the floorplan, the cell mix, the scan shift through all 24 chains and the
+four-state reset simulation.
+
+2. Sign-off result
+==================
+
+The whole run (signoff-top-0) read a copy of the top-route-3 files, named by
+a copy of the configuration that differed only in ``[files]``, so that no
+layout run could change them while it ran. It fails. Its check lines are
+kept in ``runs/reports/signoff-top-0.txt``, and the failing items are listed
+below.
+
+===================  ===========================================================
+Check                Failing item
+===================  ===========================================================
+equiv, power, ir,    The extracted netlist cannot be read: the core_clk trunk
+rtl, structure,      script gives a buffer and its output net one name, which
+crossings            Verilog does not allow (``Cannot add cell
+                     `\clk_branch_ch0_0' because a signal with the same name
+                     was already created``)
+gatesim              The same for the routed netlist. The runs of the
+                     synthesized netlist failed in the testbench's new
+                     stopped-cmd_clk check at the first phy_clk edge after
+                     power-up
+parasitics           155 of 55,963 loaded nets without full parasitics at SS,
+                     TT and FF; those named are trunk nets that share their
+                     buffer's name
+electrical           ``port_buffers``: 872 link ports meet the partition pins
+                     with no buffer between
+slack                setup/func/SS: -42.7 ps, 80 of 20,556 endpoints, TNS
+                     -2.134 ns, all grant registers of the write arbiter fed
+                     from ``u_channel3``'s request outputs
+===================  ===========================================================
+
+Hold is met in both modes at SS, TT and FF (+5.0 ps). DRC, LVS, routing,
+grid, placement, macros, levels (the partition's passing run), clocks, sdc,
+constrained, exceptions, bench, coverage and mutants (27 of 30, 19 of 20)
+pass, 19 checks in all. The record check has no row of the top to compare,
+since the run was not made with ``--record``.
+
+3. Flat timing and the own checks
+=================================
+
+Flat timing reads the extracted netlists of both levels (the top's from
+signoff-top-0, the partition's from signoff-channel-1), each partition's
+parasitics with its instance path, the top's constraints of each mode and
+the partition's crossing bounds and scan-enable case analysis restated with
+the top's clock names. Its first run (flat-0) timed scan_en into the
+partitions' rd and phy domains, which the partition's functional constraints
+hold at 0, and gave -1,314.5 ps; the second (flat-1) holds the partitions'
+scan_en pins at 0 in the functional mode::
+
+    FAIL  flat setup func SS   WNS  -43.1 ps  TNS  -1939.6 ps  75 endpoints failing
+    PASS  flat hold func SS    WNS    0.2 ps
+    PASS  flat hold func FF    WNS    5.0 ps
+    PASS  flat setup scan SS   WNS 6719.6 ps
+    FAIL  core_clk insertion SS      626.4 ps, limit 595, 40617 flops and 16 macro pins
+    FAIL  core_clk skew hierarchy SS 109.0 ps, limit 100, arrivals 502.7 to 611.7
+    PASS  core_clk insertion FF      378.5 ps, limit 595
+    PASS  core_clk skew hierarchy FF  68.1 ps, limit 100
+
+The flat setup miss is the sign-off's arbiter path seen across the
+hierarchy. The insertion miss is one SRAM leaf, which arrives 31 ps after its
+group on routed wires. The skew across the hierarchy counts each partition's
+own spread of about 21 ps on top of the 89.7 ps between the means of the
+groups, which the top's tree balances. Every other line passes; they are
+kept in ``runs/reports/measure-top-route-3.txt``. The lane windows at the
+top's pins are +52.2 to +64.0 ps at SS and +31.5 to +37.4 ps at FF, the
+capture spread at most 3.1 ps and rd_clk insertion 93.3 ps. The scan shift
+simulation passes all 24 chains, and the four-state reset simulation leaves
+no control output unknown.
+
+4. Next fixes
+=============
+
+The trunk script must give nets names of their own, and every link port a
+buffer that the clock trees and lane windows see. The arbiter path needs more
+room: the partition taps lead the top's registers by 45 ps, and the paths
+into the partitions kept 103 ps or more in top-route-2. None of these needs a
+change of the frozen RTL.

@@ -9,54 +9,70 @@ the ASAP7 kit with core_clk at 1.0625 GHz, in two levels: the top
 `yarrow_dqe` and the channel partition `dqe_channel`, which is hardened once
 and placed four times.
 
-![Placed top level](runs/images/yarrow_dqe_place.png)
+![Routed top level](runs/images/yarrow_dqe_route.png)
 
-The picture shows the placed top level (run `top-place-2`): the L outline
+The picture shows the routed top level (run `top-route-3`): the L outline
 with the queue manager's notch at the upper right, the four channel
 partitions along the bottom edge and the two groups of eight SRAMs in the
-bend. `runs/images/dqe_channel_place.png` shows the placed partition.
+bend. `runs/images/dqe_channel_route.png` shows the routed partition.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model and
-constraints of both levels are complete, and both levels are placed on their
-designed floorplans at full size. Clock trees, routing, the GDS and the
-whole sign-off run are not done yet. Figures below come from commit
-`c6f0c28` unless a row says otherwise, and each names the run that
-made it (see `runs/runs.rst`).
+The design is **not signed off**. The partition `dqe_channel` is signed off:
+its whole sign-off run gives SIGNOFF PASS (run `signoff-channel-1`) and the
+project's own checks pass on it. The top `yarrow_dqe` is routed with a GDS,
+and its whole sign-off run (`signoff-top-0`) fails. Every miss stands in
+`signoff/pending` with its figure. The RTL is frozen at commit `0e913c9`
+(specification, Section 14).
+
+Partition figures come from commit `0f74cbe` (layout `channel-route-3`), top
+figures from commit `3225a05` (layout `top-route-3`), and bench figures from
+commit `2434813`. Each figure names the run that made it (`runs/runs.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained egress rate | at most 32 core cycles per page | 32.00 | bench, workload run |
-| Release after the last bank write | at most 8 cycles | 7 (reference model), RTL assertion holds in every bench run | model `release`, bench |
-| Partition setup at SS after placement, core_clk | WNS no worse than -47 ps | -14.9 ps | `channel-place-3` |
-| Partition setup at SS after placement, 800 MHz clocks | WNS no worse than -62 ps | -23.7 ps (cmd_clk) | `channel-place-3` |
-| Top setup at SS after placement, core_clk | WNS no worse than -47 ps | -5.8 ps | `top-place-2` |
-| Partition starting utilization | 58% | 58.0% at the start, 61% after placement | `channel-place-3` |
-| SLVT share of cells | at most 35% | 12.4% partition, 22.1% top | `channel-place-3`, `top-place-2` |
-| Partition size | 23,000 instances planned | 25,360 cells after synthesis (10% over; see `signoff/pending`) | `channel-synth` |
-| Top's own size | 18,000 instances planned | 26,653 cells after synthesis (48% over) | `top-place-2` |
-| core_clk insertion and skew, rd_clk, phy_clk and cmd_clk targets | see the specification | not measured (no clock tree yet) | |
-| Hold at SS and FF, both modes | met | not measured | |
-| Static IR drop | 1.2% top, 0.8% partition | not measured | |
-| DRC, LVS, antennas | clean | not measured | |
+| Sustained egress rate | at most 32 core cycles per page | 32 | bench workload, `signoff-channel-1` |
+| Release after the last bank write | at most 8 cycles | RTL assertion holds in every bench run | `signoff-channel-1` |
+| Setup at SS with 5% OCV, both modes | met | partition +15.4 ps; top **-42.7 ps** (arbiter grant registers); flat **-43.1 ps** | `signoff-channel-1`, `signoff-top-0`, `flat-1` |
+| Hold at SS and FF, both modes | met | partition +10.5 ps; top +5.0 ps; flat +0.2 ps | `signoff-channel-1`, `signoff-top-0`, `flat-1` |
+| core_clk insertion, port to any flop or SRAM | at most 595 ps | **626.4 ps** at SS (an SRAM clock pin), 378.5 ps at FF | `flat-1` |
+| core_clk skew across the hierarchy | at most 100 ps | **109.0 ps** at SS, 68.1 ps at FF | `flat-1` |
+| core_clk skew within a partition | at most 80 ps | 20.7 ps at SS, 17.6 ps at FF | `flat-1` |
+| rd_clk insertion | at most 150 ps | 93.3 ps at the top's pins | `flat-1` |
+| Capture-flop spread, one lane | at most 25 ps | 3.1 ps | `flat-1` |
+| Lane bit: clock insertion minus pin-to-D delay | -100 to +150 ps | +52.2 to +64.0 ps at SS, +31.5 to +37.4 ps at FF | `flat-1` |
+| phy_clk and cmd_clk insertion | at most 350 ps | 78.3 ps and 131.3 ps | `flat-1` |
+| Command pins against cmd_clk | within 100 ps | +21.4 to +33.7 ps | `flat-1` |
+| Partition starting utilization | 58% | 58.0% | `flat-1` |
+| Channels between partitions | at most 10 um | 4.0 um | `flat-1` |
+| SLVT share of cells | at most 35% | 15.5% partition, 27.1% top, 18.6% in all | `flat-1` |
+| Static IR drop | 0.8% partition, 1.2% top | 0.22% partition; top not measured | `signoff-channel-1` |
+| DRC, LVS | clean | partition clean; top see `runs/signoff-top.rst` | `signoff-channel-1`, `signoff-top-0` |
+| Partition size | 23,000 instances planned | 25,490 cells after synthesis (11% over) | `signoff-channel-1` |
+| Top's own size | 18,000 instances planned | 26,593 cells after synthesis (48% over) | `top-route-3` |
+| Line and branch coverage | at least 90% | 100% and 100% at both levels | `function-2` |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 26/30, 20/20; top 27/30, 19/20 | `function-2` |
 
-Closed so far: the specification with its review table (DR-1 to DR-17),
-the reference model and its sizing, the RTL of both levels, the testbench
-(twelve runs, all passing at both levels, mutants above both bars), the
-constraints of both levels in both modes, and placement of both levels with
-setup within the placement target.
+Closed: the specification with its review table (DR-1 to DR-21), the
+reference model and the Murphi models, the RTL of both levels (frozen), the
+testbench with line and branch coverage in CI, the constraints of both levels
+in both modes, the partition through routing, GDS, views and a passing whole
+sign-off, the top through its core_clk trunk, routing and GDS, and the
+project's own scripts (flat timing, clock and lane reports, scan shift and
+four-state reset simulations, floorplan and cell mix), each with a self-test
+that shows it failing on a bad input.
 
 Open, each with its figure in `signoff/pending`:
 
-- clock trees, routing, GDS, the hand-off views and the whole sign-off run
-  at both levels, and the project's own scripts that run on the routed
-  design (flat timing, clock insertion and skew, per-lane skew, IR drop);
-- the partition is 10% and the top 48% over their planned instance counts;
-- mutants survive the bench at both levels, above the bars but each still
-  wanting a better test, and line and branch coverage is not in CI yet;
-- the arbiter path at the top and the grant-to-word path in the partition
-  have little setup margin at placement.
+- the top's setup on the arbiter's grant registers (-42.7 ps), its core_clk
+  insertion to one SRAM (626.4 ps) and its skew across the hierarchy
+  (109.0 ps);
+- the top's link ports meet the partition pins with no buffer (872 ports);
+- the top's netlist gives an instance and a net one name in the clock trunk,
+  so the sign-off's equivalence, power, IR and gate-level checks of the top
+  cannot read it;
+- the partition is 11% and the top 48% over their planned instance counts;
+- mutants that survive the bench at both levels, above the bars.
 
 ## Layout of the repository
 
@@ -77,18 +93,21 @@ Open, each with its figure in `signoff/pending`:
 ## Tools
 
 The project needs the installed sign-off command `signoff`, OpenROAD with
-OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Python 3 and the ASAP7 kit
-of the flow. The synthesis, place-and-route, simulation and equivalence
-tools, their versions and the step each one runs are given in
-`tools/README.rst`.
+OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout, Verilator, Python 3 and the
+ASAP7 kit of the flow, and the Debian package rumur for `make model`. The
+synthesis, place-and-route, simulation and equivalence tools, their versions
+and the step each one runs are given in `tools/README.rst`.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: lock, design and bench of both levels, mutants, the request-queue unit test, the partition through placement with its equivalence, early sign-off and floorplan checks, and the top's early sign-off |
-| `make bench` | The testbench of both levels on the RTL |
-| `make channel-place`, `make top-place` | A level through detailed placement |
+| `make ci` | The landing checks: lock, design, bench and coverage of both levels, mutants, the unit tests, the partition through placement with its equivalence, early sign-off and floorplan checks, the self-tests of the own scripts, and the top's early sign-off |
+| `make bench` | The testbench and its coverage at both levels on the RTL |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each (the partition first) and the own scripts |
+| `make channel-final`, `make top-final` | A level through routing to its GDS, each stage restarting from the saved database of the one before |
+| `make channel-views` | The partition's LEF and its Liberty views at SS, TT and FF, one corner a session |
+| `make measure`, `make netsim` | Flat timing, clock, lane, floorplan and cell-mix reports; scan shift and four-state reset simulations of the layout netlists |
 | `make model` | The Murphi models (outside CI) |
 
 The test command is `make ci`.
