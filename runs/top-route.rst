@@ -1,5 +1,5 @@
 ========================================================
-Runs top-route-1 to top-route-3: top level to routed GDS
+Runs top-route-1 to top-route-4: top level to routed GDS
 ========================================================
 
 1. Purpose
@@ -184,3 +184,121 @@ phy_clk, rd_clk, cmd_clk insertion  350, 150, 350 ps    95.0, 113.4, 137.9 ps
 - The pins on the notch's edges now stand 96 nm inside the die, so the queue
   manager's wires must reach that far into the block.
 - Flat timing, IR drop, DRC, LVS and the whole sign-off were not run.
+
+7. Run top-route-4
+==================
+
+7.1 Causes
+----------
+
+The whole sign-off of top-route-3 found four faults in the layout scripts.
+
+The trunk, the clock-gate copies, the SRAM leaves and the pads created each
+buffer and its output net with one name. Synthesis then refused the final
+netlist::
+
+    Cannot add cell `\clk_branch_ch0_0' because a signal with the same name
+    was already created
+
+so equivalence could not run, and the parasitics check missed 155 clock nets.
+The same clash had also hidden the trunk's nets from the dont-touch command,
+which took the name for the instance.
+
+The 884 link ports of the partitions (lanes, phy_clk, rd_clk, phy_rst_n,
+cmd_link, cmd_clk) were wired straight to the partitions' bottom-edge pins,
+which sat on the core's edge with no rows below them, and the electrical check
+found no buffer at 872 of them.
+
+The arbiter's paths start at ``u_channel3``'s request pins, 300 ps after the
+partition's clock pin, and cross 250 um of buffered wire (about 120 ps) to the
+arbiter near the crossbar channel before its 650 ps of logic. At a lead of
+45 ps the partitions took about 20 ps of pads, although their shorter branches
+already put them 60 ps ahead of the top's aim, and the grant registers were
+clocked with the rest of the top.
+
+7.2 Fixes
+---------
+
+The changes of top-route-4 are listed below.
+
+==============================  ==============================================
+Fault                           Change
+==============================  ==============================================
+Instance and net of one name    Every output net that the scripts create is
+                                named after its buffer with ``_out``, and the
+                                SRAM leaves find their root by its buffer.
+                                The trunk's nets are now dont-touch, so the
+                                padding lifts that while it inserts a pad.
+Unbuffered link ports           Partitions 4.32 um higher (die 233.28 um
+                                tall), which leaves eight rows under them.
+                                After detailed placement each link port gets a
+                                buffer at its pin (BUFx4f), kept from repair.
+                                cmd_link takes BUFx6f and cmd_clk BUFx2, which
+                                centres the link in its window.
+Arbiter setup                   Partition lead of 60 ps, which the partitions'
+                                branches give without padding. The arbiter's
+                                128 grant registers (``lane_grant_*``,
+                                ``column_lane``, ``column_half``) on a root of
+                                their own, 25 ps after the top. Setup margin
+                                of 40 ps in the repairs.
+Top tap spread                  A faster pad cell (BUFx4f_SL) as the last
+                                step of each pad.
+==============================  ==============================================
+
+With one buffer cell on both, the command link missed setup by 1.8 ps at
+placement. Gate copies of at most 32 registers within 40 um were tried and
+dropped, because the deeper tree to 200 gate copies raised the aim of every
+group from 567.5 ps to about 584 ps.
+
+7.3 Results
+-----------
+
+The figures of top-route-3 and top-route-4 are compared below. Sign-off
+figures come from ``signoff run signoff/yarrow_dqe.toml -j 4 --only
+equiv,parasitics,slack,electrical,clocks,routing``, and the clock figures from
+``make top-clocks TOP_CLOCK_STAGE=6_final`` at SS on extracted parasitics.
+
+==================================  ==================  ==================
+Figure                              top-route-3         top-route-4
+==================================  ==================  ==================
+Final stage setup WNS, SS           -46.3 ps            +1.9 ps
+Final stage setup TNS               -2,130 ps           0 ps
+Sign-off setup, func SS             -42.7 ps            +7.5 ps
+Sign-off hold, worst corner         +5.0 ps             +10.0 ps (FF)
+Sign-off equiv                      not run             pass
+Sign-off parasitics                 fail (155 nets)     pass
+Sign-off electrical                 fail (872 ports)    pass
+Sign-off slack, routing             fail, pass          pass, pass
+Sign-off clocks                     pass                pass
+Router markers                      0                   0
+Top's own cells                     52,758              52,667
+Hold buffers                        6,119               6,019
+SLVT share                          27.1%               26.0%
+Design area with macros             58,291 um2          58,305 um2
+Tap spread, partitions              9.7 ps              15.3 ps
+Tap spread, top                     13.5 ps             7.1 ps
+Latest register                     579.2 ps            583.7 ps, and
+                                                        603.1 ps on the
+                                                        grant root
+Latest SRAM                         610.7 ps            559.4 ps
+Spread of the whole hierarchy       89.7 ps             106.7 ps
+==================================  ==================  ==================
+
+7.4 Open
+--------
+
+- The grant root arrives at 603.1 ps at SS, over the 595 ps limit, and it
+  widens the spread of the whole hierarchy to 106.7 ps, over 100 ps. The rest
+  of the top stays at 583.7 ps or less. The top's aim (568.6 ps) is set by
+  the egress gate copies, whose own trees take up to 144 ps.
+- The partition taps are 15.3 ps apart on routed wires (3.3 ps after the
+  tree). They were matched before routing only, and they no longer take the
+  padding that evened them in top-route-3.
+- The arbiter's setup holds by 7.5 ps at sign-off and the egress gate enables
+  from ``egr_ready`` by 7.7 ps, so neither has room for a change of the
+  partition's views.
+- IR drop, DRC, LVS, power and gate-level simulation were not run.
+- The port-buffer step of ``place_repair.tcl`` was shortened to the link
+  ports after this run. The step it dropped inserted nothing here, and the
+  shortened step finds the same 884 ports on the floorplan database, but the
+  layout was not rebuilt with it.

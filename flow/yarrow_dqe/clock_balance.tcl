@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] clock_common.tcl]
 
 namespace eval ::core_clock {
     # Pad cells, slowest first
-    variable pad_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+    variable pad_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
     variable tolerance 4.0
 
     variable sram_leaf_cell BUFx12f_ASAP7_75t_R
@@ -17,8 +17,15 @@ namespace eval ::core_clock {
 
     # The partitions' registers see the clock this much ahead of the top's.
     # The arbiter's paths from their request registers are the top's longest,
-    # while the paths into them kept 85 ps or more.
+    # while the paths into them kept 103 ps or more at a lead of 45 ps. Up to
+    # 60 ps the lead costs no insertion, because the partitions' own branches
+    # are that much shorter than the latest gated group of the top.
     variable partition_lead $::env(CLOCK_PARTITION_LEAD)
+
+    # The arbiter's grant registers see the clock this much after the rest of
+    # the top. Their requests come from the partitions, and their own paths
+    # back into the partitions had over 100 ps to spare.
+    variable grant_delay $::env(CLOCK_GRANT_DELAY)
 }
 
 # ------------------------------------------------------------------------------
@@ -42,8 +49,8 @@ namespace eval ::core_clock {
         if {![regexp {^u_bank([0-7])[./]} [$inst getName] -> bank]} {
             utl::error FLW 811 "SRAM [$inst getName] belongs to no bank."
         }
-        set root [[block] findNet clk_sram[expr {$bank / 4}]]
-        if {$root eq "NULL"} {
+        set root_buffer [[block] findInst clk_sram[expr {$bank / 4}]]
+        if {$root_buffer eq "NULL" || [set root [output_net $root_buffer]] eq "NULL"} {
             utl::error FLW 812 "No root clk_sram[expr {$bank / 4}] for [$inst getName]."
         }
 
@@ -51,7 +58,7 @@ namespace eval ::core_clock {
         set name clk_leaf_[string map {. _ / _} [$inst getName]]
         set master [[ord::get_db] findMaster $sram_leaf_cell]
         set buffer [odb::dbInst_create [block] $master $name]
-        set net [odb::dbNet_create [block] $name]
+        set net [odb::dbNet_create [block] ${name}_out]
         $net setSigType CLOCK
         $buffer setLocation [dbu $x] [dbu $y]
         $buffer setPlacementStatus PLACED
@@ -95,7 +102,7 @@ namespace eval ::core_clock {
 
     foreach inst [[block] getInsts] {
         set name [$inst getName]
-        if {[regexp {^clk_(sram[01]|sched|egress|regs)(_port)?$} $name] || [string match clk_leaf_* $name]} {
+        if {[regexp {^clk_(sram[01]|sched|egress|regs)(_port|_grant)?$} $name] || [string match clk_leaf_* $name]} {
             add_group $name [iterm_name [input_iterm $inst]] [output_net $inst]
         } elseif {[regexp {^clk_(sram[01]|sched|egress|regs)_gates$} $name]} {
             foreach iterm [gates_below [output_net $inst]] {
@@ -116,6 +123,9 @@ namespace eval ::core_clock {
     proc remove_pad {pad} {
         set input_net [[input_iterm $pad] getNet]
         set output_net [output_net $pad]
+        set kept [$input_net isDoNotTouch]
+        $input_net setDoNotTouch 0
+        $output_net setDoNotTouch 0
         foreach iterm [$output_net getITerms] {
             if {[$iterm isInputSignal]} {
                 $iterm disconnect
@@ -124,6 +134,7 @@ namespace eval ::core_clock {
         }
         odb::dbInst_destroy $pad
         odb::dbNet_destroy $output_net
+        $input_net setDoNotTouch $kept
     }
 
     # Pads in front of pin until time_of gives the target within the tolerance
@@ -133,10 +144,20 @@ namespace eval ::core_clock {
         lassign [pin_location [iterm_of $pin]] x y
         set pads 0
         while {[set early [expr {$target - [{*}$time_of]}]] > $tolerance} {
+            # The trunk's nets are kept from repair. The insertion may break
+            # one, and both halves are kept again after.
+            set net [[iterm_of $pin] getNet]
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
+
             set pad_name ${prefix}_$pads
             insert_buffer -buffer_cell [lindex $pad_cells 0] -load_pins [get_pins $pin] \
-                -location [list $x $y] -buffer_name $pad_name -net_name $pad_name
+                -location [list $x $y] -buffer_name $pad_name -net_name ${pad_name}_out
             set pad [driver_of [[iterm_of $pin] getNet]]
+            if {$kept} {
+                $net setDoNotTouch 1
+                [output_net $pad] setDoNotTouch 1
+            }
             estimate_parasitics -placement
 
             # A pad that overshoots becomes a faster one. It stays if it
@@ -214,7 +235,11 @@ namespace eval ::core_clock {
 
     proc lead_of {group} {
         variable partition_lead
-        expr {[string match ch? $group] ? $partition_lead : 0.0}
+        variable grant_delay
+        if {[string match ch? $group]} {
+            return $partition_lead
+        }
+        expr {[string match *_grant $group] ? -$grant_delay : 0.0}
     }
     set target [tcl::mathfunc::max {*}[lmap group [dict keys $groups] {
         expr {[group_time $group] + [lead_of $group]}

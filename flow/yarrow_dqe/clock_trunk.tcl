@@ -21,6 +21,10 @@ namespace eval ::core_clock {
     # Port registers: cells of logic allowed between a port and its register
     variable port_depth 1
 
+    # The arbiter's grant registers, which capture the paths from the
+    # partitions' requests. Their names keep the escape before the index.
+    variable grant_pattern {^u_write_xbar\.(lane_grant_(valid|id)|column_(lane|half))\\?\[}
+
     # Registers that one clock gate drives, and the span of their box in um,
     # at most
     variable gate_fanout 48
@@ -30,13 +34,15 @@ namespace eval ::core_clock {
 # Clock wires are estimated on M5, where the trunk and tree are routed.
 set_wire_rc -clock -layer M5
 
+# The output net takes the buffer's name with _out. A net and an instance of
+# one name stop the netlist readers of the later checks.
 proc ::core_clock::new_buffer {cell name input_net location} {
     set master [[ord::get_db] findMaster $cell]
     if {$master eq "NULL"} {
         utl::error FLW 801 "No cell $cell for the core_clk trunk."
     }
     set inst [odb::dbInst_create [block] $master $name]
-    set net [odb::dbNet_create [block] $name]
+    set net [odb::dbNet_create [block] ${name}_out]
     $net setSigType CLOCK
     lassign $location x y
     $inst setLocation [dbu $x] [dbu $y]
@@ -123,7 +129,7 @@ proc ::core_clock::split_gate {gate limit span} {
                 [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
             }
         }
-        set net [odb::dbNet_create [block] $name]
+        set net [odb::dbNet_create [block] ${name}_out]
         $net setSigType CLOCK
         [$copy findITerm GCLK] connect $net
         foreach iterm $part {
@@ -312,15 +318,20 @@ namespace eval ::core_clock {
         $pin connect [dict get $tap_nets ch$channel]
     }
 
-    # Registers, clock gates and port registers of a tap each get a root of
-    # their own, so that the padding in front of each root can even them out.
+    # Registers, clock gates, grant registers and port registers of a tap
+    # each get a root of their own, so that the padding in front of each root
+    # can even them out.
     set leaf_nets {}
+    set grant_count 0
     foreach tap $top_taps {
         set registers {}
         set gates {}
+        set grants {}
         foreach iterm [dict get $by_tap $tap] {
             if {[is_clock_gate [$iterm getInst]]} {
                 lappend gates $iterm
+            } elseif {[regexp $grant_pattern [[$iterm getInst] getName]]} {
+                lappend grants $iterm
             } else {
                 lappend registers $iterm
             }
@@ -341,6 +352,17 @@ namespace eval ::core_clock {
                 $iterm connect $gate_net
             }
             lappend leaf_nets [$gate_net getName]
+        }
+
+        if {[llength $grants]} {
+            set point [centroid [lmap iterm $grants {pin_location $iterm}]]
+            set grant_net [new_buffer $root_cell clk_${tap}_grant [dict get $tap_nets $tap] $point]
+            foreach iterm $grants {
+                $iterm disconnect
+                $iterm connect $grant_net
+            }
+            lappend leaf_nets [$grant_net getName]
+            incr grant_count [llength $grants]
         }
 
         if {[dict exists $port_sinks $tap]} {
@@ -389,5 +411,5 @@ namespace eval ::core_clock {
 
     detailed_placement
 
-    utl::info FLW 804 "core_clk trunk: $trunk_cells cells, split at ([format %.1f [lindex $split 0]], [format %.1f [lindex $split 1]]), [llength $leaf_nets] leaf roots, [llength $gated_nets] gated nets, [llength $srams] SRAM clock pins held, [llength [concat {*}[dict values $port_sinks]]] port registers on their own leaves, $gated_ports gated port registers left."
+    utl::info FLW 804 "core_clk trunk: $trunk_cells cells, split at ([format %.1f [lindex $split 0]], [format %.1f [lindex $split 1]]), [llength $leaf_nets] leaf roots, $grant_count grant registers on their own, [llength $gated_nets] gated nets, [llength $srams] SRAM clock pins held, [llength [concat {*}[dict values $port_sinks]]] port registers on their own leaves, $gated_ports gated port registers left."
 }

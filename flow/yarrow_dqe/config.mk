@@ -105,11 +105,13 @@ export ASYNC_INPUTS =
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CLOCK_PARTITION_LEAD   = 45
+export CLOCK_PARTITION_LEAD   = 60
+export CLOCK_GRANT_DELAY      = 25
 export CLOCK_SDC_FILE         = $(ROOT_DIR)/constraints/yarrow_dqe.func.sdc
 
-# Routing took 50 to 70 ps from the arbiter's paths in the first routed run.
-export SETUP_SLACK_MARGIN = 20
+# Routing took 50 to 70 ps from the arbiter's paths in the first routed run,
+# and 20 ps of margin left them 43 ps short at sign-off.
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN  = 10
 
 # ------------------------------------------------------------------------------

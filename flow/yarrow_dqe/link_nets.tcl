@@ -2,10 +2,10 @@
 # link_nets.tcl : partition links wired straight to the pins below
 # ==============================================================================
 
-# A port wired to one pin alone on a partition's bottom edge gets no buffer or
-# repair at the top. The partition's own port cells drive and take it across
-# the 2 um to the die's edge, and a top buffer on the data alone would shift a
-# link's window against its clock.
+# A port wired to one pin alone on a partition's bottom edge is kept from the
+# placement's port buffering and repair. A buffer on the data alone would
+# shift a link's window against its clock, so every link gets its buffer
+# after detailed placement, clocks included.
 set block [ord::get_db_block]
 
 set straight 0

@@ -49,7 +49,10 @@ set channel_min     3.6
 set partition_pitch [snap_up [expr {$partition_width + $channel_min}] $x_step]
 set channel_width   [um [expr {$partition_pitch - $partition_width}]]
 
-set partition_y $margin
+# Rows below the partitions hold the buffers of their link ports. Two of the
+# strip's 4.32 um go to the partitions' row halo, which leaves eight rows.
+set port_strip  4.32
+set partition_y [um [expr {$margin + $port_strip}]]
 set partition_x {}
 foreach n {0 1 2 3} {
     lappend partition_x [um [expr {$margin + $n * $partition_pitch}]]

@@ -98,7 +98,7 @@ puts $report ""
 heading "core_clk arrivals by group (ps); a partition counts its view's [format %.1f $insertion] ps"
 set roots {}
 foreach inst [$block getInsts] {
-    if {[regexp {^clk_(sram[01]|sched|egress|regs)(_port|_gates)?$} [$inst getName]]} {
+    if {[regexp {^clk_(sram[01]|sched|egress|regs)(_port|_gates|_grant)?$} [$inst getName]]} {
         lappend roots [$inst getName]
     }
 }
