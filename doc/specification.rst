@@ -553,10 +553,12 @@ the RTL freeze (Section 14) as listed below.
 Outline                        Size
 =============================  ==================================
 Partition                      119.988 x 83.16 um (9,978 um²)
-Top, bounding box              496.368 x 228.96 um
+Top, bounding box              496.368 x 233.28 um
 Queue manager's notch          266.544 x 114.48 um, from the upper
-                               right corner (26.9% of the box)
-Top, die area of the L         83,134 um²
+                               right corner (26.4% of the box)
+Top, die area of the L         85,279 um²
+Partition row                  4.32 um above the bottom edge, with
+                               rows for the link port buffers
 Channels between partitions    4 um
 =============================  ==================================
 

@@ -50,6 +50,12 @@ signoff-top-0      sign-off    -42.7             -2,134      +5.0     n/a       
                    (fail)                                                       record  SRAMs
 flat-1             flat        -43.1 (func)      -1,940      +0.2     n/a       n/a     n/a           signoff-top.rst
                    timing
+top-route-4        GDS         +7.5              0           +10.0    none      0       58,305 with   top-route.rst
+                                                                      left              SRAMs
+signoff-top-1      sign-off,   +7.5              0           +10.0    n/a       not     58,305 with   signoff-top.rst
+                   6 checks                                                     run     SRAMs
+flat-2             flat        +3.9 (func)       0           -7.9     n/a       n/a     n/a           signoff-top.rst
+                   timing                                    (1 path)
 =================  ==========  ================  ==========  =======  ========  ======  ============  ====================
 
 2. Sign-off figures
@@ -57,7 +63,8 @@ flat-1             flat        -43.1 (func)      -1,940      +0.2     n/a       
 
 ``runs/signoff.csv`` holds the main figures of the partition's whole run
 signoff-channel-1, written by ``signoff run signoff/dqe_channel.toml
---record``. The top has no recorded row yet, since its whole run failed.
+--record``. The top has no recorded row yet, since no whole run of it has
+passed.
 Short excerpts of the sign-off's and the own scripts' reports are kept in
 ``runs/reports/``.
 

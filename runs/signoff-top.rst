@@ -91,3 +91,41 @@ buffer that the clock trees and lane windows see. The arbiter path needs more
 room: the partition taps lead the top's registers by 45 ps, and the paths
 into the partitions kept 103 ps or more in top-route-2. None of these needs a
 change of the frozen RTL.
+
+5. After the fixes: signoff-top-1 and flat-2
+============================================
+
+The fixes went into the layout scripts (run top-route-4, recorded in
+``runs/top-route.rst``): nets named apart from their buffers, a buffer at
+each of the 884 link ports in rows under the raised partitions, a partition
+lead of 60 ps and a later root for the arbiter's grant registers. The
+sign-off's equiv, parasitics, slack, electrical, clocks and routing checks
+were then run on it (signoff-top-1, ``runs/reports/signoff-top-1.txt``) and
+all pass: setup +7.5 ps at SS, hold +10.0 ps at FF. The rest of the whole
+run (DRC, LVS, power, IR, gate-level simulation, crossings, structure and
+rtl) has not been repeated on top-route-4.
+
+The own scripts on top-route-4 (flat-2, ``runs/reports/measure-top-route-4.txt``)
+give the figures below against flat-1.
+
+===================================  ===================  ===================
+Figure                               flat-1 (route-3)     flat-2 (route-4)
+===================================  ===================  ===================
+Flat setup, func SS                  -43.1 ps             +3.9 ps
+Flat hold, SS                        +0.2 ps              -7.9 ps, one path
+Flat hold, FF                        +5.0 ps              met
+core_clk insertion, SS               626.4 ps             614.8 ps
+core_clk skew across the hierarchy   109.0 ps             120.9 ps
+rd_clk insertion at the top's pins   93.3 ps              119.1 ps
+Lane bit window, SS                  +52.2 to +64.0 ps    +51.6 to +67.3 ps
+cmd_clk insertion, SS                131.3 ps             195.6 ps
+Command pins against cmd_clk, SS     +21.4 to +33.7 ps    +3.8 to +19.8 ps
+SLVT share of the top                27.1%                26.0%
+===================================  ===================  ===================
+
+The one flat hold miss is ``egr_ready`` to ``egr_data[179]``, a path of the
+top alone that the top's own run passes. The input's budget counts from the
+mean clock arrival of the registers, and the flat run takes that mean over
+the partitions' registers too, which arrive about 50 ps earlier; this is the
+likely cause, not yet shown. The scan shift of all 24 chains and the
+four-state reset simulation pass on the top-route-4 netlist.

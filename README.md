@@ -20,34 +20,38 @@ bend. `runs/images/dqe_channel_route.png` shows the routed partition.
 
 The design is **not signed off**. The partition `dqe_channel` is signed off:
 its whole sign-off run gives SIGNOFF PASS (run `signoff-channel-1`) and the
-project's own checks pass on it. The top `yarrow_dqe` is routed with a GDS,
-and its whole sign-off run (`signoff-top-0`) fails. Every miss stands in
-`signoff/pending` with its figure. The RTL is frozen at commit `0e913c9`
-(specification, Section 14).
+project's own checks pass on it. The top `yarrow_dqe` is routed with a GDS.
+Its whole sign-off run on layout `top-route-3` (`signoff-top-0`) failed; the
+layout scripts were mended, and on the new layout `top-route-4` the
+sign-off's equivalence, parasitics, slack, electrical, clocks and routing
+checks pass (`signoff-top-1`), while the rest of the whole run has not been
+repeated. Every miss stands in `signoff/pending` with its figure. The RTL is
+frozen at commit `0e913c9` (specification, Section 14).
 
 Partition figures come from commit `0f74cbe` (layout `channel-route-3`), top
-figures from commit `3225a05` (layout `top-route-3`), and bench figures from
-commit `2434813`. Each figure names the run that made it (`runs/runs.rst`).
+figures from the layout scripts of this commit (layout `top-route-4`, with
+`top-route-3` where marked), and bench figures from commit `2434813`. Each
+figure names the run that made it (`runs/runs.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained egress rate | at most 32 core cycles per page | 32 | bench workload, `signoff-channel-1` |
 | Release after the last bank write | at most 8 cycles | RTL assertion holds in every bench run | `signoff-channel-1` |
-| Setup at SS with 5% OCV, both modes | met | partition +15.4 ps; top **-42.7 ps** (arbiter grant registers); flat **-43.1 ps** | `signoff-channel-1`, `signoff-top-0`, `flat-1` |
-| Hold at SS and FF, both modes | met | partition +10.5 ps; top +5.0 ps; flat +0.2 ps | `signoff-channel-1`, `signoff-top-0`, `flat-1` |
-| core_clk insertion, port to any flop or SRAM | at most 595 ps | **626.4 ps** at SS (an SRAM clock pin), 378.5 ps at FF | `flat-1` |
-| core_clk skew across the hierarchy | at most 100 ps | **109.0 ps** at SS, 68.1 ps at FF | `flat-1` |
-| core_clk skew within a partition | at most 80 ps | 20.7 ps at SS, 17.6 ps at FF | `flat-1` |
-| rd_clk insertion | at most 150 ps | 93.3 ps at the top's pins | `flat-1` |
-| Capture-flop spread, one lane | at most 25 ps | 3.1 ps | `flat-1` |
-| Lane bit: clock insertion minus pin-to-D delay | -100 to +150 ps | +52.2 to +64.0 ps at SS, +31.5 to +37.4 ps at FF | `flat-1` |
-| phy_clk and cmd_clk insertion | at most 350 ps | 78.3 ps and 131.3 ps | `flat-1` |
-| Command pins against cmd_clk | within 100 ps | +21.4 to +33.7 ps | `flat-1` |
-| Partition starting utilization | 58% | 58.0% | `flat-1` |
-| Channels between partitions | at most 10 um | 4.0 um | `flat-1` |
-| SLVT share of cells | at most 35% | 15.5% partition, 27.1% top, 18.6% in all | `flat-1` |
+| Setup at SS with 5% OCV, both modes | met | partition +15.4 ps; top +7.5 ps; flat +3.9 ps | `signoff-channel-1`, `signoff-top-1`, `flat-2` |
+| Hold at SS and FF, both modes | met | partition +10.5 ps; top +10.0 ps; flat **-7.9 ps** on one path | `signoff-channel-1`, `signoff-top-1`, `flat-2` |
+| core_clk insertion, port to any flop or SRAM | at most 595 ps | **614.8 ps** at SS (the arbiter's grant root), 351.4 ps at FF | `flat-2` |
+| core_clk skew across the hierarchy | at most 100 ps | **120.9 ps** at SS, 54.7 ps at FF | `flat-2` |
+| core_clk skew within a partition | at most 80 ps | 20.7 ps at SS, 17.6 ps at FF | `flat-2` |
+| rd_clk insertion | at most 150 ps | 119.1 ps at the top's pins | `flat-2` |
+| Capture-flop spread, one lane | at most 25 ps | 3.1 ps | `flat-2` |
+| Lane bit: clock insertion minus pin-to-D delay | -100 to +150 ps | +51.6 to +67.3 ps at SS, +32.2 to +39.0 ps at FF | `flat-2` |
+| phy_clk and cmd_clk insertion | at most 350 ps | 101.8 ps and 195.6 ps | `flat-2` |
+| Command pins against cmd_clk | within 100 ps | +3.8 to +19.8 ps | `flat-2` |
+| Partition starting utilization | 58% | 58.0% | `flat-2` |
+| Channels between partitions | at most 10 um | 4.0 um | `flat-2` |
+| SLVT share of cells | at most 35% | 15.5% partition, 26.0% top, 18.3% in all | `flat-2` |
 | Static IR drop | 0.8% partition, 1.2% top | 0.22% partition; top not measured | `signoff-channel-1` |
-| DRC, LVS | clean | partition clean; top see `runs/signoff-top.rst` | `signoff-channel-1`, `signoff-top-0` |
+| DRC, LVS | clean | partition clean; top clean on `top-route-3`, not run on `top-route-4` | `signoff-channel-1`, `signoff-top-0` |
 | Partition size | 23,000 instances planned | 25,490 cells after synthesis (11% over) | `signoff-channel-1` |
 | Top's own size | 18,000 instances planned | 26,593 cells after synthesis (48% over) | `top-route-3` |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | `function-2` |
@@ -64,13 +68,11 @@ that shows it failing on a bad input.
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's setup on the arbiter's grant registers (-42.7 ps), its core_clk
-  insertion to one SRAM (626.4 ps) and its skew across the hierarchy
-  (109.0 ps);
-- the top's link ports meet the partition pins with no buffer (872 ports);
-- the top's netlist gives an instance and a net one name in the clock trunk,
-  so the sign-off's equivalence, power, IR and gate-level checks of the top
-  cannot read it;
+- the whole sign-off run of the top on `top-route-4` (DRC, LVS, power, IR,
+  gate-level simulation, crossings, structure and rtl not yet repeated);
+- core_clk insertion to the arbiter's grant root (614.8 ps) and skew across
+  the hierarchy (120.9 ps), both at SS;
+- one flat hold path at SS (-7.9 ps), which the top's own run passes;
 - the partition is 11% and the top 48% over their planned instance counts;
 - mutants that survive the bench at both levels, above the bars.
 
