@@ -30,7 +30,10 @@ frozen at commit `0e913c9` (specification, Section 14).
 
 Partition figures come from commit `0f74cbe` (layout `channel-route-3`), top
 figures from the layout scripts of this commit (layout `top-route-4`, with
-`top-route-3` where marked), and bench figures from commit `2434813`. Each
+`top-route-3` where marked), and bench, coverage and mutant figures from the
+bench of commit `29ed72f` (commit `2434813` then moved the start of one
+bench check to the second phy_clk edge, and CI reran bench, coverage and
+mutants on it). Each
 figure names the run that made it (`runs/runs.rst`).
 
 | Target | Limit | Measured | Run |
