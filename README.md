@@ -32,8 +32,8 @@ Partition figures come from commit `0f74cbe` (layout `channel-route-3`), top
 figures from the layout scripts of this commit (layout `top-route-4`, with
 `top-route-3` where marked), and bench, coverage and mutant figures from the
 bench of commit `29ed72f` (commit `2434813` then moved the start of one
-bench check to the second phy_clk edge, and CI reran bench, coverage and
-mutants on it). Each
+bench check to the second phy_clk edge, and a run of `make ci` on commit
+`6a98f6f` passed bench, coverage and mutants with it). Each
 figure names the run that made it (`runs/runs.rst`).
 
 | Target | Limit | Measured | Run |
