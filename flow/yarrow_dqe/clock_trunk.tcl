@@ -12,11 +12,13 @@ namespace eval ::core_clock {
     variable tap_cell   BUFx16f_ASAP7_75t_L
     variable root_cell  BUFx12f_ASAP7_75t_L
 
-    # Stages before the split and on every branch. The partitions' own trees
-    # are longer than the top's leaf trees, so their branches are shorter.
-    variable common_stages           11
+    # Stages before the split and on every branch. The port stands beside
+    # the split, so the common path is short. Five stages keep the segments
+    # of the long branches near 55 um, where routed wires stay close to the
+    # estimate that the taps are matched on.
+    variable common_stages           7
     variable branch_stages           5
-    variable partition_branch_stages 3
+    variable partition_branch_stages 5
 
     # Port registers: cells of logic allowed between a port and its register
     variable port_depth 1
