@@ -9,8 +9,13 @@
 # Core-side ports: credits, register port, egress
 # ------------------------------------------------------------------------------
 
+# Flat timing of both levels names the register that the top's own run took.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+if {[info exists ::port_reference]} {
+    set outside [list -clock core_clk -reference_pin [get_pins $::port_reference]]
+} else {
+    set outside [at_mean_arrival core_clk]
+}
 
 set credit_max   330
 set register_max 375

@@ -111,6 +111,7 @@ measure-flat-timing:
 	    $(call measure_level_yarrow_dqe,$(corner),constraints/yarrow_dqe.$(mode).sdc) \
 	    MEASURE_MODE=$(mode) MEASURE_CHECKS='$(MEASURE_CHECKS_$(corner))' \
 	    MEASURE_EXTRA_SDC=scripts/measure_flat_crossings.tcl \
+	    MEASURE_PORT_REFERENCE_SDC=$(MEASURE_TOP_SIGNOFF)/timing/$(mode)/$(corner)/effective.sdc \
 	    MEASURE_REPORT=$(MEASURE_DIR)/flat/$(mode)_$(corner).rpt \
 	    $(call measure_run,$(MEASURE_DIR)/flat/$(mode)_$(corner).log,scripts/measure_flat_timing.tcl))) \
 	test $$failed -eq 0
@@ -161,7 +162,8 @@ measure-cell-mix:
 
 # A two-level case whose partition clocks lag behind three loaded buffers:
 # hold, core_clk skew and rd_clk insertion all fail there. A copy of its top
-# parasitics without the crd_valid net must stop the loader.
+# parasitics without the crd_valid net must stop the loader, and so must a
+# port reference file that names no core_clk register.
 MEASURE_CASE     := tests/cases/measure_skew
 MEASURE_SELFTEST := $(MEASURE_DIR)/selftest
 
@@ -195,6 +197,10 @@ measure-selftest:
 	$(call measure_expect,parasitics,ERROR  drivers without parasitics: 1, \
 	    $(call measure_case,$(MEASURE_SELFTEST)/measure_skew_top_short.spef,parasitics) MEASURE_MODE=func \
 	    MEASURE_CHECKS=setup $(LAYOUT) scripts/measure_flat_timing.tcl) \
+	$(call measure_expect,port_reference,ERROR  0 core_clk reference registers, \
+	    $(call measure_case,$(MEASURE_CASE)_top.spef,port_reference) MEASURE_MODE=func \
+	    MEASURE_CHECKS=setup MEASURE_PORT_REFERENCE_SDC=$(MEASURE_CASE).sdc \
+	    $(LAYOUT) scripts/measure_flat_timing.tcl) \
 	$(call measure_expect,clocks,FAIL  core_clk skew hierarchy SS, \
 	    $(call measure_case,$(MEASURE_CASE)_top.spef,clocks) MEASURE_TOP_PORTS='crd_* egr_*' \
 	    MEASURE_BLOCK_PORTS='req_ready cmd_link rl0_*' $(LAYOUT) scripts/measure_clocks.tcl) \

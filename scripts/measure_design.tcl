@@ -343,6 +343,33 @@ if {[llength $missing] > 0} {
 # parasitics are read once more after the SDC, because a port load set
 # after them is otherwise timed wrongly.
 set ::clock_tree_built 1
+
+# The top's sign-off sees each partition through its timing view, so its
+# core_clk budgets count from the register nearest the mean of the top's own
+# registers. Linked flat, the partitions' registers, which lead the top's by
+# design, would pull that mean about 60 ps earlier and move every budget.
+# The flat run therefore takes the reference register that the top's own
+# sign-off run wrote into its constraints for this mode and corner.
+if {[info exists ::env(MEASURE_PORT_REFERENCE_SDC)] && $::env(MEASURE_PORT_REFERENCE_SDC) ne ""} {
+    set path [readable $::env(MEASURE_PORT_REFERENCE_SDC)]
+    set file [open $path]
+    set references {}
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{core_clk\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+                 $line -> direction pin]} {
+            dict set references $pin 1
+        }
+    }
+    close $file
+    if {[dict size $references] != 1} {
+        cannot_measure "[dict size $references] core_clk reference registers in $path, not one"
+    }
+    set ::port_reference [dict keys $references]
+    if {[llength [get_pins -quiet [exact $::port_reference]]] != 1} {
+        cannot_measure "no pin $::port_reference in the linked design"
+    }
+    puts "Port budgets count from $::port_reference"
+}
 set sdc [readable [required MEASURE_SDC]]
 if {[catch {read_sdc $sdc} message]} {
     cannot_measure "cannot read $sdc: $message"
