@@ -104,3 +104,39 @@ input_ns = [0.30, 0.95]
 name      = ["ch*_cmd_link*"]
 modes     = ["scan"]
 output_ns = [0.10, 2.5]
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# Only OFFSET[q] is written with data, in its bits 2:0
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]",
+          "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]",
+          "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]",
+          "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]",
+          "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]",
+          "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
+          "reg_wdata[31]"]
+reason = "the register map writes no field above bit 2, and writes to unused bits are ignored"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through the top's dqe_reset_sync"
+
+# The partition's own run judges the synchronizers behind these pins.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ch*_phy_rst_n"]
+to     = ["u_channel*.core_rst_n", "u_channel*.phy_rst_n"]
+modes  = ["func"]
+reason = "each partition asserts the reset asynchronously and releases it through a dqe_reset_sync in every domain that it reaches"
