@@ -8,6 +8,9 @@ SIGNOFF   ?= signoff
 PYTHON    ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
+# The layout scripts read the flow's platform files through the environment.
+export FLOW_HOME
+
 # ------------------------------------------------------------------------------
 # Kit views
 # ------------------------------------------------------------------------------
