@@ -632,12 +632,17 @@ register port. ch3's pin lies about 270 um east of the port and the bank and
 egress taps up to 245 um west, so the branches after the split need about
 120 ps at the slow corner.
 
-About 200 ps of the insertion is in the common path before the split. This is
-38% of the total, a little under the share of more than 40% that the reference
-reaches. Below each tap, the subtree is an ordinary balanced tree. The SRAM
-clock pins hang on the register leaves of their group's tap, and the top's
-tree allows for each partition's own insertion delay as its timing view
-reports it.
+The port stands beside the split, so the common path is short: seven
+stages, about 130 ps at the slow corner. Every branch has five stages, which
+keeps the segments of the longest branch, to ch3, near 55 um. Below each tap,
+the subtree is an ordinary balanced tree. The SRAM clock pins hang on leaf
+buffers of their own below their group's root, and the top's tree allows for
+each partition's own insertion delay as its timing view reports it.
+
+The partitions' registers see the clock 60 ps ahead of the top's, and the
+write arbiter's grant registers 25 ps after them. The request paths from the
+partitions to the grant registers are the longest of the top, and the paths
+back into the partitions have over 100 ps to spare.
 
 The budgets at the slow corner are listed below. Skew figures are judged on
 propagated arrivals at each corner without derates, and timing carries the
@@ -647,9 +652,12 @@ to 32 ps between them.
 ==============================================  ============  ================
 Figure                                          Target        Plan (estimate)
 ==============================================  ============  ================
-core_clk insertion, port to any flop or SRAM    at most 595   200 common, 120
-                                                ps            branch, 200 leaf
-                                                              = 520 ps
+core_clk insertion, port to any flop or SRAM    at most 595   130 common, 120
+                                                ps            branch, 200
+                                                              partition tree,
+                                                              85 lead and
+                                                              grant delay =
+                                                              535 ps
 core_clk skew across the hierarchy              at most 100   taps within 10
                                                 ps            and leaves
                                                               within 40 = 50

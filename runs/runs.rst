@@ -56,15 +56,24 @@ signoff-top-1      sign-off,   +7.5              0           +10.0    n/a       
                    6 checks                                                     run     SRAMs
 flat-2             flat        +3.9 (func)       0           -7.9     n/a       n/a     n/a           signoff-top.rst
                    timing                                    (1 path)
+signoff-top-2      sign-off    +7.5              0           +10.0    n/a       not     58,305 with   signoff-top.rst
+                   (stopped)                                                    reached SRAMs
+top-route-5        GDS         +5.7              0           +10.1    none      0       58,420 with   top-route.rst
+                                                                      left              SRAMs
+signoff-top-3      sign-off    +5.7              0           +10.1    n/a       0       58,420 with   signoff-top.rst
+                   (fail)                                                               SRAMs
+signoff-top-4      sign-off    +5.7              0           +10.1    n/a       0       58,420 with   signoff-top.rst
+                   (pass)                                                               SRAMs
+flat-3             flat        +5.3 (func)       0           +10.1    n/a       n/a     n/a           signoff-top.rst
+                   timing
 =================  ==========  ================  ==========  =======  ========  ======  ============  ====================
 
 2. Sign-off figures
 ===================
 
 ``runs/signoff.csv`` holds the main figures of the partition's whole run
-signoff-channel-1, written by ``signoff run signoff/dqe_channel.toml
---record``. The top has no recorded row yet, since no whole run of it has
-passed.
+signoff-channel-1 and of the top's whole run signoff-top-4, each written by
+``signoff run signoff/NAME.toml --record``.
 Short excerpts of the sign-off's and the own scripts' reports are kept in
 ``runs/reports/``.
 

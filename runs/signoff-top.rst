@@ -1,6 +1,6 @@
-=======================================================
-Runs signoff-top-0 and flat-1: top level, whole and flat
-=======================================================
+=================================================================
+Runs signoff-top-0 to signoff-top-4 and flat-1 to flat-3: top level
+=================================================================
 
 1. Purpose
 ==========
@@ -129,3 +129,113 @@ mean clock arrival of the registers, and the flat run takes that mean over
 the partitions' registers too, which arrive about 50 ps earlier; this is the
 likely cause, not yet shown. The scan shift of all 24 chains and the
 four-state reset simulation pass on the top-route-4 netlist.
+
+6. Whole runs on top-route-4 and top-route-5
+============================================
+
+6.1 signoff-top-2
+-----------------
+
+The whole run on top-route-4 (signoff-top-2, ``runs/reports/signoff-top-2.txt``)
+was stopped by hand after 19 checks, once the clock changes of top-route-5
+were ready. Of those, rtl, power, IR and gate-level simulation failed only
+because their pending rows no longer had anything under them, which the
+sign-off asks to remove. Every other check it reached passed, LVS among
+them. DRC, crossings, structure, mutants and the timing-constraint checks had
+not finished.
+
+6.2 signoff-top-3
+-----------------
+
+The whole run on top-route-5 (signoff-top-3, ``runs/reports/signoff-top-3.txt``)
+passed 27 checks in both modes and failed two::
+
+    FAIL  structure    5 of 6 items passed
+        fail unread_input: 29 unread inputs not listed under [[allow]] ...
+    FAIL  crossings    1 of 2 items passed
+        fail unlisted/func: 10 crossings with no [[crossing]] entry ...
+
+The unread inputs are ``reg_wdata[31:3]``. The register map writes no field
+above bit 2 (only ``OFFSET[q]`` takes write data), and writes to unused bits
+are ignored, so they are listed under ``[[allow]]``. The crossings are
+``core_rst_n`` into the top's reset synchronizer and into each partition,
+and each ``chN_phy_rst_n`` into its partition. The first is listed as a
+reset, which the check verifies. The partition pins are listed as other,
+which the check takes on its reason and prints as not verified, because the
+synchronizers behind them are judged by the partition's own run. Both checks
+then pass alone on the same layout.
+
+Its main figures are below. ``runs/signoff.csv`` holds the row that the run
+wrote with ``--record``.
+
+================================  =======================================
+Figure                            signoff-top-3
+================================  =======================================
+Setup, func SS                    +5.7 ps (TT +27.8, FF +32.7)
+Hold, worst corner                +10.1 ps at FF (SS +29.9, TT +17.1)
+Scan mode, setup and hold, SS     +6,684.6 ps and +29.9 ps
+Static IR drop                    0.94% (6.59 mV on VSS; VDD 0.92%)
+Power, workload at TT             159.0 mW, of which 137.9 mW in the
+                                  partitions' and SRAMs' views
+DRC                               0 violations
+LVS                               clean
+Mutants caught                    27 of 30, 19 of 20 in control
+Line and branch coverage          100% and 100%
+Top's own cells after synthesis   26,573
+Placed cells, top                 53,554
+Wire length                       623,036 um
+================================  =======================================
+
+6.3 signoff-top-4
+-----------------
+
+The whole run on the same layout with the two entries (signoff-top-4,
+``runs/reports/signoff-top-4.txt``) gives SIGNOFF PASS: 29 checks passed in
+both modes, and frozen, antenna, rebuilt, faults and record had nothing to
+judge. Its figures equal those of signoff-top-3 in the table above, and
+``runs/signoff.csv`` holds the row that it wrote with ``--record``::
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    4 of 4 items passed
+    PASS  drc          3 of 3 items passed, 4756 s
+    SIGNOFF PASS yarrow_dqe: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+The crossings check prints the partition reset pins as listed with a reason
+and not verified. They are judged inside the partition by its own run.
+
+7. Own checks on top-route-5: flat-3
+====================================
+
+Flat timing now takes the top's core_clk port budgets from the reference
+register that the top's own sign-off chose for each mode and corner, read
+from its constraints. Before, it took the mean over every register of the
+linked design, the partitions' included, which arrive 60 ps before the
+top's by design, and ``egr_ready`` missed hold by 7.9 ps against that mean.
+On top-route-4 the change alone took flat hold at SS from -7.9 to +29.8 ps.
+
+===================================  ===================  ===================
+Figure                               flat-2 (route-4)     flat-3 (route-5)
+===================================  ===================  ===================
+Flat setup, func SS                  +3.9 ps              +5.3 ps
+Flat hold, SS                        -7.9 ps, one path    +29.9 ps
+Flat hold, FF                        +2.8 ps              +10.1 ps
+core_clk insertion, SS               614.8 ps             572.0 ps
+core_clk insertion, FF               351.4 ps             323.2 ps
+core_clk skew across the hierarchy   120.9 ps             120.9 ps
+  at SS, and at FF                   54.7 ps              50.0 ps
+core_clk skew within a partition     20.7 ps              20.7 ps
+rd_clk insertion at the top's pins   119.1 ps             119.2 ps
+Lane bit window, SS                  +51.6 to +67.3 ps    +51.5 to +67.4 ps
+cmd_clk insertion, SS                195.6 ps             195.6 ps
+Command pins against cmd_clk, SS     +3.8 to +19.8 ps     +3.8 to +19.8 ps
+SLVT share, top and all              26.0%, 18.3%         26.3%, 18.4%
+===================================  ===================  ===================
+
+The only miss is the skew across the hierarchy at SS, between
+``u_channel3``'s earliest registers (437.6 ps) and the arbiter's grant
+registers (558.5 ps). Section 8 of ``runs/top-route.rst`` gives its cause.
+The scan shift of all 24 chains and the four-state reset simulation pass on
+the top-route-5 netlist. The lines are kept in
+``runs/reports/measure-top-route-5.txt``.
+

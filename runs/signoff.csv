@@ -14,3 +14,18 @@ dqe_channel,setup_slack_ns,0.015358
 dqe_channel,synth_cells,25490
 dqe_channel,timed_endpoints,42596
 dqe_channel,wire_length_um,189827
+yarrow_dqe,bench_page_cycles,32
+yarrow_dqe,cell_area_um2,7082.38
+yarrow_dqe,core_area_um2,112659
+yarrow_dqe,die_area_um2,115793
+yarrow_dqe,excepted_endpoints,576
+yarrow_dqe,exceptions,7
+yarrow_dqe,hold_slack_ns,0.010111
+yarrow_dqe,max_delays_ns,12.191
+yarrow_dqe,multicycles,-1
+yarrow_dqe,period_ns,0.941
+yarrow_dqe,power_mw,158.974
+yarrow_dqe,setup_slack_ns,0.005737
+yarrow_dqe,synth_cells,26573
+yarrow_dqe,timed_endpoints,35996
+yarrow_dqe,wire_length_um,623036

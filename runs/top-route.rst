@@ -1,5 +1,5 @@
 ========================================================
-Runs top-route-1 to top-route-4: top level to routed GDS
+Runs top-route-1 to top-route-5: top level to routed GDS
 ========================================================
 
 1. Purpose
@@ -302,3 +302,78 @@ Spread of the whole hierarchy       89.7 ps             106.7 ps
   ports after this run. The step it dropped inserted nothing here, and the
   shortened step finds the same 884 ports on the floorplan database, but the
   layout was not rebuilt with it.
+
+8. Run top-route-5
+==================
+
+8.1 Causes
+----------
+
+Flat clock figures of top-route-4 (``flat-2``) put core_clk insertion at
+614.8 ps at SS, on the grant root, over the 595 ps limit. The top's aim of
+568.6 ps was set by the partitions, whose taps and own trees gave 508.6 ps,
+plus their lead of 60 ps. Of that, the common path took 211 ps in eleven
+stages, which all stood within 30 um of the port, because the port lies
+beside the split. The delay they added was common to every sink and served
+no balance.
+
+On routed wires the partitions' mean arrivals spread by 16.6 ps, although the
+taps were matched within 3.3 ps on estimated wires. The longest branch, to
+``u_channel3``, had two segments of 115 um and 103 um, and came out 10.5 ps
+earlier than estimated.
+
+8.2 Fixes
+---------
+
+The common path has seven stages, and the partition branches have five, as
+the top's do, so that the segments of the longest branch are about 55 um.
+Nothing else changed.
+
+8.3 Results
+-----------
+
+The figures of top-route-4 and top-route-5 are compared below. Sign-off
+figures come from the slack check (``signoff-top-1`` and ``signoff-top-3``),
+the flat clock figures from ``make measure`` (``flat-2`` and ``flat-3``), and
+the tap and group figures from ``make top-clocks TOP_CLOCK_STAGE=6_final`` at
+SS.
+
+==================================  ==================  ==================
+Figure                              top-route-4         top-route-5
+==================================  ==================  ==================
+Aim of the top's groups, estimate   568.6 ps            524.3 ps
+Pads after the tree                 389                 545
+Setup after the tree, estimate      -28.9 ps            -3.5 ps
+Final stage setup WNS, SS           +1.9 ps             +6.7 ps
+Sign-off setup, func SS             +7.5 ps             +5.7 ps
+Sign-off hold, worst corner         +10.0 ps (FF)       +10.1 ps (FF)
+core_clk insertion, SS (flat)       614.8 ps            572.0 ps
+core_clk insertion, FF (flat)       351.4 ps            323.2 ps
+Skew across the hierarchy, SS       120.9 ps            120.9 ps
+Skew across the hierarchy, FF       54.7 ps             50.0 ps
+Partitions' mean arrivals, SS       492.6 to 509.2 ps   450.2 to 463.4 ps
+Tap spread, partitions              15.3 ps             13.5 ps
+Tap spread, top                     7.1 ps              7.9 ps
+Grant root, mean of its registers   600.6 ps            559.6 ps
+Top's own cells                     52,667              53,554
+Hold buffers                        6,019               6,581
+SLVT share, top                     26.0%               26.3%
+Design area with macros             58,305 um2          58,420 um2
+==================================  ==================  ==================
+
+8.4 Open
+--------
+
+- Skew across the hierarchy stays at 120.9 ps at SS. The earliest sinks are
+  ``u_channel3``'s registers (437.6 ps) and the latest are the grant
+  registers (558.5 ps). The request paths from ``u_channel3`` to the grant
+  registers hold setup by 5.7 ps with the 85 ps that lead and grant delay
+  give them, and ``u_channel3`` arrives about 12 ps before the other
+  partitions, which those paths use too. Closing the skew needs these paths
+  about 20 ps faster, which neither the lead nor the tap matching can give.
+- The partition taps still spread by 13.5 ps on routed wires. Matching them
+  on the routed database would delay ``u_channel3`` by about 12 ps, more
+  than its request paths hold by. This follows from the arrivals and was not
+  tried.
+- Hold buffers rose by 562. Their cause was not looked into.
+
