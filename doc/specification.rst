@@ -640,9 +640,9 @@ buffers of their own below their group's root, and the top's tree allows for
 each partition's own insertion delay as its timing view reports it.
 
 The partitions' registers see the clock 60 ps ahead of the top's, and the
-write arbiter's grant registers 25 ps after them. The request paths from the
+write arbiter's grant registers 25 ps after the rest of the top. The request paths from the
 partitions to the grant registers are the longest of the top, and the paths
-back into the partitions have over 100 ps to spare.
+back into the partitions keep about 60 ps at the slow corner.
 
 The budgets at the slow corner are listed below. Skew figures are judged on
 propagated arrivals at each corner without derates, and timing carries the

@@ -16,15 +16,13 @@ namespace eval ::core_clock {
     variable partition_delay [partition_insertion $::env(PARTITION_LIB)]
 
     # The partitions' registers see the clock this much ahead of the top's.
-    # The arbiter's paths from their request registers are the top's longest,
-    # while the paths into them kept 103 ps or more at a lead of 45 ps. Up to
-    # 60 ps the lead costs no insertion, because the partitions' own branches
-    # are that much shorter than the latest gated group of the top.
+    # The arbiter's paths from their request registers are the top's longest.
+    # The partitions set the top's aim, so the lead adds to the insertion.
     variable partition_lead $::env(CLOCK_PARTITION_LEAD)
 
     # The arbiter's grant registers see the clock this much after the rest of
     # the top. Their requests come from the partitions, and their own paths
-    # back into the partitions had over 100 ps to spare.
+    # back into the partitions keep about 60 ps at SS.
     variable grant_delay $::env(CLOCK_GRANT_DELAY)
 }
 
