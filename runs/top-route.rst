@@ -289,8 +289,9 @@ Spread of the whole hierarchy       89.7 ps             106.7 ps
 
 - The grant root arrives at 603.1 ps at SS, over the 595 ps limit, and it
   widens the spread of the whole hierarchy to 106.7 ps, over 100 ps. The rest
-  of the top stays at 583.7 ps or less. The top's aim (568.6 ps) is set by
-  the egress gate copies, whose own trees take up to 144 ps.
+  of the top stays at 583.7 ps or less. The top's aim (568.6 ps) was taken
+  here to be set by the egress gate copies, whose own trees take up to
+  144 ps. Section 8.1 corrects this: the partitions and their lead set it.
 - The partition taps are 15.3 ps apart on routed wires (3.3 ps after the
   tree). They were matched before routing only, and they no longer take the
   padding that evened them in top-route-3.
