@@ -3,9 +3,11 @@
 # ==============================================================================
 
 SHELL   := /bin/bash
-THREADS ?= 4
 BUILD   := build
 SIGNOFF ?= signoff
+
+# The layout stages repeat exactly only at one thread count
+THREADS ?= 8
 
 -include tools/tools.mk
 -include flow/flow.mk
@@ -20,13 +22,14 @@ SIGNOFF ?= signoff
 
 LEVELS := dqe_channel yarrow_dqe
 
-.PHONY: help ci lock bench mutants unit top-early-ci clean signoff signoff-channel signoff-top
+.PHONY: help ci lock bench mutants unit top-early-ci clean signoff signoff-channel signoff-top release
 
 help:
 	@echo "make ci          checks run on every landing"
 	@echo "make bench       bench of both levels on the RTL"
 	@echo "make model       Murphi models of the protocol (outside CI)"
 	@echo "make signoff     both levels to GDS, the sign-off command and own checks"
+	@echo "make release     the sign-off's release bars on the layouts of make signoff"
 
 # ------------------------------------------------------------------------------
 # Function
@@ -185,25 +188,61 @@ ci:
 # ------------------------------------------------------------------------------
 
 # Each level is built to its GDS and judged whole, the partition first, since
-# the top reads its views and its verdict. The own measurements read the
-# extracted netlists that the sign-off runs leave under build/signoff.
-SIGNOFF_STEPS := signoff-channel signoff-top measure netsim
+# the top reads its views and its verdict. The top's layout is built while the
+# partition is judged, because it reads only the partition's views. The own
+# measurements read the extracted netlists that the sign-off runs leave under
+# build/signoff, and the hand-off views come last.
+SIGNOFF_THREADS      ?= 12
+SIGNOFF_SIDE_THREADS ?= 6
+SIGNOFF_LOGS         := $(BUILD)/signoff-logs
+
+judge-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-channel: channel-final channel-views
-	$(SIGNOFF) run signoff/dqe_channel.toml -j $(THREADS)
+	$(MAKE) --no-print-directory judge-dqe_channel
 
 signoff-top: top-final
-	$(SIGNOFF) run signoff/yarrow_dqe.toml -j $(THREADS)
+	$(MAKE) --no-print-directory judge-yarrow_dqe
 
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*; \
+	step() { \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$* > $(SIGNOFF_LOGS)/$$1.log 2>&1; \
+	    echo $$? $$(( $$(date +%s) - start )) > $(SIGNOFF_LOGS)/$$1.status; \
+	}; \
+	step channel-final channel-views; \
+	if grep -q '^0 ' $(SIGNOFF_LOGS)/channel-final.status; then \
+	    step judge-dqe_channel SIGNOFF_THREADS=$(SIGNOFF_SIDE_THREADS) & \
+	    step top-final & \
+	    wait; \
+	    step judge-yarrow_dqe; \
+	    step measure; \
+	    step netsim; \
+	    step handoff handoff-check; \
+	fi; \
+	passed=0; failed=0; \
+	for name in channel-final judge-dqe_channel top-final judge-yarrow_dqe measure netsim handoff; do \
+	    status=none; seconds=0; \
+	    [ -f $(SIGNOFF_LOGS)/$$name.status ] && read status seconds < $(SIGNOFF_LOGS)/$$name.status; \
+	    if [ "$$status" = 0 ]; then \
+	        passed=$$((passed + 1)); verdict=passed; \
+	    elif [ "$$status" = none ]; then \
+	        failed=$$((failed + 1)); verdict="not run"; touch $(SIGNOFF_LOGS)/$$name.log; \
 	    else \
-	        failed=$$((failed + 1)); echo "=== $$step failed"; \
+	        failed=$$((failed + 1)); verdict=failed; \
 	    fi; \
+	    printf '    %-20s %-6s %6d s   %s\n' $$name $$verdict $$seconds "$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$name.log | tail -1)"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The release bars at each level, partition first, on the layouts that
+# make signoff built
+release:
+	@status=0; \
+	for level in dqe_channel yarrow_dqe; do \
+	    $(MAKE) --no-print-directory judge-$$level SIGNOFF_FLAGS=--release || status=1; \
+	done; \
+	exit $$status
