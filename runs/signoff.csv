@@ -24,7 +24,7 @@ yarrow_dqe,hold_slack_ns,0.007224
 yarrow_dqe,max_delays_ns,12.191
 yarrow_dqe,multicycles,-1
 yarrow_dqe,period_ns,0.941
-yarrow_dqe,power_mw,117.434
+yarrow_dqe,power_mw,159.336
 yarrow_dqe,setup_slack_ns,0.017438
 yarrow_dqe,synth_cells,26507
 yarrow_dqe,timed_endpoints,36011
