@@ -147,7 +147,8 @@ measure-lanes:
 # Floorplan and cell mix
 # ------------------------------------------------------------------------------
 
-measure-floorplan:
+# A clean build writes no DEF of the partition's floorplan, so it is made here
+measure-floorplan: $(MEASURE_CHANNEL_FLOORPLAN)
 	$(PYTHON) scripts/measure_floorplan.py $(foreach lef,$(KIT_LEFS),--lef $(lef)) \
 	    --floorplan $(MEASURE_CHANNEL_FLOORPLAN) --top $(MEASURE_TOP_DEF) \
 	    --partition-lef $(MEASURE_PARTITION_LEF) --blocks $(MEASURE_BLOCKS)
