@@ -142,8 +142,8 @@ the partition's own constraints and not from its view alone.
 
 The latencies of the whole block, from each clock pin through the top's tree
 and the partitions' trees, are listed below. They come from the clock report
-of run flat-5 on layout top-route-8, with extracted parasitics and without
-derates. The link clocks are given for channel 0.
+of run flat-6 of release 1.0 on layout top-route-8, with extracted
+parasitics and without derates. The link clocks are given for channel 0.
 
 ========================================  ==============  ==============
 Figure                                    SS              FF
@@ -202,8 +202,8 @@ synchronizers alone.
 
 The budgets assume a BUFx8_ASAP7_75t_R driving each clock pin, a
 BUFx4_ASAP7_75t_R driving each other input and 10 fF on each output. The
-whole sign-off run signoff-top-8 meets them in both modes (setup +17.4 ps at
-SS, hold +7.2 ps at FF).
+whole sign-off run signoff-top-9 of release 1.0 meets them in both modes
+(setup +17.4 ps at SS, hold +7.2 ps at FF).
 
 5. Resets and the controller
 ============================
@@ -289,7 +289,7 @@ Register Map, Section 8) are therefore programmed in the order listed below.
 The block has 24 scan chains. Each chain holds the flip-flops of one clock,
 so no chain needs a lock-up latch. The chains of layout top-route-8, with the
 partitions of layout channel-route-4, are listed below as the scan shift
-simulation of run flat-5 traced them. After the clock tree each chain is
+simulation of run flat-6 traced them. After the clock tree each chain is
 ordered leaf by leaf, so the flip-flops of a chain follow its clock's leaf
 buffers, while its ports, clock, length and polarity stay as listed. An inverting chain delivers at
 scan_out the complement of the bits that entered at scan_in.
@@ -389,14 +389,15 @@ below.
 ===================================  ==============  ===============================  =================
 Level                                Share           Measured                         Run
 ===================================  ==============  ===============================  =================
-Top, from its M7 straps              1.2% (8.4 mV)   1.12% (7.87 mV on VDD, VSS       signoff-top-8
+Top, from its M7 straps              1.2% (8.4 mV)   1.12% (7.87 mV on VDD, VSS       signoff-top-9
                                                      0.88%)
-Partition, from its M5 straps        0.8% (5.6 mV)   0.22% (1.5 mV)                   signoff-channel-2
+Partition, from its M5 straps        0.8% (5.6 mV)   0.22% (1.5 mV)                   signoff-channel-3
 ===================================  ==============  ===============================  =================
 
-The shares are taken of the 0.7 V typical supply. The drop is analysed at
-the power of the workload run at TT, 117.4 mW for the whole block in run
-signoff-top-8. The SRAM's view is a stand-in whose power is not
+The shares are taken of the 0.7 V typical supply. Power is that of the
+workload run at TT. The whole block takes 159.3 mW in run signoff-top-9,
+which counts each partition with the 10.48 mW of its own run
+(signoff-channel-3). The SRAM's view is a stand-in whose power is not
 characterized, so 3 mW is added for each of the 16 SRAMs, 48 mW in all.
 
 9. Estimates
@@ -410,14 +411,14 @@ The figures listed below rest on these, and are estimates.
 =============================================  ==========================  ==================
 Figure                                         Value                       Source
 =============================================  ==========================  ==================
-Setup and hold of paths into and out of the    Within the top's worst      signoff-top-8
+Setup and hold of paths into and out of the    Within the top's worst      signoff-top-9
 16 SRAMs at SS, TT and FF                      slacks (setup +17.4 ps,
                                                hold +7.2 ps)
 Spare of the write path from a partition to    115 ps of 941 ps, with      Yarrow-DQE
 the farthest SRAM, as planned                  55 ps of SRAM setup         Specification,
                                                                            Section 7.2
-Power of the whole block                       117.4 mW at TT              signoff-top-8
-Static IR drop at the top                      1.12%                       signoff-top-8
+Power of the whole block                       159.3 mW at TT              signoff-top-9
+Static IR drop at the top                      1.12%                       signoff-top-9
 =============================================  ==========================  ==================
 
 10. Hand-off views
@@ -546,8 +547,8 @@ setup to a margin of 10 ps or more and hold to 5 ps, and a model may take a
 fifth of either. Setup arcs and late clock-to-output are therefore allowed
 2 ps, and hold arcs and early clock-to-output 1 ps.
 
-The results of run handoff-2 on layouts channel-route-4 and top-route-8 are
-listed below.
+The results of run handoff-3 of release 1.0, on layouts channel-route-4
+and top-route-8, are listed below.
 
 ============  =====  ===========  ===========  ===========  ===========
 Level         Arcs   Setup        Hold         Late         Early

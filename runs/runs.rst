@@ -94,6 +94,20 @@ signoff-top-8      sign-off    +17.4             0           +7.2      n/a      
                    clocks)
 flat-5             flat        +11.4 (func)      0           +7.2      n/a       n/a      n/a           top-floorplan.rst
                    timing
+signoff-channel-3  sign-off    +13.0             0           +10.6     n/a       0        6,016         release-1.0.rst
+                   (pass)
+signoff-top-9      sign-off    +17.4             0           +7.2      n/a       0        6,572         release-1.0.rst
+                   (fail,
+                   record)
+flat-6             flat        +11.4 (func)      0           +7.2      n/a       n/a      n/a           release-1.0.rst
+                   timing
+handoff-3          hand-off    n/a               n/a         n/a       n/a       n/a      n/a           release-1.0.rst
+                   views
+release-1.0        release     +13.0, +17.4      0           +10.6,    n/a       0        6,016,        release-1.0.rst
+                   (partition                                +7.2                         6,572
+                   pass, top
+                   fail,
+                   clocks)
 =================  ==========  ================  ==========  ========  ========  =======  ============  ====================
 
 2. Sign-off figures
@@ -101,7 +115,10 @@ flat-5             flat        +11.4 (func)      0           +7.2      n/a      
 
 ``runs/signoff.csv`` holds the main figures of the partition's whole run
 signoff-channel-2 and of the top's whole run signoff-top-8, each written by
-``signoff run signoff/NAME.toml --record``.
+``signoff run signoff/NAME.toml --record``. The top's power was written
+again by a power-only run on the same layout, since signoff-top-8 had left
+the partitions out of it (``release-1.0.rst``). The release's runs
+signoff-channel-3 and signoff-top-9 give the same figures.
 Short excerpts of the sign-off's and the own scripts' reports are kept in
 ``runs/reports/``.
 
