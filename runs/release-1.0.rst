@@ -15,7 +15,7 @@ Command                     Commit   Time            Result
 ``make signoff``            cd2815e  04:58 to 06:56  5 steps passed, 2 failed
 ``git pull``                fa3ba58  07:00           record and pending rows only
 ``make release``            fa3ba58  07:00 to 08:28  partition PASS, top FAIL (clocks)
-``make measure`` (again)    2978023  08:30 to 08:38  4 passed, 1 failed (clocks)
+``make measure`` (again)    2978023  08:30 to 08:36  4 passed, 1 failed (clocks)
 ==========================  =======  ==============  ================================
 
 The two commits between cd2815e and fa3ba58 change only
