@@ -67,7 +67,7 @@ the release bars.
 | SLVT share of cells | at most 35% | 19.2% partition, 30.2% top, 22.4% in all | `flat-6` |
 | Static IR drop | 0.8% partition, 1.2% top | 0.22% partition, 1.12% (7.87 mV, VDD) | `signoff-channel-3`, `signoff-top-9` |
 | Power of the whole block, workload at TT | (estimate) | 159.3 mW, 10.48 mW of it in each partition | `signoff-top-9`, `signoff-channel-3` |
-| DRC, LVS | clean | partition clean; DRC clean (240 of 1,200 windows, as the deck samples), LVS clean | `signoff-channel-3`, `signoff-top-9` |
+| DRC, LVS | clean | DRC clean on the windows that the deck samples (partition 36 of 108, top 240 of 1,200), LVS clean at both levels | `release-1.0` |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff-channel-3`, `signoff-top-9` |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 27/30 by the top's bench alone (28/30 with its own bench), 20/20; top 27/30, 19/20 | `release-1.0` |
 
