@@ -145,7 +145,24 @@ partitions (``runs/top-floorplan.rst``). The item stays in
 stands: release 1.0 is not signed off. Its mutant bar is met by the top's
 bench with 27 of 30 in all and 19 of 20 in control.
 
-5. Not run or not checked
+5. DRC on further windows
+=========================
+
+The DRC deck runs on a sample of windows in each sign-off run: 36 of the
+partition's 108 and 240 of the top's 1,200. After the release, the DRC
+check alone was run again on the same layouts with other draws of windows
+(``signoff run signoff/NAME.toml --only drc --seed N``, commit f8b091f), as
+listed below. Which windows the draws share was not worked out.
+
+===========  ====  ========  ===========  ======================================
+Level        Seed  Windows   Time (s)     Result
+===========  ====  ========  ===========  ======================================
+dqe_channel  1     36        1,118        PASS, 0 violations
+dqe_channel  2     36        1,137        PASS, 0 violations
+yarrow_dqe   1     240       4,228        PASS, 0 violations
+===========  ====  ========  ===========  ======================================
+
+6. Not run or not checked
 =========================
 
 - The release bars ran on the build folder of make signoff after a pull
@@ -154,3 +171,4 @@ bench with 27 of 30 in all and 19 of 20 in control.
   runs on every landing, and the Murphi models run outside it.
 - The committed pin tables and pictures were not written again, since the
   layouts are the same files.
+- The DRC deck has not run on every window of either die (Section 5).
