@@ -37,9 +37,9 @@ arbiter's grant and column registers is 76.9 ps at SS against 47.1 ps.
 make signoff's run (`signoff-top-9`) lists that item as open, and a release
 allows none. The own scripts on the whole design (`flat-6`) miss core_clk
 insertion (629.1 ps against 595 ps) and skew across the hierarchy
-(162.4 ps against 100 ps) at SS. The three misses have one cause, the useful skew that the write
-arbiter's request paths need, and each stands in `signoff/pending` with its
-figure. The RTL is frozen at commit `0e913c9` (specification, Section 14).
+(162.4 ps against 100 ps) at SS. The three misses have one cause, the
+useful skew that the write arbiter's request paths need, and each stands in
+`signoff/pending` with its figure. The RTL is frozen at commit `0e913c9` (specification, Section 14).
 
 Figures come from the runs of release 1.0 named in the last column
 (`runs/runs.rst`): `signoff-channel-3` and `signoff-top-9` are the
