@@ -340,7 +340,7 @@ the bench grants the stored words in three orders, the newest request first,
 the oldest and newest in turn, and drawn, over nine rounds that wrap the
 lane buffer. In every cycle the valid requests must start at request 0 and
 name different entries. After each grant, once the lane has settled, they
-must be the lane's four oldest unwritten entries among the eight from its
+must be the lane's five oldest unwritten entries among the eight from its
 oldest unwritten one, with the bank and half of each word, and every
 granted word must leave on ``retM_wr_`` with its address and data. The run
 takes 6 us of simulated time and passes in both simulators.

@@ -63,10 +63,10 @@ module dqe_channel_request_tb;
     logic [1:0][7:0]  lane_ecc;
     logic [1:0]       lane_valid;
     logic [1:0]       lane_credit;
-    logic [1:0][3:0]  lane_req_valid;
-    logic [1:0][11:0] lane_req_bank;
-    logic [1:0][3:0]  lane_req_half;
-    logic [1:0][23:0] lane_req_id;
+    logic [1:0][4:0]  lane_req_valid;
+    logic [1:0][14:0] lane_req_bank;
+    logic [1:0][4:0]  lane_req_half;
+    logic [1:0][29:0] lane_req_id;
     logic [1:0]       grant_valid;
     logic [1:0][5:0]  grant_id;
     logic [1:0]       wr_valid;
@@ -198,7 +198,8 @@ module dqe_channel_request_tb;
     // Word n since the core reset sits in entry n modulo 40. Words are only
     // compared once the lane has been quiet long enough for every word sent
     // to be stored.
-    localparam int DEPTH = 40;
+    localparam int DEPTH    = 40;
+    localparam int REQUESTS = 5;
 
     bit          entry_written [2][DEPTH];
     int          entry_slot    [2][DEPTH];
@@ -208,16 +209,17 @@ module dqe_channel_request_tb;
     int          oldest        [2];
     int          stored        [2];
 
-    // Expected requests of a quiet lane: its four oldest unwritten entries
+    // Expected requests of a quiet lane: its five oldest unwritten entries
     // among the eight from its oldest unwritten one (Yarrow-DQE Interface
     // and Register Map, Section 3.3)
-    function automatic void expected_requests(input int lane, output logic [3:0] valid, output int id [4]);
+    function automatic void expected_requests(input int lane, output logic [REQUESTS-1:0] valid,
+                                              output int id [REQUESTS]);
         int found = 0;
         valid = '0;
-        id    = '{0, 0, 0, 0};
+        id    = '{default: 0};
         for (int offset = 0; offset < 8 && oldest[lane] + offset < stored[lane]; offset++) begin
             int entry = (oldest[lane] + offset) % DEPTH;
-            if (!entry_written[lane][entry] && found < 4) begin
+            if (!entry_written[lane][entry] && found < REQUESTS) begin
                 valid[found] = 1'b1;
                 id[found]    = entry;
                 found++;
@@ -226,10 +228,10 @@ module dqe_channel_request_tb;
     endfunction
 
     task automatic compare_requests(input int lane, input string step);
-        logic [3:0] valid;
-        int         id [4];
+        logic [REQUESTS-1:0] valid;
+        int                  id [REQUESTS];
         expected_requests(lane, valid, id);
-        for (int r = 0; r < 4; r++) begin
+        for (int r = 0; r < REQUESTS; r++) begin
             int entry = int'(lane_req_id[lane][6*r +: 6]);
             if (lane_req_valid[lane][r] !== valid[r])
                 fail($sformatf("%s: ret%0d_req_valid %b, expected %b", step, lane, lane_req_valid[lane], valid));
@@ -249,11 +251,11 @@ module dqe_channel_request_tb;
     always @(posedge core_clk) begin
         if (core_rst_n) begin
             for (int lane = 0; lane < 2; lane++) begin
-                logic [3:0] valid;
+                logic [REQUESTS-1:0] valid;
                 valid = lane_req_valid[lane];
-                if (!(valid inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111}))
+                if (!(valid inside {5'b00000, 5'b00001, 5'b00011, 5'b00111, 5'b01111, 5'b11111}))
                     fail($sformatf("ret%0d_req_valid %b is not packed from request 0", lane, valid));
-                for (int r = 0; r < 4; r++)
+                for (int r = 0; r < REQUESTS; r++)
                     for (int q = 0; q < r; q++)
                         if (valid[r] && valid[q] && lane_req_id[lane][6*r +: 6] == lane_req_id[lane][6*q +: 6])
                             fail($sformatf("ret%0d requests %0d and %0d name entry %0d", lane, q, r,
@@ -356,7 +358,7 @@ module dqe_channel_request_tb;
                 int     pick;
                 compare_requests(lane, $sformatf("pattern %0d, %0d words left on lane %0d",
                                                  pattern, stored[lane] - oldest[lane], lane));
-                for (int r = 0; r < 4; r++)
+                for (int r = 0; r < REQUESTS; r++)
                     count += lane_req_valid[lane][r];
                 if (count == 0) begin
                     fail($sformatf("lane %0d requests nothing with words stored", lane));
@@ -391,7 +393,7 @@ module dqe_channel_request_tb;
             drain_lanes(round);
             core_cycles(20);
             for (int lane = 0; lane < 2; lane++)
-                if (lane_req_valid[lane] !== 4'b0000 || write_expected[lane].size() != 0)
+                if (lane_req_valid[lane] !== '0 || write_expected[lane].size() != 0)
                     fail($sformatf("round %0d: lane %0d not drained", round, lane));
         end
 

@@ -33,10 +33,10 @@ module chan_lane_buffer (
     output logic        stat_drop,
 
     // Crossbar
-    output logic [3:0]  ret_req_valid,
-    output logic [11:0] ret_req_bank,
-    output logic [3:0]  ret_req_half,
-    output logic [23:0] ret_req_id,
+    output logic [4:0]  ret_req_valid,
+    output logic [14:0] ret_req_bank,
+    output logic [4:0]  ret_req_half,
+    output logic [29:0] ret_req_id,
     input  logic        ret_grant_valid,
     input  logic [5:0]  ret_grant_id,
     output logic        ret_wr_valid,
@@ -47,7 +47,7 @@ module chan_lane_buffer (
 
     localparam int LANE_BUFFER_DEPTH = 40;
     localparam int WINDOW            = 8;
-    localparam int REQUESTS          = 4;
+    localparam int REQUESTS          = 5;
     localparam int INDEX_WIDTH       = $clog2(LANE_BUFFER_DEPTH);
     localparam int COUNT_WIDTH       = $clog2(LANE_BUFFER_DEPTH + 1);
 
@@ -278,7 +278,7 @@ module chan_lane_buffer (
         end
     end
 
-    // Five oldest candidates
+    // Six oldest candidates
     logic [WINDOW:0][REQUESTS+1:0]      older;
     logic [REQUESTS:0][WINDOW-1:0]      select;
     logic [REQUESTS:0]                  choice_valid;
@@ -319,7 +319,7 @@ module chan_lane_buffer (
     end
 
     // This cycle's grant arrives late and is written only at the end of the
-    // cycle, so it is taken out of the five candidates last.
+    // cycle, so it is taken out of the six candidates last.
     logic [REQUESTS:0]        granted_choice;
     logic [REQUESTS-1:0]      shift;
     logic [REQUESTS-1:0]      request_valid;
@@ -464,7 +464,8 @@ module chan_lane_buffer (
                      ret_grant_valid |-> ($past(ret_req_valid[0]) && $past(ret_req_id[5:0])   == ret_grant_id)
                                       || ($past(ret_req_valid[1]) && $past(ret_req_id[11:6])  == ret_grant_id)
                                       || ($past(ret_req_valid[2]) && $past(ret_req_id[17:12]) == ret_grant_id)
-                                      || ($past(ret_req_valid[3]) && $past(ret_req_id[23:18]) == ret_grant_id))
+                                      || ($past(ret_req_valid[3]) && $past(ret_req_id[23:18]) == ret_grant_id)
+                                      || ($past(ret_req_valid[4]) && $past(ret_req_id[29:24]) == ret_grant_id))
         else $error("grant names an entry that was not requested in the cycle before");
 
 endmodule

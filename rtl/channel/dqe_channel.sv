@@ -42,10 +42,10 @@ module dqe_channel #(
     output logic        req_ready,
 
     // Return words and grants, lane 0
-    output logic [3:0]  ret0_req_valid,
-    output logic [11:0] ret0_req_bank,
-    output logic [3:0]  ret0_req_half,
-    output logic [23:0] ret0_req_id,
+    output logic [4:0]  ret0_req_valid,
+    output logic [14:0] ret0_req_bank,
+    output logic [4:0]  ret0_req_half,
+    output logic [29:0] ret0_req_id,
     input  logic        ret0_grant_valid,
     input  logic [5:0]  ret0_grant_id,
     output logic        ret0_wr_valid,
@@ -54,10 +54,10 @@ module dqe_channel #(
     output logic [63:0] ret0_wr_data,
 
     // Return words and grants, lane 1
-    output logic [3:0]  ret1_req_valid,
-    output logic [11:0] ret1_req_bank,
-    output logic [3:0]  ret1_req_half,
-    output logic [23:0] ret1_req_id,
+    output logic [4:0]  ret1_req_valid,
+    output logic [14:0] ret1_req_bank,
+    output logic [4:0]  ret1_req_half,
+    output logic [29:0] ret1_req_id,
     input  logic        ret1_grant_valid,
     input  logic [5:0]  ret1_grant_id,
     output logic        ret1_wr_valid,

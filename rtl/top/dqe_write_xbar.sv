@@ -7,10 +7,10 @@ module dqe_write_xbar (
     input  logic             rst_n,
 
     // Lane requests, lane 2n+M is retM of channel n
-    input  logic [7:0][3:0]  lane_req_valid,
-    input  logic [7:0][11:0] lane_req_bank,
-    input  logic [7:0][3:0]  lane_req_half,
-    input  logic [7:0][23:0] lane_req_id,
+    input  logic [7:0][4:0]  lane_req_valid,
+    input  logic [7:0][14:0] lane_req_bank,
+    input  logic [7:0][4:0]  lane_req_half,
+    input  logic [7:0][29:0] lane_req_id,
     output logic [7:0]       lane_grant_valid,
     output logic [7:0][5:0]  lane_grant_id,
 
@@ -32,6 +32,39 @@ module dqe_write_xbar (
     output logic [7:0]       event_valid,
     output logic [7:0]       event_drop
 );
+
+    localparam int REQUESTS = 5;
+
+    // -------------------------------------------------------------------------
+    // Request stage
+    // -------------------------------------------------------------------------
+
+    // The requests cross from the far partitions into flops beside the
+    // arbiter, so the matching starts from local registers. They are then a
+    // cycle old, and the grants of the two cycles before are both masked.
+    logic [7:0][REQUESTS-1:0]      held_valid;
+    logic [7:0][REQUESTS-1:0][2:0] held_bank;
+    logic [7:0][REQUESTS-1:0]      held_half;
+    logic [7:0][REQUESTS-1:0][5:0] held_id;
+    logic [7:0]                    grant_before_valid;
+    logic [7:0][5:0]               grant_before_id;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            held_valid         <= '0;
+            grant_before_valid <= '0;
+        end else begin
+            held_valid         <= lane_req_valid;
+            grant_before_valid <= lane_grant_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        held_bank       <= lane_req_bank;
+        held_half       <= lane_req_half;
+        held_id         <= lane_req_id;
+        grant_before_id <= lane_grant_id;
+    end
 
     // -------------------------------------------------------------------------
     // Diagonal priority
@@ -61,21 +94,21 @@ module dqe_write_xbar (
     // Cell requests
     // -------------------------------------------------------------------------
 
-    logic [7:0][3:0]      request_open;
-    logic [1:0][7:0]      column_read;
-    logic [7:0][7:0][3:0] candidate;
-    logic [7:0][7:0][3:0] choice;
-    logic [7:0][7:0]      cell_request;
-    logic [7:0][7:0]      choice_half;
-    logic [7:0][7:0][5:0] choice_id;
+    logic [7:0][REQUESTS-1:0]      request_open;
+    logic [1:0][7:0]               column_read;
+    logic [7:0][7:0][REQUESTS-1:0] candidate;
+    logic [7:0][7:0][REQUESTS-1:0] choice;
+    logic [7:0][7:0]               cell_request;
+    logic [7:0][7:0]               choice_half;
+    logic [7:0][7:0][5:0]          choice_id;
 
-    // Own grant of the cycle before
+    // Own grants of the two cycles before
     always_comb begin
         for (int lane = 0; lane < 8; lane++) begin
-            for (int r = 0; r < 4; r++) begin
-                request_open[lane][r] = lane_req_valid[lane][r]
-                                      & ~(lane_grant_valid[lane]
-                                          & (lane_req_id[lane][6*r +: 6] == lane_grant_id[lane]));
+            for (int r = 0; r < REQUESTS; r++) begin
+                request_open[lane][r] = held_valid[lane][r]
+                                      & ~(lane_grant_valid[lane] & (held_id[lane][r] == lane_grant_id[lane]))
+                                      & ~(grant_before_valid[lane] & (held_id[lane][r] == grant_before_id[lane]));
             end
         end
     end
@@ -92,10 +125,10 @@ module dqe_write_xbar (
     always_comb begin
         for (int lane = 0; lane < 8; lane++) begin
             for (int column = 0; column < 8; column++) begin
-                for (int r = 0; r < 4; r++) begin
+                for (int r = 0; r < REQUESTS; r++) begin
                     candidate[lane][column][r] = request_open[lane][r]
-                                               & (lane_req_bank[lane][3*r +: 3] == column_bank[column])
-                                               & ~column_read[lane_req_half[lane][r]][column];
+                                               & (held_bank[lane][r] == column_bank[column])
+                                               & ~column_read[held_half[lane][r]][column];
                 end
             end
         end
@@ -103,19 +136,21 @@ module dqe_write_xbar (
 
     // Lowest request first. Each cell's entry and half are ready before the
     // wavefront settles, which keeps the grant path short.
-    always_comb begin
+    always_comb begin : cell_choice
+        logic older;
         for (int lane = 0; lane < 8; lane++) begin
             for (int column = 0; column < 8; column++) begin
-                choice[lane][column][0] = candidate[lane][column][0];
-                choice[lane][column][1] = candidate[lane][column][1] & ~candidate[lane][column][0];
-                choice[lane][column][2] = candidate[lane][column][2] & ~|candidate[lane][column][1:0];
-                choice[lane][column][3] = candidate[lane][column][3] & ~|candidate[lane][column][2:0];
+                older = 1'b0;
+                for (int r = 0; r < REQUESTS; r++) begin
+                    choice[lane][column][r] = candidate[lane][column][r] & ~older;
+                    older = older | candidate[lane][column][r];
+                end
                 cell_request[lane][column] = |candidate[lane][column];
-                choice_half[lane][column]  = |(choice[lane][column] & lane_req_half[lane]);
+                choice_half[lane][column]  = |(choice[lane][column] & held_half[lane]);
                 choice_id[lane][column]    = '0;
-                for (int r = 0; r < 4; r++) begin
+                for (int r = 0; r < REQUESTS; r++) begin
                     choice_id[lane][column] = choice_id[lane][column]
-                                            | ({6{choice[lane][column][r]}} & lane_req_id[lane][6*r +: 6]);
+                                            | ({6{choice[lane][column][r]}} & held_id[lane][r]);
                 end
             end
         end
@@ -128,18 +163,20 @@ module dqe_write_xbar (
     // Each lane offers only its oldest open request, so a row holds at most
     // one cell and every column simply takes the lane that comes first on
     // the diagonals. In column order that is lane c, then c-1, and so on.
-    logic [7:0][3:0] oldest_open;
-    logic [7:0][7:0] first_request;
-    logic [7:0][7:0] first_grant;
-    logic [7:0]      row_taken;
-    logic [7:0]      column_taken;
+    logic [7:0][REQUESTS-1:0] oldest_open;
+    logic [7:0][7:0]          first_request;
+    logic [7:0][7:0]          first_grant;
+    logic [7:0]               row_taken;
+    logic [7:0]               column_taken;
 
-    always_comb begin
+    always_comb begin : oldest_request
+        logic older;
         for (int lane = 0; lane < 8; lane++) begin
-            oldest_open[lane][0] = request_open[lane][0];
-            oldest_open[lane][1] = request_open[lane][1] & ~request_open[lane][0];
-            oldest_open[lane][2] = request_open[lane][2] & ~|request_open[lane][1:0];
-            oldest_open[lane][3] = request_open[lane][3] & ~|request_open[lane][2:0];
+            older = 1'b0;
+            for (int r = 0; r < REQUESTS; r++) begin
+                oldest_open[lane][r] = request_open[lane][r] & ~older;
+                older = older | request_open[lane][r];
+            end
             for (int column = 0; column < 8; column++) begin
                 first_request[lane][column] = |(candidate[lane][column] & oldest_open[lane]);
             end

@@ -136,10 +136,10 @@ module yarrow_dqe (
     logic [3:0][2:0]  req_frag1;
 
     // Return lanes, lane 2n+M is retM of channel n
-    logic [7:0][3:0]  lane_req_valid;
-    logic [7:0][11:0] lane_req_bank;
-    logic [7:0][3:0]  lane_req_half;
-    logic [7:0][23:0] lane_req_id;
+    logic [7:0][4:0]  lane_req_valid;
+    logic [7:0][14:0] lane_req_bank;
+    logic [7:0][4:0]  lane_req_half;
+    logic [7:0][29:0] lane_req_id;
     logic [7:0]       lane_grant_valid;
     logic [7:0][5:0]  lane_grant_id;
     logic [7:0]       lane_wr_valid;

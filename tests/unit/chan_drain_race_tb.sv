@@ -87,10 +87,10 @@ module chan_drain_race_tb;
     logic [1:0][7:0]  lane_ecc;
     logic [1:0]       lane_valid;
     logic [1:0]       lane_credit;
-    logic [1:0][3:0]  lane_req_valid;
-    logic [1:0][11:0] lane_req_bank;
-    logic [1:0][3:0]  lane_req_half;
-    logic [1:0][23:0] lane_req_id;
+    logic [1:0][4:0]  lane_req_valid;
+    logic [1:0][14:0] lane_req_bank;
+    logic [1:0][4:0]  lane_req_half;
+    logic [1:0][29:0] lane_req_id;
     logic [1:0]       grant_valid;
     logic [1:0][5:0]  grant_id;
     logic [1:0]       wr_valid;
@@ -246,8 +246,8 @@ module chan_drain_race_tb;
     // -------------------------------------------------------------------------
 
     // The oldest request of each lane is granted, skipping the entry granted
-    // in the cycle before, as the top's arbiter does. The bank and half of
-    // the grant follow it to the write register.
+    // in the cycle before, which the lane may still show. The bank and half
+    // of the grant follow it to the write register.
     logic [1:0][2:0] grant_bank;
     logic [1:0]      grant_half;
     logic [1:0][2:0] write_bank;
@@ -256,7 +256,7 @@ module chan_drain_race_tb;
     always_ff @(posedge core_clk) begin
         for (int lane = 0; lane < 2; lane++) begin
             grant_valid[lane] <= 1'b0;
-            for (int r = 3; r >= 0; r--) begin
+            for (int r = 4; r >= 0; r--) begin
                 if (lane_req_valid[lane][r]
                         && !(grant_valid[lane] && lane_req_id[lane][6*r +: 6] == grant_id[lane])) begin
                     grant_valid[lane] <= 1'b1;

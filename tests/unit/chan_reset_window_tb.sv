@@ -70,8 +70,8 @@ module chan_reset_window_tb;
     logic        req_ready;
     logic [1:0]  grant_valid;
     logic [1:0][5:0] grant_id;
-    logic [1:0][3:0]  lane_req_valid;
-    logic [1:0][23:0] lane_req_id;
+    logic [1:0][4:0]  lane_req_valid;
+    logic [1:0][29:0] lane_req_id;
     logic [1:0]  stat_drop;
     logic        stat_ready;
 
@@ -137,11 +137,11 @@ module chan_reset_window_tb;
     // -------------------------------------------------------------------------
 
     // The oldest request of each lane is granted, skipping the entry granted
-    // in the cycle before, as the top's arbiter does
+    // in the cycle before, which the lane may still show
     always_ff @(posedge core_clk) begin
         for (int lane = 0; lane < 2; lane++) begin
             grant_valid[lane] <= 1'b0;
-            for (int r = 3; r >= 0; r--) begin
+            for (int r = 4; r >= 0; r--) begin
                 if (lane_req_valid[lane][r]
                         && !(grant_valid[lane] && lane_req_id[lane][6*r +: 6] == grant_id[lane])) begin
                     grant_valid[lane] <= 1'b1;
