@@ -37,12 +37,15 @@ Controller         First word at the lane pins L (up to 400 ns) after the
                    fragments of a PC in command order
 Return path        Capture flop, 8-entry return FIFO, one read per core cycle,
                    two SEC-DED stages
-Lane buffer        Circular buffer, requests for the four oldest unwritten
+Lane buffer        Circular buffer, requests for the five oldest unwritten
                    words within 8 entries of the oldest
-Write crossbar     Two passes of a wrapped wavefront arbiter over 8 lanes and
-                   8 banks, first each lane's oldest request and then every
-                   other request, with the masks and cell order of Yarrow-DQE
-                   Interface and Register Map, Section 4
+Write crossbar     Request stage that holds each lane's requests for one
+                   cycle, then two passes of a wrapped wavefront arbiter over
+                   8 lanes and 8 banks, first each lane's oldest open request
+                   and then every other request. The grants of the two cycles
+                   before and the SRAMs read two cycles later are masked, and
+                   the cells are ordered as in Yarrow-DQE Interface and
+                   Register Map, Section 4
 Banks, slot table  16 SRAMs addressed as in the same section, registered write
                    event, complete flag
 Egress reader      Beat decision 3 cycles before the bank read, read data one
@@ -68,8 +71,9 @@ to do better.
 Item                       Choice in the model
 =========================  ====================================================
 Word to request            A word read from the return FIFO in cycle c is in
-                           the lane buffer from cycle c+3 and first requested
-                           in cycle c+4
+                           the lane buffer from cycle c+3, first requested by
+                           the lane in cycle c+4 and first seen by the
+                           arbiter in cycle c+5
 Lane-buffer entry freed    When its word moves to the write register. Entries
                            are reclaimed in order, so a waiting word holds the
                            entries behind it
@@ -110,7 +114,9 @@ Case  Name           Finding   Set-up
 1     burst          DR-1,     32 credits after idle, lanes at full rate (0.753
                      DR-17     words per core cycle), ``egr_ready`` high. One
                                plain burst (random queues, L = 400 ns),
-                               16 aligned set-ups and 200 random set-ups
+                               16 aligned set-ups and 200 random set-ups,
+                               each also run with the four comparison
+                               arbiters of Section 5.1
 2     egress_fifo    DR-2      48 credits, L = 400 ns, D from 4 to 8.
                                ``egr_ready`` high, high in alternate cycles
                                (1-in-2), two high and two low (2-low), and
@@ -144,7 +150,7 @@ credits.
 
 The results in this section were produced by
 ``python3 model/dqe_model.py --all`` with the default seed (1). The run took
-about 85 seconds.
+212 seconds, 155 of them in case 1.
 
 5.1 Lane buffer
 ---------------
@@ -154,35 +160,48 @@ The peak lane-buffer occupancy in words is given per lane below.
 =====================  ==  ==  ==  ==  ==  ==  ==  ==  ===
 Set-up                 L0  L1  L2  L3  L4  L5  L6  L7  Max
 =====================  ==  ==  ==  ==  ==  ==  ==  ==  ===
-Plain burst            10  9   10  8   12  9   9   13  13
-Worst of 217 set-ups   20  31  25  31  25  31  23  20  31
+Plain burst            13  9   12  12  11  23  12  9   23
+Worst of 217 set-ups   21  28  23  21  22  25  22  22  28
 =====================  ==  ==  ==  ==  ==  ==  ==  ==  ===
 
-No set-up went above 32 words. The worst (random set-up 3) peaks at 31
-words, which needs 39 entries with 25% headroom, and the RTL uses 40. This
+No set-up went above 32 words. The worst (random set-up 196) peaks at 28
+words, which needs 35 entries with 25% headroom, and the RTL keeps 40. This
 is well within the 64 entries that ``retM_grant_id`` can name. The 217
 set-ups are a search for bad alignments and do not cover every case, so the
 peak is the worst found, not a bound.
 
-While the lanes stream, the crossbar writes 5.93 of the 6.00 words per cycle
-that arrive in the plain burst, and 5.85 of 5.94 in the set-up with the
+While the lanes stream, the crossbar writes 5.91 of the 6.00 words per cycle
+that arrive in the plain burst, and 5.76 of 5.86 in the set-up with the
 lowest rate.
 
-The comparison runs below use the same 217 set-ups.
+The comparison runs below use the same 217 set-ups. Entries are the worst
+peak with 25% headroom.
 
-=====================================  ====================
-Arbitration                            Peak over set-ups
-=====================================  ====================
-Two passes, oldest request first       31 words at most
-Single wavefront pass                  16 to 53 words
-Word order with a one-word lookahead   39 to 134 words
-=====================================  ====================
+==========================================  ================  =======
+Arbitration                                 Peak              Entries
+==========================================  ================  =======
+Request stage, five requests, two passes    28 words at most  35
+Request stage, four requests                15 to 52 words    65
+Four requests straight from the lanes       11 to 31 words    39
+Single wavefront pass, request stage        21 to 54 words    68
+Word order with a one-word lookahead        41 to 132 words   165
+==========================================  ================  =======
+
+The request stage hands the arbiter requests that are one cycle old, so a
+lane that streams has its grants of the two cycles before among them, both
+masked. With four requests it is left with two open requests, and its worst
+peak of 52 words would need 65 entries, more than the lane buffer and more
+than ``retM_grant_id`` can name. The fifth request restores the third open
+request, and the worst peak falls to 28 words, below the 31 words of four
+requests without the stage.
 
 A single pass takes a lane's cells in diagonal order, not by age, so the
 oldest word can lose its bank for many cycles while the 8-entry window
-closes behind it. Its worst peak of 53 words would need 67 entries, more
+closes behind it. Its worst peak of 54 words would need 68 entries, more
 than 64, and this is why the arbiter offers each lane's oldest request in a
-first pass.
+first pass. In the word-order run each lane requests its three oldest words
+(two before the stage), so that the oldest word that no mask hides is
+offered alone.
 
 The return FIFO held at most 5 of its 8 entries, counted as its write side
 sees them.
@@ -221,12 +240,12 @@ scheduler's request. Queue and lane peaks are in entries and words.
 =========  =====  ===========  ============  ==========  =========
 Refresh    Depth  page_cycles  Stall cycles  Queue peak  Lane peak
 =========  =====  ===========  ============  ==========  =========
-Staggered  16     32.00        0             12          12
-Staggered  12     32.00        0             12          12
-Staggered  8      32.00        3483          8           19
-Aligned    16     32.00        0             12          22
-Aligned    12     32.00        0             12          22
-Aligned    8      32.00        472           8           22
+Staggered  16     32.00        0             12          13
+Staggered  12     32.00        0             12          13
+Staggered  8      32.00        3482          8           18
+Aligned    16     32.00        0             12          13
+Aligned    12     32.00        0             12          13
+Aligned    8      32.00        458           8           13
 =========  =====  ===========  ============  ==========  =========
 
 page_cycles meets the specification's limit of 32 at all three depths. At
@@ -262,10 +281,10 @@ below for each depth.
 =====  ============
 Depth  Stall cycles
 =====  ============
-8      126
-9      93
-10     61
-11     28
+8      125
+9      92
+10     60
+11     27
 12     0
 =====  ============
 
@@ -282,7 +301,7 @@ The figures that the RTL takes from the model are summarized below.
 ==================  ========================  ================================
 Parameter           Model figure              Value for the RTL
 ==================  ========================  ================================
-LANE_BUFFER_DEPTH   31-word peak, 39 entries  40
+LANE_BUFFER_DEPTH   28-word peak, 35 entries  40, kept
                     with headroom
 Egress output FIFO  6 entries                 8, as planned
 REQ_QUEUE_DEPTH     12 for one refresh        12 to 24. page_cycles is 32.00

@@ -114,9 +114,20 @@ def burst_trials(seed):
             read_latency_ns=100.0)
 
 
+def burst_peaks(seed, **changes):
+    peaks = []
+    for name, config in burst_trials(seed):
+        for key, value in changes.items():
+            setattr(config, key, value)
+        peaks.append(max(Model(config).run().lane_peaks()))
+    return peaks
+
+
 def case_burst(seed):
     print("Case burst: 32 credits after idle, lanes at full rate "
           f"({CORE_PS / LINK_PS:.3f} words per core cycle), egr_ready high")
+    print("Five requests per lane through the request stage, grants of the "
+          "two cycles before masked")
 
     worst = [0] * PCS
     worst_name = ""
@@ -144,15 +155,11 @@ def case_burst(seed):
             worst_peak = max(peaks)
             worst_name = name
 
-    strict = []
-    for name, config in burst_trials(seed):
-        config.strict_order = True
-        strict.append(max(Model(config).run().lane_peaks()))
-
-    single = []
-    for name, config in burst_trials(seed):
-        config.single_pass = True
-        single.append(max(Model(config).run().lane_peaks()))
+    # comparison runs over the same set-ups
+    strict = burst_peaks(seed, strict_order=True)
+    single = burst_peaks(seed, single_pass=True)
+    direct = burst_peaks(seed, request_stage=False, lane_requests=4)
+    staged = burst_peaks(seed, lane_requests=4)
 
     rows = [["plain burst"] + plain + [max(plain)],
             [f"worst of {runs} set-ups"] + worst + [max(worst)]]
@@ -175,6 +182,12 @@ def case_burst(seed):
           f"peak {min(strict)} to {max(strict)} words")
     print(f"Single wavefront pass without the oldest-first pass, same {runs} "
           f"set-ups: peak {min(single)} to {max(single)} words")
+    print(f"Four requests straight from the lanes, one grant mask, same {runs} "
+          f"set-ups: peak {min(direct)} to {max(direct)} words "
+          f"({math.ceil(max(direct) * 1.25)} entries with headroom)")
+    print(f"Four requests through the request stage, same {runs} set-ups: "
+          f"peak {min(staged)} to {max(staged)} words "
+          f"({math.ceil(max(staged) * 1.25)} entries with headroom)")
     return {"lane_peak": worst_peak, "lane_depth": sized}
 
 

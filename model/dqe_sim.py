@@ -45,8 +45,9 @@ class Config:
     read_latency_ns:    float = 400.0
     controller_credits: int = 32
     egress_fifo_depth:  int = 8
-    lane_requests:      int = 4
+    lane_requests:      int = 5
     lane_window:        int = 8
+    request_stage:      bool = True
     strict_order:       bool = False
     single_pass:        bool = False
     credits:            list = field(default_factory=list)
@@ -89,6 +90,7 @@ class Lane:
         self.freed = []
         self.head = 0
         self.requests = []
+        self.held = []
         self.grant = None
         self.write = None
         self.returns = deque()
@@ -153,6 +155,7 @@ class Model:
         # return lanes
         self.lanes = [Lane() for _ in range(PCS)]
         self.granted_last = [None] * PCS
+        self.granted_before = [None] * PCS
 
         # banks and slot table
         self.memory = {}
@@ -281,10 +284,19 @@ class Model:
         oldest_cells = []
         cells = []
         for lane_id, lane in enumerate(self.lanes):
+            # The request stage hands over the lane's requests of the cycle
+            # before, which can still name the grants of t-1 and t-2.
+            if self.config.request_stage:
+                requests = lane.held
+                masked = (self.granted_last[lane_id],
+                          self.granted_before[lane_id])
+            else:
+                requests = lane.requests
+                masked = (self.granted_last[lane_id],)
             oldest = None
             wanted = {}
-            for index in lane.requests:
-                if index == self.granted_last[lane_id]:
+            for index in requests:
+                if index in masked:
                     continue
                 entry = lane.words[index]
                 if (entry[3], entry[4]) in blocked:
@@ -321,6 +333,7 @@ class Model:
                         grants[lane_id] = offered[lane_id][bank]
                         lane_free[lane_id] = False
                         bank_free[bank] = False
+        self.granted_before = self.granted_last
         self.granted_last = grants
         return grants
 
@@ -466,11 +479,14 @@ class Model:
 
         lane.peak = max(lane.peak, len(lane.words) - lane.head)
 
-        # requests for the next cycle
+        # requests for the next cycle, the last ones into the request stage
+        # Word order offers the oldest word that no mask hides, so its window
+        # covers the masked grants and one word more.
         if self.config.strict_order:
-            count, window = 2, 2
+            count = window = 3 if self.config.request_stage else 2
         else:
             count, window = self.config.lane_requests, self.config.lane_window
+        lane.held = lane.requests
         requests = []
         index = lane.head
         limit = min(lane.head + window, len(lane.words))
