@@ -212,10 +212,10 @@ Each lane M has a set of ``retM_`` ports. Every output comes from a register.
 =====================  =====  =====  ==========================================
 Port                   Dir    Width  Description
 =====================  =====  =====  ==========================================
-retM_req_valid         out    4      Write request r valid
-retM_req_bank          out    12     Bank of request r, bits 3r+2:3r
-retM_req_half          out    4      SRAM half of request r
-retM_req_id            out    24     Lane-buffer entry of request r, 4 x 6 bits
+retM_req_valid         out    5      Write request r valid
+retM_req_bank          out    15     Bank of request r, bits 3r+2:3r
+retM_req_half          out    5      SRAM half of request r
+retM_req_id            out    30     Lane-buffer entry of request r, 5 x 6 bits
 retM_grant_valid       in     1      Grant valid
 retM_grant_id          in     6      Lane-buffer entry granted
 retM_wr_valid          out    1      Granted word valid
@@ -225,13 +225,21 @@ retM_wr_data           out    64     Corrected word
 =====================  =====  =====  ==========================================
 
 ``retM_req_id`` holds request r in bits 6r+5:6r. The requests are the lane's
-four oldest unwritten words among the eight buffer entries that start at its
-oldest unwritten word, request 0 the oldest. A grant that the top registers at the end of
-cycle t names one of the entries that were requested in cycle t. The lane
-moves that word into its ``retM_wr_`` register at the end of cycle t+1, and
-the top writes it into the bank in cycle t+2. Because the lane learns of the
-grant one cycle late, its requests in cycle t+1 may still hold the granted
-entry, and the top must not grant it again.
+five oldest unwritten words among the eight buffer entries that start at its
+oldest unwritten word, request 0 the oldest, and the valid bits are packed
+from request 0. A grant that the top registers at the end of cycle t names
+one of the entries that were requested in cycle t. The lane moves that word
+into its ``retM_wr_`` register at the end of cycle t+1, and the top writes
+it into the bank in cycle t+2. Because the lane learns of the grant one
+cycle late, its requests in cycle t+1 may still hold the granted entry, and
+the top must not grant it again.
+
+The top registers the requests before it arbitrates, so the grant of cycle t
+is computed from the requests of cycle t-1. The lane sees no difference,
+because an entry requested in cycle t-1 that the top granted neither at the
+end of cycle t-2 nor at the end of cycle t-1 is still among the lane's
+requests in cycle t. Entries leave the requests only when granted, and a
+word that arrives later is younger than every entry already requested.
 
 3.4 Status
 ----------
@@ -266,21 +274,24 @@ Address              {s[4:0], k[2:0]}
 
 Each bank has one write port. The crossbar grants at most one write per bank
 and at most one write per lane in each cycle. The grants of cycle t are a
-maximal matching between the eight lanes and the eight banks. A lane's
-request is left out of the matching when its entry was granted in cycle t-1,
-or when its SRAM is read by egress in cycle t+2. Lane L is ``2n+M`` for lane
-M of channel n.
+maximal matching between the eight lanes and the eight banks, computed from
+the requests that the lanes showed in cycle t-1 and the top registered. A
+lane's request is left out of the matching when its entry was granted in
+cycle t-1 or in cycle t-2, or when its SRAM is read by egress in cycle t+2.
+Lane L is ``2n+M`` for lane M of channel n.
 
 The matching is found in two passes of a wrapped wavefront arbiter. Diagonal
 d holds the cells (lane L, bank (L+d) mod 8), and the passes visit the
 diagonals starting from diagonal c mod 8, where c counts cycles from the
 release of core reset. The first pass offers only each lane's oldest request
-that is not its grant of cycle t-1, and only when that request's SRAM is not
-read. The second pass offers every request left in the lanes and banks that
+that is not masked by its grants of cycles t-1 and t-2, and only when that
+request's SRAM is not read. The second pass offers every request left in the lanes and banks that
 the first pass did not grant. Within one cell the oldest request wins. The
 first pass keeps a lane's oldest word from losing its bank for many cycles in
 a row, which a single pass allows and which would need a lane buffer of over
-64 entries.
+64 entries. The fifth request makes up for the two masks, which in steady
+streaming leave a lane three open requests, as many as four requests and one
+mask did before the request stage.
 
 Egress decides each bank read three cycles before the read. The read of
 cycle t+2 is therefore known when the grants of cycle t are computed, so a

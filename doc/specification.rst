@@ -18,9 +18,9 @@ constraints and sign-off configurations.
 ==========  ===========  =======================  =============================
 Level       Module       Instances                Size after synthesis
 ==========  ===========  =======================  =============================
-Top         yarrow_dqe   1                        26,600 cells of its own, plus
+Top         yarrow_dqe   1                        28,200 cells of its own, plus
                                                   16 SRAMs
-Partition   dqe_channel  4 (u_channel0 to         25,500 cells each
+Partition   dqe_channel  4 (u_channel0 to         25,700 cells each
                          u_channel3)
 ==========  ===========  =======================  =============================
 
@@ -39,8 +39,10 @@ Top        Per-slot word counts, dropped bits, queue and page          1,940
            (DR-7)
 Top        Two-pass matching of the write arbiter, at most one grant   235
            per lane and bank (DR-17), about 4,500 cells of logic
-Partition  Lane buffer of 40 entries instead of 32, with the request   7,330
-           window of four words (DR-1, DR-17)
+Top        Request stage of the write arbiter, five held requests      496
+           per lane and the grants of the cycle before (Section 3.2)
+Partition  Lane buffer of 40 entries instead of 32, with the request   7,268
+           window of five words (DR-1, DR-17)
 Partition  Handshakes of every crossing with both resets and the      about 130
            hold on a late release (DR-14, DR-18, DR-19, DR-21)          cells
 =========  =========================================================  =========
@@ -77,7 +79,7 @@ return lane. The words are captured at the pins on rd_clk, cross to core_clk
 through the return FIFO, are corrected by the (72,64) SEC-DED code and
 wait in the lane buffer.
 
-Each lane offers its four oldest unwritten words to the write crossbar, which
+Each lane offers its five oldest unwritten words to the write crossbar, which
 grants at most one word per lane and per bank in each cycle and gives each
 lane's oldest word the first chance at its bank. A granted word is written
 into its bank two cycles after the grant. The slot table counts the words of
@@ -93,11 +95,11 @@ which they are designed.
 ======================  =========  ========  ====================================
 Unit                    Level      Clock     Contents
 ======================  =========  ========  ====================================
-dqe_write_xbar          top        core_clk  Two-pass wrapped wavefront arbiter
-                                             over 8 lanes and 8 banks,
-                                             registered grants, read masks from
-                                             egress, 8x8 crossbar of 64-bit
-                                             words
+dqe_write_xbar          top        core_clk  Request stage, two-pass wrapped
+                                             wavefront arbiter over 8 lanes and
+                                             8 banks, registered grants, read
+                                             masks from egress, 8x8 crossbar of
+                                             64-bit words
 dqe_bank (x8)           top        core_clk  Two dqe_sram_256x64, one for each
                                              half
 dqe_egress              top        core_clk  Head-slot tracking, bank reads
@@ -164,12 +166,24 @@ figure in this document that rests on them is an estimate.
 ---------------------
 
 Each bank has one write port and each lane one write path, so the crossbar
-grants at most one word per lane and per bank in each cycle. Requests come
-straight from the partitions' registers and the grants are registered. A
-lane requests with its four oldest unwritten words among the eight entries
-from its oldest unwritten word, because a lane held to word order stalls
-behind one blocked SRAM. The lane learns of a grant one cycle late, so the
-arbiter leaves out an entry that it granted in the previous cycle.
+grants at most one word per lane and per bank in each cycle. A lane requests
+with its five oldest unwritten words among the eight entries from its oldest
+unwritten word, because a lane held to word order stalls behind one blocked
+SRAM. The top registers the requests in a request stage beside the arbiter,
+and the grants are registered. The lane learns of a grant one cycle late and
+the arbiter sees the requests one cycle late, so the arbiter leaves out an
+entry that it granted in either of the two cycles before.
+
+The request stage keeps the partitions' wires out of the arbiter's cycle.
+Without it, the request paths ran from each partition's top edge up to
+300 um to the arbiter and then through its two passes, and met setup only
+with about 95 ps of useful clock skew between the partitions and the grant
+registers, which broke the core_clk skew target across the hierarchy
+(Section 9). The stage costs the lanes lookahead: with four requests and
+two masks, a streaming lane has only two open requests, and the worst burst
+of reference model case 1 reached 52 words, more than the lane buffer
+holds. A fifth request gives back the third open request, and the worst
+burst then peaks below the four-request design without the stage.
 
 The grants are a maximal matching found by two passes of a wrapped
 wavefront arbiter within one cycle. The first pass offers only the oldest
@@ -177,7 +191,7 @@ request of each lane, and only when its SRAM is not read. The second pass
 offers every remaining request to the lanes and banks that are still free.
 With a single pass, the reference model showed a lane's oldest word losing
 its bank for many cycles while the request window closed behind it, and its
-worst burst needed 67 lane-buffer entries, more than 64. The first pass
+worst burst needed 68 lane-buffer entries, more than 64. The first pass
 prevents these long waits.
 
 Egress decides each bank read three cycles ahead. When the arbiter computes
@@ -188,11 +202,13 @@ Yarrow-DQE Interface and Register Map, Section 4.
 
 Return lanes have no back-pressure, so the lane buffer must absorb the worst
 case. Its depth is set from reference model case 1 (Section 12.2), whose
-worst peak over 217 burst set-ups is 31 words. With 25% headroom this needs
-39 entries, and the lane buffer holds 40, within the 64 entries that
-retM_grant_id can name. The set-ups are chosen to align lanes badly but are
-not exhaustive, so 31 words is the worst peak found and not a bound. The RTL
-asserts that the lane buffer never overflows.
+worst peak over 217 burst set-ups is 28 words with the request stage and
+five requests. With 25% headroom this needs 35 entries. The lane buffer
+holds 40, the depth that the design without the stage needed (31 words),
+within the 64 entries that retM_grant_id can name. The set-ups are chosen
+to align lanes badly but are not exhaustive, so 28 words is the worst peak
+found and not a bound. The RTL asserts that the lane buffer never
+overflows.
 
 3.3 Egress
 ----------
@@ -539,21 +555,21 @@ of 740 ps leaves the top most of the cycle with 94 ps to spare, and gives
 the partition 941 - 30 - 740 = 171 ps, 21 ps more than it needs.
 
 The same output budget serves the write requests on the partition's side.
-At the top they are the longest paths. The arbiter stands over the middle of
-the partition row (Section 8.1), up to about 230 um from the farthest request
-pins of ch0 and ch3, and its two passes take about 600 ps of logic at the
-slow corner. Wire, logic, setup and derate then need about 1,070 ps of the
-941 ps cycle. The top closes them with useful skew: the partitions see the
-clock 65 ps ahead of the top and the grant registers 30 ps after it
-(Section 9).
+At the top they end in the request stage beside the arbiter (Section 3.2),
+which stands over the middle of the partition row (Section 8.1), up to about
+230 um from the farthest request pins of ch0 and ch3. The arbiter's two
+passes, about 600 ps of logic at the slow corner, then run from the request
+stage to the grant registers within the top, and no path needs useful skew.
 
 The grant returns from the top's register to the farthest partition over the
-same distance. With 82 ps of skew, 90 ps clock to output, 345 ps of wire and
-22 ps of derate, it arrives 539 ps after the partition's mean clock arrival,
-so the input budget is 540 ps. The partition then has 941 - 30 - 540 = 371 ps,
-less the 20 ps offset of its own register, to decode the grant, select the
-word and set up the ``retM_wr_`` register. The request inputs from the
-scheduler cover at most the same distance and take the same budget.
+same distance. With 82 ps of skew, 90 ps clock to output, 161 ps of wire
+(230 um) and 13 ps of derate, it arrives about 346 ps after the partition's
+mean clock arrival. The input budget is 540 ps, which leaves the top about
+190 ps for the placement of the grant registers. The partition then has
+941 - 30 - 540 = 371 ps, less the 20 ps offset of its own register, to decode
+the grant, select the word and set up the ``retM_wr_`` register. The request
+inputs from the scheduler cover at most the same distance and take the same
+budget.
 
 The resulting budgets of the partition's core-side ports are listed below.
 
@@ -618,8 +634,8 @@ SRAMs                     Two groups of eight in the bend, in the lower part of
                           channel, with their pins (left edge, M4) toward the
                           crossbar
 Write arbiter             In a placement region in the band over the middle
-                          of the partition row, with its grant registers
-                          (Section 9)
+                          of the partition row, with its request stage and
+                          grant registers (Section 9)
 Crossbar, slot table      Between and beside the SRAM groups
 Egress reader             Output register between the SRAMs and the left edge
                           by the ``egr_`` pins, FIFO and control above the
@@ -683,37 +699,31 @@ the subtree is an ordinary balanced tree. The SRAM clock pins hang on leaf
 buffers of their own below their group's root, and the top's tree allows for
 each partition's own insertion delay as its timing view reports it.
 
-The partitions' registers see the clock 65 ps ahead of the top's, and the
-write arbiter's grant registers 30 ps after the rest of the top. The request
-paths from the partitions through the two-pass arbiter to the grant
-registers are the longest of the top: about 600 ps of logic and up to 200 um
-of wire at the slow corner. The arbiter and its grant registers stand in a
-placement region in the band over the middle of the partition row, so that
-the request pins of ch0 and ch3 are equally far from it. The 95 ps between
-the two is useful skew that these paths need, and it counts in the skew
-across the hierarchy, which therefore stays above its target (Section 13).
+Every register of both levels aims at one clock arrival. Until the request
+stage of Section 3.2, the request paths from the partitions through the
+two-pass arbiter needed the partitions' registers 65 ps ahead of the top's
+and the grant registers 30 ps after it, and those 95 ps of useful skew broke
+the skew target across the hierarchy. The arbiter, its request stage and its
+grant registers stand in a placement region in the band over the middle of
+the partition row, so that the request pins of ch0 and ch3 are equally far
+from it and the grants return to every partition within their budget.
 
 The budgets at the slow corner are listed below. Skew figures are judged on
 propagated arrivals at each corner without derates, and timing carries the
-derates. Between a partition's leaf and a grant register, the derate of 5% on
-the 320 ps and 415 ps of clock path that the two do not share adds up to
-37 ps.
+derates. Between a partition's leaf and a leaf of the top, the derate of 5%
+on the 320 ps and 320 ps of clock path that the two do not share adds up to
+32 ps.
 
 ==============================================  ============  ================
 Figure                                          Target        Plan (estimate)
 ==============================================  ============  ================
 core_clk insertion, port to any flop or SRAM    at most 595   130 common, 120
                                                 ps            branch, 200
-                                                              partition tree,
-                                                              95 lead and
-                                                              grant delay =
-                                                              545 ps
+                                                              partition tree =
+                                                              450 ps
 core_clk skew across the hierarchy              at most 100   taps within 10,
                                                 ps            leaves within
-                                                              40 and 95 of
-                                                              useful skew =
-                                                              145 ps, not
-                                                              met
+                                                              40 = 50 ps
 core_clk skew within a partition                at most 80    leaves within 40
                                                 ps            ps, 60 ps with
                                                               derates
@@ -993,8 +1003,8 @@ SLVT share                      At most 35% of the cells of    cell mix
                                 each level
 Static IR drop                  2% per rail, 1.2% top and      sign-off
                                 0.8% partition
-Size                            25,500 cells per partition     sign-off
-                                and 26,600 at the top after
+Size                            25,700 cells per partition     sign-off
+                                and 28,200 at the top after
                                 synthesis (Section 1), 16
                                 SRAMs
 ==============================  =============================  ===============
@@ -1007,4 +1017,12 @@ handshake hold of DR-21), together with the outline of Section 8.1. Both
 levels were taken from that RTL through routing, GDS and the whole sign-off.
 A later change to the RTL needs a reason from a report, a review finding or a
 failing test, which its commit message gives.
+
+One change followed the freeze. The core_clk skew across the hierarchy
+stayed above its target after three attempts in the floorplan and the clock
+tree, because the request paths from the partitions through the two-pass
+arbiter needed about 95 ps of useful skew (DR-22, DR-23). The request stage
+of Section 3.2 (commit ``a831c8e``) gives those paths a cycle of their own.
+It adds a fifth request to each lane at the partition's ports and was
+reviewed as DR-27 to DR-30. The outline of Section 8.1 did not change.
 
