@@ -7,14 +7,14 @@ source [file join [file dirname [info script]] outline.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# The request paths run from the partitions' top edges into the two-pass
-# arbiter, about 600 ps of logic at the slow corner, and end at its grant
-# registers. With the band under the notch only 14 um tall, the placer
-# pushed the arbiter into the left arm or spread it into the rows below the
-# partitions, and the paths lost 75 to 120 ps. The grant registers and the
-# logic cone in front of them are held in the band over the middle of the
-# partition row, where the request pins of ch0 and ch3 are equally far away.
-set grant_pattern {^u_write_xbar\.(lane_grant_(valid|id)|column_(lane|half|bank)|priority_last)}
+# The arbiter's two passes, about 600 ps of logic at the slow corner, run
+# from its request stage to its grant registers. With the band under the
+# notch only 14 um tall, the placer pushed the arbiter into the left arm or
+# spread it into the rows below the partitions. The request stage, the grant
+# registers and the logic cone between them are held in the band over the
+# middle of the partition row, where the request pins of ch0 and ch3 are
+# equally far away.
+set grant_pattern {^u_write_xbar\.(held_(valid|bank|half|id)|grant_before_(valid|id)|lane_grant_(valid|id)|column_(lane|half|bank)|priority_last)}
 
 # Cells that feed a net, back to registers, macros and ports
 proc fan_in_cells {nets} {

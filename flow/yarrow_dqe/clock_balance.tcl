@@ -15,14 +15,13 @@ namespace eval ::core_clock {
     variable scene [expr {[info exists ::env(CORNERS)] ? [lindex $::env(CORNERS) 0] : ""}]
     variable partition_delay [partition_insertion $::env(PARTITION_LIB)]
 
-    # The partitions' registers see the clock this much ahead of the top's.
-    # The arbiter's paths from their request registers are the top's longest.
-    # The partitions set the top's aim, so the lead adds to the insertion.
+    # The partitions' registers can see the clock this much ahead of the
+    # top's, for paths from their registers that need more than a cycle. The
+    # partitions set the top's aim, so a lead adds to the insertion.
     variable partition_lead $::env(CLOCK_PARTITION_LEAD)
 
-    # The arbiter's grant registers see the clock this much after the rest of
-    # the top. Their requests come from the partitions, and their own paths
-    # back into the partitions keep about 60 ps at SS.
+    # The arbiter's grant registers can see the clock this much after the
+    # rest of the top, for requests that arrive late in the cycle.
     variable grant_delay $::env(CLOCK_GRANT_DELAY)
 }
 

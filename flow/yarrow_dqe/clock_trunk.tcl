@@ -23,9 +23,9 @@ namespace eval ::core_clock {
     # Port registers: cells of logic allowed between a port and its register
     variable port_depth 1
 
-    # The arbiter's grant registers, which capture the paths from the
-    # partitions' requests. Their names keep the escape before the index.
-    variable grant_pattern {^u_write_xbar\.(lane_grant_(valid|id)|column_(lane|half))\\?\[}
+    # The arbiter's request stage and grant registers, placed together in
+    # its region. Their names keep the escape before the index.
+    variable grant_pattern {^u_write_xbar\.(held_(valid|bank|half|id)|grant_before_(valid|id)|lane_grant_(valid|id)|column_(lane|half))\\?\[}
 
     # Registers that one clock gate drives, and the span of their box in um,
     # at most

@@ -106,12 +106,14 @@ export ASYNC_INPUTS =
 
 # The trunk is built by hand and the tree builder grows the leaf trees below
 # its taps. Timing is repaired after the taps are balanced and the port
-# budgets are set again from the built tree.
+# budgets are set again from the built tree. The request stage gives the
+# arbiter's paths a cycle of their own, so the partitions get no lead and the
+# grant registers no delay, and every group is balanced to one aim.
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CLOCK_PARTITION_LEAD   = 65
-export CLOCK_GRANT_DELAY      = 30
+export CLOCK_PARTITION_LEAD   = 0
+export CLOCK_GRANT_DELAY      = 0
 export CLOCK_SDC_FILE         = $(ROOT_DIR)/constraints/yarrow_dqe.func.sdc
 
 # Routing took 50 to 70 ps from the arbiter's paths in the first routed run,
