@@ -53,7 +53,8 @@ TOP_ECO_SDC ?= constraints/yarrow_dqe.func.sdc
 TOP_ECO = $(call eco_environment,$(TOP_DIR),$(TOP_ECO_SDC), \
               $(KIT_SLOW_LIBS) $(SRAM_LIB) $(abspath $(PARTITION_LIB)), \
               $(TOP_FAST_LIBS) $(SRAM_LIB) $(abspath $(PARTITION_DIR))/dqe_channel_fast.lib, \
-              $(TOP_CONFIG),0.25)
+              $(TOP_CONFIG),0.25) \
+          ECO_CLOCK_TRIM=flow/yarrow_dqe/clock_trim.tcl ECO_PARTITION_LIB=$(abspath $(PARTITION_LIB))
 
 top-eco: $(call saved_stage,5_3_fillcell,top-route)
 	@mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/objects $(TOP_DIR)/logs

@@ -164,13 +164,37 @@ proc route_changed_nets {arguments} {
 }
 
 # ------------------------------------------------------------------------------
+# Placement regions
+# ------------------------------------------------------------------------------
+
+# Regions that only steered placement go before the repairs. The sign-off
+# reads every region as a fence, whose members the tree, hold and repair
+# buffers are not. A fence also kept the repair's buffers off the wires that
+# cross it, which left slew misses of up to 90 ps on 110 um of unbuffered
+# wire.
+set dropped 0
+foreach name [expr {[info exists ::env(ECO_DROP_REGIONS)] ? $::env(ECO_DROP_REGIONS) : {}}] {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+        utl::error FLW 905 "No placement region $name to drop."
+    }
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    incr dropped
+}
+utl::info FLW 906 "Dropped $dropped placement regions."
+
+# ------------------------------------------------------------------------------
 # Figures of the routed layout
 # ------------------------------------------------------------------------------
 
 read_routed_layout
 set before [timing_figures]
-set repairs_needed [expr {[limit_violations $before] > 0 || [worst_of $before setup] < 0 ||
-                          [worst_of $before hold] < 0}]
+set clock_trim [expr {[info exists ::env(ECO_CLOCK_TRIM)] ? $::env(ECO_CLOCK_TRIM) : ""}]
+set repairs_needed [expr {$clock_trim ne "" || [limit_violations $before] > 0 ||
+                          [worst_of $before setup] < 0 || [worst_of $before hold] < 0}]
 
 # ------------------------------------------------------------------------------
 # Repairs, each only where its checks fail
@@ -197,6 +221,14 @@ if {$repairs_needed} {
 
     remove_fillers
     global_route -start_incremental
+
+    # Clock groups of the level first, since the repairs time against them
+    if {$clock_trim ne ""} {
+        source $clock_trim
+        if {$::clock_trim::changes > 0} {
+            lappend repairs clock
+        }
+    }
 
     if {[limit_violations [timing_figures]] > 0} {
         lappend repairs design
@@ -262,7 +294,11 @@ set router_violations 0
 
 if {$changed > 0} {
     foreach name [concat $added $resized $moved] {
-        foreach iterm [[$block findInst $name] getITerms] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 907 "Changed cell $name is not in the database."
+        }
+        foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [is_signal $net]} {
                 dict set touched [$net getName] 1
@@ -276,6 +312,9 @@ if {$changed > 0} {
     }
     foreach name [dict keys $touched] {
         set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 908 "Changed net $name is not in the database."
+        }
         if {[$net getWire] ne "NULL"} {
             destroy_wire $net
             lappend ripped $name
@@ -302,6 +341,9 @@ if {$changed > 0} {
 
     read_routed_layout
     set after [timing_figures]
+} elseif {$repairs_needed} {
+    filler_placement $fill_masters
+    global_connect
 }
 
 # ------------------------------------------------------------------------------
@@ -346,6 +388,10 @@ if {$changed > 0} {
     }
 }
 puts $report ""
+if {$clock_trim ne ""} {
+    puts $report [join $::clock_trim::lines \n]
+    puts $report ""
+}
 puts $report [format "%-22s %10d" "run time (s)" [expr {[clock seconds] - $started}]]
 close $report
 
@@ -370,23 +416,6 @@ close $changes
 # ------------------------------------------------------------------------------
 # Database
 # ------------------------------------------------------------------------------
-
-# Regions that only steered placement go once no step places a cell again.
-# The sign-off reads every region as a fence, and the tree, hold and repair
-# buffers inside one are no members of it.
-set dropped 0
-foreach name [expr {[info exists ::env(ECO_DROP_REGIONS)] ? $::env(ECO_DROP_REGIONS) : {}}] {
-    set region [$block findRegion $name]
-    if {$region eq "NULL"} {
-        utl::error FLW 905 "No placement region $name to drop."
-    }
-    foreach group [$region getGroups] {
-        odb::dbGroup_destroy $group
-    }
-    odb::dbRegion_destroy $region
-    incr dropped
-}
-utl::info FLW 906 "Dropped $dropped placement regions."
 
 # A layout that the router leaves with violations is kept apart, so that the
 # final stage never takes it.
