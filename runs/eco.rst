@@ -1,5 +1,5 @@
 =========================================================
-Runs eco-1 to eco-4: the ECO stage on the routed layouts
+Runs eco-1 to eco-5: the ECO stage on the routed layouts
 =========================================================
 
 1. Stage
@@ -27,9 +27,11 @@ dqe_channel  10 ps          5 ps
 yarrow_dqe   10 ps          5 ps
 ===========  =============  ============
 
-After its repairs the stage drops the placement regions that the level names
-(``ECO_DROP_REGIONS``), since no later step places a cell and the sign-off
-reads every region as a fence. The top drops the write arbiter's region.
+Before its repairs the stage drops the placement regions that the level
+names (``ECO_DROP_REGIONS``), since the sign-off reads every region as a
+fence and a fence keeps the repair's buffers off the wires that cross it.
+The top drops the write arbiter's region. At the top the stage then trims
+the core_clk tree on the extracted wires (Section 5) before any repair.
 
 The fill is removed before the repairs and placed again after routing. New
 and resized cells are legalized while every other cell is locked where it
@@ -172,7 +174,61 @@ the stage copied its database unchanged (6 s). The slew violation left at
 the top lies on a net that repair does not change; the sign-off's electrical
 check judges it (signoff-top-5).
 
-5. Not checked
+5. Run eco-5: the clock trim on top-route-9
+============================================
+
+top-route-9 is the first top layout with the request stage. Its tree was
+balanced to one aim of 522.4 ps at placement, with no lead for the
+partitions and no delay for the grant registers. On the routed wires the
+groups came out over 110.4 ps at SS: the grant registers' leaf at 580.9 ps,
+ch2's partition pin at 552.0 ps and the scheduler's port leaf at 548.8 ps,
+against SRAM leaves at 470 to 490 ps. Balancing on placement estimates
+cannot see the detours of the crowded band over the partition row.
+
+The stage now trims the top's groups before its repairs
+(``flow/yarrow_dqe/clock_trim.tcl``). The groups are those of the tree's
+balancing step: each partition pin with its view's insertion, each leaf and
+each clock gate of a tap. The target is the median of the group arrivals at
+SS on the extracted wires. A late group loses the pads in front of its pin
+that drive that pin alone, and an early group gets pads, from the slowest of
+BUFx2 in R, L and SL and BUFx4f in SL, while each brings it nearer. The
+repairs then time against the trimmed tree, and the new clock wires are
+routed with the other changed nets.
+
+The first run stopped in the routing step with FLW-0907, a changed cell
+named 1. The trim's steps run at the top level of the stage, where a name
+not declared in its namespace resolves to the stage's global of that name,
+so the trim's counters had replaced the stage's lists of added and removed
+cells, and its group times the figures before the repairs. Every name of the
+trim is now declared in its namespace. The second run routed clean but left
+two slew misses of 39 and 90 ps over the 320 ps limit, on status nets from
+ch1 to the register block above ch2: the arbiter's fence, still in place
+during the repairs, kept the buffers to its two sides with 110 um of wire
+between them. The regions are now dropped before the repairs. The figures of
+the third run are listed below, in ps from the stage's own extraction.
+
+===========================  ===========  ===========
+Figure                       Before       After
+===========================  ===========  ===========
+Setup WNS at SS              -5.6         +9.8
+Setup WNS at FF              +33.0        +33.0
+Hold WNS at SS               +28.2        +28.2
+Hold WNS at FF               +8.6         +9.0
+Slew violations              7            0
+core_clk group spread, SS    110.4        32.4
+Grant registers' leaf, SS    580.9        524.4
+ch2's partition pin, SS      552.0        519.8
+Cells added, resized         296, 70
+Cells removed                55
+Nets ripped up, rerouted     117, 882 (175 clock nets)
+Router violations            0
+Run time                     168 s
+===========================  ===========  ===========
+
+The cells added are 80 trim pads, 207 hold buffers and 9 slew buffers, and
+the cells removed are 55 pads of the tree.
+
+6. Not checked
 ==============
 
 The router also moves wires of nets that the ECO left alone. At the top it

@@ -47,6 +47,8 @@ UNITS = {
     "yarrow_dqe": [
         ("Write arbiter, grants", ("u_write_xbar.lane_grant*", "u_write_xbar.column_*",
                                    "u_write_xbar.priority_*"),   0xd62728, "arbiter"),
+        ("Request stage",        ("u_write_xbar.held_*", "u_write_xbar.grant_before_*"),
+                                                                 0x7f0000, "request stage"),
         ("Crossbar bank records", ("u_write_xbar.*",),           0xf2a0a0, "crossbar"),
         ("Bank read registers",  ("u_bank[0-9].*",),             0x8c564b, ""),
         ("Egress",               ("u_egress.*",),                0x1f77b4, None),
@@ -834,7 +836,7 @@ def trace_clock(design, port):
 
 
 def tap_of(name, taps):
-    for prefix in ("clk_branch_", "clk_tap_", "pad_clk_tap_", "pad_clk_", "clk_"):
+    for prefix in ("clk_branch_", "clk_tap_", "pad_clk_tap_", "pad_clk_", "trim_clk_", "trim_", "clk_"):
         if name.startswith(prefix):
             rest = name[len(prefix):]
             for tap in sorted(taps, key=len, reverse=True):
@@ -845,7 +847,7 @@ def tap_of(name, taps):
 
 def kind_of(name, taps, leaf):
     for prefix, kind in (("clk_trunk_", "trunk"), ("clk_branch_", "branch"), ("clk_tap_", "tap"),
-                         ("pad_clk_", "pad")):
+                         ("pad_clk_", "pad"), ("trim_", "trim")):
         if name.startswith(prefix):
             return kind
     if name.startswith("clk_") and tap_of(name, taps):
@@ -857,6 +859,7 @@ CLOCK_KINDS = (
     ("trunk",  "square",   11, "Trunk buffers",    "clk_trunk_*"),
     ("branch", "diamond",  11, "Branch buffers",   "clk_branch_<tap>_*"),
     ("pad",    "triangle",  8, "Balancing pads",   "pad_clk_*"),
+    ("trim",   "triangle",  8, "Trim pads (ECO)",  "trim_*"),
     ("tap",    "square",   17, "Taps",             "clk_tap_<tap>"),
     ("root",   "circle",    9, "Tap roots",        "clk_<tap>*"),
     ("tree",   "circle",    5, "Tree buffers",     "below the taps"),
