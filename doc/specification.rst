@@ -1024,5 +1024,7 @@ tree, because the request paths from the partitions through the two-pass
 arbiter needed about 95 ps of useful skew (DR-22, DR-23). The request stage
 of Section 3.2 (commit ``a831c8e``) gives those paths a cycle of their own.
 It adds a fifth request to each lane at the partition's ports and was
-reviewed as DR-27 to DR-30. The outline of Section 8.1 did not change.
+reviewed as DR-27 to DR-30. The outline of Section 8.1 is kept at 300 rows,
+so the partition's starting utilization rises from 58.0% to 58.2% instead of
+the outline growing by two rows.
 

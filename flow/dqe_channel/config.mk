@@ -33,6 +33,11 @@ export CORE_START_UTILIZATION = 58
 export CORE_EDGE_MARGIN       = 1.08
 export CORE_DIE_WIDTH         = 120
 
+# The outline is held at the RTL freeze, 119.988 x 83.160 um with 300 rows.
+# The request stage's fifth request per lane added 0.3% of cell area, which
+# raises the starting utilization to 58.2% instead of adding two rows.
+export CORE_FROZEN_ROWS       = 300
+
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M5

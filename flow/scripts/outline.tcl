@@ -36,9 +36,14 @@ set channel       10.0
 set die_width [expr {min($::env(CORE_DIE_WIDTH), ($partition_row - 3 * $channel) / 4)}]
 set core_width [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
 
-# An even number of rows, so that both edges of the core carry the same rail
+# An even number of rows, so that both edges of the core carry the same rail,
+# unless the outline is frozen
 set rows [expr {2 * int(ceil($area / $utilization / $core_width / $row_height / 2))}]
+if {[info exists ::env(CORE_FROZEN_ROWS)] && $::env(CORE_FROZEN_ROWS) ne ""} {
+    set rows $::env(CORE_FROZEN_ROWS)
+}
 set core_height [expr {$rows * $row_height}]
+set utilization [expr {$area / ($core_width * $core_height)}]
 
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -47,5 +52,5 @@ set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
                           [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-utl::info FLW 581 [format "Outline %.2f x %.2f um (core %.2f x %.2f, %d rows) for %.1f um2 at %.0f %%." \
+utl::info FLW 581 [format "Outline %.2f x %.2f um (core %.2f x %.2f, %d rows) for %.1f um2 at %.1f %%." \
     $die_width $die_height $core_width $core_height $rows $area [expr {100 * $utilization}]]
