@@ -63,21 +63,24 @@ a read of an empty FIFO entry are errors.
 ``model/murphi/dqe_pipeline.m`` is a cycle model of the write crossbar, the
 slot table and the egress reader. Each rule firing is one core_clk cycle, and
 the inputs of each cycle are chosen freely: a word on each lane, egr_ready,
-a credit with the slot that it takes, and the first diagonal of the
-wavefront. It contains the units below, with the registers and look-ahead of
-Yarrow-DQE Interface and Register Map, Section 4, and Yarrow-DQE
-Specification, Sections 3.2, 3.3 and 4.3.
+and a credit with the slot that it takes. The first diagonal of the
+wavefront follows the words written (Section 4.2). It contains the units
+below, with the registers and look-ahead of Yarrow-DQE Interface and
+Register Map, Section 4, and Yarrow-DQE Specification, Sections 3.2, 3.3
+and 4.3.
 
 =======================  =====================================================
 Unit                     Contents
 =======================  =====================================================
-Lane                     Words in arrival order, requests for the four
+Lane                     Words in arrival order, requests for the five
                          oldest unwritten words, grant seen one cycle late,
                          write register
-Arbiter                  Registered grants, own grant of the cycle before
-                         masked, SRAMs read two cycles later masked, oldest
-                         request of each lane first, then a wrapped
-                         wavefront over the free lanes and banks
+Arbiter                  Request stage holding each lane's requests of the
+                         cycle before, registered grants, own grants of the
+                         two cycles before masked, SRAMs read two cycles
+                         later masked, oldest open request of each lane
+                         first, then a wrapped wavefront over the free lanes
+                         and banks
 Banks                    One write per bank per cycle, egress read of two
                          SRAMs of one half
 Slot table               Word count per page, complete flag one cycle behind
@@ -113,16 +116,18 @@ Words per fragment              4            16
 Fragments per page              2            8
 Words per beat                  2            4
 Beats per page                  4            32
-Request window                  4 words      4 words
+Request window                  5 words      5 words
 Pages in flight                 2            32
 Slot numbers                    4            32
 Output FIFO                     8 beats      8 beats
+First diagonal advances with    Each write   Each cycle
 ==============================  ===========  ==============================
 
 In the pipeline model a page may take any of four slot numbers, so every
-bank alignment between the page being read and the pages being written is
-reached. States that differ only in a rotation of all slot numbers are
-stored once.
+bank offset between two pages of different slots is reached. Two pages in
+flight always hold different slot numbers, so two pages of the same bank
+alignment, which the design has for slots eight apart, are not reached.
+States that differ only in a rotation of all slot numbers are stored once.
 
 3. Properties
 =============
@@ -152,7 +157,7 @@ Pipeline  Egress reads only complete pages, oldest first, and the output FIFO
           never overflows
 Pipeline  A page whose last word is written in cycle W, with egress idle,
           shows its first beat by cycle W+8
-Pipeline  The lane buffer never holds more than 4 words
+Pipeline  The lane buffer never holds more than 5 words
 ========  ====================================================================
 
 4. Abstractions and omissions
@@ -198,35 +203,83 @@ resets, from which only the leader's step of the RTL recovers, is left out.
 ------------------
 
 The pipeline model has no resets, dropped words or SEC-DED, and words
-arrive on only two lanes. The first diagonal of the wavefront is chosen
-freely each cycle, which covers its rotation. The limit of the request
-window to eight entries from the oldest unwritten word never binds at the
-model's size. The rate of one page per 32 cycles is not a property of the
-model. It is measured by reference model case 3 and the workload run. The
-lane-buffer bound of 4 words holds for the model's two lanes and four banks
-only, and the design's lane buffer is sized by reference model case 1.
+arrive on only two lanes. The limit of the request window to eight entries
+from the oldest unwritten word never binds at the model's size. The rate of
+one page per 32 cycles is not a property of the model. It is measured by
+reference model case 3 and the workload run. The lane-buffer bound of 5
+words holds for the model's two lanes and four banks only, and the design's
+lane buffer is sized by reference model case 1.
+
+The request stage keeps every word one cycle longer before it can be
+granted. A word that enters the lane buffer at the end of cycle t is
+requested in cycle t+1, held in cycle t+2 and moved at the end of cycle t+3
+at the earliest, so a lane that receives a word in every cycle holds at
+least three words, against two without the stage. The bound therefore rises
+by one word, from 4 to 5. With a bound of 4 the model fails after nine
+cycles, in which lane 0 receives a word in every cycle and goes without a
+grant in two of them.
+
+Two registers are cleared in the states in which the next cycle cannot read
+them, so that states that differ only there are stored once. The popped
+flag of the output FIFO is kept only when the head page is complete and the
+other entries in use number seven, since only then does it decide the next
+read. The slot and beat of the SRAM output stage are kept only while the
+first-beat check waits for them. This removes no behaviour. With the first
+diagonal chosen freely in every cycle, it took the model from 2,538,914
+states in 638 s to 1,781,033 states in 419 s, still past the limit.
+
+The model therefore advances the first diagonal of the wavefront with every
+word written instead of with every cycle. The diagonal is the number of
+words written to the pages in flight, modulo four, in the bank numbering in
+which the oldest page takes slot 0. A free choice tries four diagonals in
+every cycle, although few of them lead to a new state. A cycle count held in
+the state, as in the design, gave 6,460,819 states in 405 s. Taken from the
+words written, the diagonal leaves 1,699,247 states, 95% of those of the
+free choice, and the run takes 99 s.
+
+The cut leaves out the grants that another diagonal would have chosen among
+the open requests of a cycle. The count passes through every value while a
+page is written, so each diagonal still takes its turn. The masks and the
+checks do not depend on which request wins. The word granted in a cycle is
+still among the held requests of the next two cycles, so both grant masks
+act after every grant, whichever request won. The read mask and the checks
+of one write per bank and one access per SRAM apply to any matching. The
+copies of Section 5 without these rules still fail. The lane-buffer bound is
+the one property that rests on which request wins, and the design's lane
+buffer is sized by reference model case 1, whose arbiter advances the
+diagonal with the cycle count as the design does. A fixed first diagonal was
+not used. Counted from the oldest page's slot, it offers the words of the
+head page to the second pass in age order, which would leave out most of the
+write orders that Section 6, P-5, allows.
 
 5. Results
 ==========
 
-The results below come from ``make model`` on the project's machine with
-rumur 2025.02.02. The whole target took 5 minutes 29 seconds, compilation
-included. Run times vary by about 5% with the load of the machine. The
-message model's row was measured after the hold of M-8 was added, with
-``make model-dqe_messages MODEL_THREADS=2`` on two threads. On two threads
-the model without the hold took 195 s for 4,745,470 states, against 115 s
-on four.
+The results below come from one run of ``make model`` on four threads on
+the project's machine with rumur 2025.02.02. The whole target took 252 s,
+compilation included. Run times vary with the load of the machine. The
+memory is the peak resident size of each verifier, taken from a second run
+of the same verifier. The pipeline row is that of the model with the request
+stage, five requests and the cut of Section 4.2. The message model did not
+change with the request stage. Without the hold of M-8 it had 4,745,470
+states and took 115 s on four threads.
 
 ========  ==========  ===========  ========  =======  ================
 Model     States      Rules fired  Time      Memory   Result
 ========  ==========  ===========  ========  =======  ================
-Messages  4,986,605   31,684,510   238 s     344 MB   No error found
-Pipeline  844,035     22,557,872   201 s     70 MB    No error found
+Messages  4,986,605   31,684,510   135 s     345 MB   No error found
+Pipeline  1,699,247   10,106,546   99 s      144 MB   No error found
 ========  ==========  ===========  ========  =======  ================
 
 The main properties were also shown to fail when a rule that they depend
 on is broken. These runs used copies of the models and are listed below
-with the first error that each reported.
+with the first error that each reported. The pipeline rows were run again on
+copies of the model of Section 4.2, on one thread each, and the message rows
+were not run again. Before the request stage, the lane-buffer copy used a
+bound of 3 words. The copy that decides reads without a free output entry
+is the slowest to fail. Its output FIFO overflows after 32 cycles, when a
+third page is read while egr_ready has stayed low, and the run explored
+805,878 states in 218 s.
 
 ========  ==================================  ================================
 Model     Change to a copy of the model       First error
@@ -246,6 +299,8 @@ Messages  An end let go before its view of    Word returned with no tag
           the far end shows ZERO (M-8)        outstanding
 Pipeline  Own grant of the cycle before not   Word granted twice
           masked
+Pipeline  Own grant of two cycles before not  Word granted twice
+          masked
 Pipeline  Read mask one cycle ahead instead   Granted write blocked by an
           of two                              egress read
 Pipeline  Reads decided without a free        Output FIFO overflow
@@ -253,7 +308,7 @@ Pipeline  Reads decided without a free        Output FIFO overflow
 Pipeline  Slot freed at the first read of     Slot not in flight
           its page
 Pipeline  Bound on the first beat set to W+6  First beat later than the bound
-Pipeline  Lane buffer bound set to 3 words    Lane buffer overflow
+Pipeline  Lane buffer bound set to 4 words    Lane buffer overflow
 Pipeline  One word of a page not counted      Deadlock
 ========  ==================================  ================================
 
@@ -369,10 +424,15 @@ READY, and steps through READY to RUN while the phy end is in ZERO. The
 handshake then no longer keeps the two ends in one round, and a word of a
 later page finds no tag.
 
-**P-1. Grant mask and look-ahead.** The arbiter masks its own grant of the
-cycle before, or a word is granted twice. The grants of cycle t mask the
-SRAMs that egress reads in cycle t+2, when those grants are written. A mask
-one cycle ahead lets an egress read meet a granted write.
+**P-1. Grant masks and look-ahead.** The arbiter of cycle t works on the
+requests that the lanes presented in cycle t-1. These can still name the
+entries granted in cycles t-1 and t-2, because a lane moves a granted word
+only at the end of the cycle after the grant. The arbiter masks its own
+grants of both cycles, or a word is granted twice. Without the mask of cycle
+t-2 the model fails after seven cycles, and without the mask of cycle t-1
+after six. The grants of cycle t mask the SRAMs that egress reads in cycle
+t+2, when those grants are written. A mask one cycle ahead lets an egress
+read meet a granted write.
 
 **P-2. Output reservation.** A read is decided only when the output FIFO
 entries in use, the reads decided and not yet in the FIFO (three look-ahead

@@ -15,12 +15,12 @@ const
   WORDS        : 2 * HALF_WORDS;
   SLOTS        : 2;
   SLOT_IDS     : BANKS;
-  WINDOW       : 4;
+  WINDOW       : 5;
   BEAT_WORDS   : 2;
   BEATS        : LANES * WORDS / BEAT_WORDS;
   PAGE_WORDS   : LANES * WORDS;
   OUT_DEPTH    : 8;
-  LANE_BUFFER  : 4;
+  LANE_BUFFER  : 5;
   START_BOUND  : 8;
   ARRIVAL_SETS : 4;
 
@@ -73,7 +73,9 @@ var
   page         : array [page_t] of page_entry_t;
   page_count   : 0..SLOTS;
 
+  held         : array [lane_t] of array [0..WINDOW-1] of request_t;
   grant        : array [lane_t] of word_reg_t;
+  grant_before : array [lane_t] of word_reg_t;
   write        : array [lane_t] of word_reg_t;
 
   read         : array [0..2] of read_reg_t;
@@ -227,8 +229,8 @@ begin
   return false;
 end;
 
--- Slot numbers only set the bank rotation, and the wavefront may start on
--- any diagonal, so every state is stored with the oldest page in slot 0.
+-- Slot numbers only set the bank rotation, and the first diagonal counts from
+-- the oldest page's slot, so every state is stored with that page in slot 0.
 procedure rotate(var x : slot_t; delta : slot_t);
 begin
   if !isundefined(x) then
@@ -248,7 +250,11 @@ begin
       endif;
     endfor;
     for l : lane_t do
+      for k : 0..WINDOW-1 do
+        rotate(held[l][k].slot, delta);
+      endfor;
       rotate(grant[l].slot, delta);
+      rotate(grant_before[l].slot, delta);
       rotate(write[l].slot, delta);
     endfor;
     for i : 0..2 do
@@ -268,9 +274,17 @@ begin
   undefine page;
   page_count := 0;
   for lane : lane_t do
+    for k : 0..WINDOW-1 do
+      held[lane][k].valid := false;
+      undefine held[lane][k].slot;
+      undefine held[lane][k].word;
+    endfor;
     grant[lane].valid := false;
     undefine grant[lane].slot;
     undefine grant[lane].word;
+    grant_before[lane].valid := false;
+    undefine grant_before[lane].slot;
+    undefine grant_before[lane].word;
     write[lane].valid := false;
     undefine write[lane].slot;
     undefine write[lane].word;
@@ -296,17 +310,15 @@ end;
 -- -----------------------------------------------------------------------------
 
 -- Inputs of the cycle: a word on each lane (arrivals, one bit per lane),
--- egr_ready, a credit with the slot it takes (SLOT_IDS for none), and the
--- first diagonal of the wavefront. The model lets the diagonal take any
--- value, which covers its rotation. Only SLOTS pages are in flight, but a
--- page may take any slot number, so every bank alignment between the page
--- being read and the pages being written is reached. The first page after
--- idle takes slot 0, which normalize() would make of any other choice.
+-- egr_ready and a credit with the slot it takes (SLOT_IDS for none). Only
+-- SLOTS pages are in flight, but a page may take any slot number, so every
+-- bank offset between two pages of different slots is reached. The first
+-- page after idle takes slot 0, which normalize() would make of any other
+-- choice.
 
 ruleset arrivals : 0..ARRIVAL_SETS-1;
         ready    : boolean;
-        credit   : 0..SLOT_IDS;
-        diagonal : bank_t do
+        credit   : 0..SLOT_IDS do
 rule "cycle"
   (credit = SLOT_IDS |
    page_count < SLOTS & slot_free(credit) & (page_count > 0 | credit = 0)) &
@@ -316,16 +328,16 @@ rule "cycle"
 var
   written       : array [bank_t] of boolean;
   accessed      : array [bank_t] of array [half_t] of boolean;
-  requests      : array [lane_t] of array [0..WINDOW-1] of request_t;
   next_grant    : array [lane_t] of word_reg_t;
   next_write    : array [lane_t] of word_reg_t;
   decision      : read_reg_t;
   retired       : boolean;
   in_flight     : 0..OUT_DEPTH+5;
   complete_next : array [page_t] of boolean;
-  open          : array [lane_t] of array [0..WINDOW-1] of boolean;
-  blocked       : array [lane_t] of array [0..WINDOW-1] of boolean;
+  offered       : array [lane_t] of array [0..WINDOW-1] of boolean;
+  request_bank  : array [lane_t] of array [0..WINDOW-1] of bank_t;
   oldest        : array [lane_t] of 0..WINDOW;
+  open          : boolean;
   row_free      : array [lane_t] of boolean;
   column_free   : array [column_t] of boolean;
   first_free    : boolean;
@@ -340,6 +352,7 @@ var
   w             : word_t;
   last_write    : boolean;
   arrived       : boolean;
+  diagonal      : bank_t;
 begin
   -- The read decision sees registered state only: the complete flag, one
   -- cycle behind the word count, and egr_ready, so an entry freed by last
@@ -365,6 +378,16 @@ begin
   if sram_out.valid then
     in_flight := in_flight + 1;
   endif;
+
+  -- The first diagonal steps with every word written, not with every cycle.
+  -- A cycle count in the state, or a free choice of diagonal, takes the run
+  -- past its time limit.
+  diagonal := 0;
+  for q : page_t do
+    if q < page_count then
+      diagonal := (diagonal + page[q].count) % BANKS;
+    endif;
+  endfor;
 
   -- bank writes of this cycle
   for x : bank_t do
@@ -433,23 +456,28 @@ begin
   endif;
   sram_out := read[0];
 
-  -- requests: the four oldest words of each lane. The entry granted last
-  -- cycle is not open, and a word whose SRAM egress reads in two cycles is
-  -- blocked.
+  -- The arbiter works on the requests held from the cycle before, which
+  -- may still name the grants of the last two cycles. Both are masked, and
+  -- a word whose SRAM egress reads in two cycles is blocked.
   for x : lane_t do
-    fill_window(x, requests[x]);
     oldest[x] := WINDOW;
     for k : 0..WINDOW-1 do
-      alias r : requests[x][k] do
-        open[x][k] := r.valid;
-        if r.valid & grant[x].valid then
+      alias r : held[x][k] do
+        open := r.valid;
+        if open & grant[x].valid then
           if r.slot = grant[x].slot & r.word = grant[x].word then
-            open[x][k] := false;
+            open := false;
           endif;
         endif;
-        blocked[x][k] := false;
-        if open[x][k] then
-          blocked[x][k] := read_hits(read[2], r.slot, x, r.word);
+        if open & grant_before[x].valid then
+          if r.slot = grant_before[x].slot & r.word = grant_before[x].word then
+            open := false;
+          endif;
+        endif;
+        offered[x][k] := false;
+        if open then
+          offered[x][k] := !read_hits(read[2], r.slot, x, r.word);
+          request_bank[x][k] := bank_of(r.slot, x, r.word);
           if oldest[x] = WINDOW then
             oldest[x] := k;
           endif;
@@ -475,19 +503,18 @@ begin
       row := (y + BANKS - wave) % BANKS;
       if row < LANES then
         if oldest[row] < WINDOW then
-          alias r : requests[row][oldest[row]] do
-            if !blocked[row][oldest[row]] &
-               bank_of(r.slot, row, r.word) = b then
+          if offered[row][oldest[row]] then
+            if request_bank[row][oldest[row]] = b then
               column_free[y] := false;
               if first_free then
                 first_free := false;
                 row_free[row] := false;
                 next_grant[row].valid := true;
-                next_grant[row].slot  := r.slot;
-                next_grant[row].word  := r.word;
+                next_grant[row].slot  := held[row][oldest[row]].slot;
+                next_grant[row].word  := held[row][oldest[row]].word;
               endif;
             endif;
-          endalias;
+          endif;
         endif;
       endif;
     endfor;
@@ -502,8 +529,8 @@ begin
       if row_free[x] & column_free[c] then
         cell := WINDOW;
         for k : 0..WINDOW-1 do
-          if cell = WINDOW & open[x][k] & !blocked[x][k] then
-            if bank_of(requests[x][k].slot, x, requests[x][k].word) = b then
+          if cell = WINDOW & offered[x][k] then
+            if request_bank[x][k] = b then
               cell := k;
             endif;
           endif;
@@ -512,11 +539,17 @@ begin
           row_free[x]    := false;
           column_free[c] := false;
           next_grant[x].valid := true;
-          next_grant[x].slot  := requests[x][cell].slot;
-          next_grant[x].word  := requests[x][cell].word;
+          next_grant[x].slot  := held[x][cell].slot;
+          next_grant[x].word  := held[x][cell].word;
         endif;
       endif;
     endfor;
+  endfor;
+
+  -- requests of this cycle into the request stage, taken before the lanes
+  -- move or receive a word
+  for x : lane_t do
+    fill_window(x, held[x]);
   endfor;
 
   -- each lane moves the word granted last cycle into its write register
@@ -533,8 +566,9 @@ begin
       next_write[l] := grant[l];
     endif;
   endfor;
-  grant := next_grant;
-  write := next_write;
+  grant_before := grant;
+  grant        := next_grant;
+  write        := next_write;
 
   -- lane arrivals, in word order over the lane's fragments
   for l : lane_t do
@@ -614,6 +648,28 @@ begin
   if last_write then
     start_timer := 1;
     start_slot  := s;
+  endif;
+
+  -- Clear what the next cycle cannot read, so that equal states merge.
+  -- popped only counts when it decides whether a read finds a free entry,
+  -- and the SRAM output's slot and beat only matter to a first-beat check.
+  if isundefined(start_slot) then
+    undefine sram_out.slot;
+    undefine sram_out.beat;
+  endif;
+  in_flight := out_count;
+  for i : 0..2 do
+    if read[i].valid then
+      in_flight := in_flight + 1;
+    endif;
+  endfor;
+  if sram_out.valid then
+    in_flight := in_flight + 1;
+  endif;
+  if egress_page = page_count | in_flight != OUT_DEPTH - 1 then
+    popped := false;
+  elsif !page[egress_page].complete then
+    popped := false;
   endif;
 
   normalize();
