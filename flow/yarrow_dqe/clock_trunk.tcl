@@ -28,9 +28,11 @@ namespace eval ::core_clock {
     variable grant_pattern {^u_write_xbar\.(held_(valid|bank|half|id)|grant_before_(valid|id)|lane_grant_(valid|id)|column_(lane|half))\\?\[}
 
     # Registers that one clock gate drives, and the span of their box in um,
-    # at most
-    variable gate_fanout 48
-    variable gate_span   60.0
+    # at most. At 48 registers within 60 um the register block's counter
+    # gates took up to 105 ps below the gate and set the tree's aim, 50 ps
+    # after the latest group without a gate.
+    variable gate_fanout 24
+    variable gate_span   30.0
 }
 
 # Clock wires are estimated on M5, where the trunk and tree are routed.

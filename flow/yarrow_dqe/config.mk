@@ -88,6 +88,10 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 # the global route, 115% of what detailed routing can fill.
 export ARBITER_REGION_DENSITY = 0.40
 
+# The credit port registers, in a region under the crd_ pins
+export PORT_REGION_PREFIXES   = crd
+export PORT_REGION_DENSITY    = 0.50
+
 # Scan: four core_clk chains of the top's own flops. The partitions bring
 # their own chains.
 export SCAN_ENABLE        = scan_en
@@ -129,8 +133,8 @@ export HOLD_SLACK_MARGIN  = 5
 export ECO_SETUP_SLACK_MARGIN = 10
 export ECO_HOLD_SLACK_MARGIN  = 5
 
-# The arbiter's region steers placement alone and is dropped after the ECO.
-export ECO_DROP_REGIONS = arbiter
+# The regions steer placement alone and are dropped in the ECO.
+export ECO_DROP_REGIONS = arbiter crd_port
 
 # ------------------------------------------------------------------------------
 # Routing

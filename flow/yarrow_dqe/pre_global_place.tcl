@@ -5,3 +5,4 @@
 source [file join [file dirname [info script]] link_nets.tcl]
 source [file join [file dirname [info script]] port_strip.tcl]
 source [file join [file dirname [info script]] arbiter_region.tcl]
+source [file join [file dirname [info script]] port_region.tcl]

@@ -15,7 +15,7 @@ TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/yarrow_dqe/,pre_floorplan.tcl outline.
                                                    pdn.tcl) \
                          $(addprefix flow/scripts/,scan_swap.tcl check_grid.tcl)
 TOP_PLACE_SCRIPTS     := $(addprefix flow/yarrow_dqe/,pre_global_place.tcl link_nets.tcl port_strip.tcl \
-                                                   arbiter_region.tcl place_repair.tcl) \
+                                                   arbiter_region.tcl port_region.tcl place_repair.tcl) \
                          $(addprefix flow/scripts/,scan_stitch.tcl clock_trace.tcl check_placed.tcl \
                                                    constraint_checks.tcl)
 
