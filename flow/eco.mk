@@ -20,7 +20,8 @@ eco_environment = ECO_INPUT=$(1)/results/5_3_fillcell.odb ECO_OUTPUT=$(1)/result
     ECO_HOLD_MARGIN=$(or $(call eco_setting,$(5),ECO_HOLD_SLACK_MARGIN),$(call eco_setting,$(5),HOLD_SLACK_MARGIN)) \
     ECO_SIGNAL_LAYERS=$(call eco_setting,$(5),MIN_ROUTING_LAYER)-$(call eco_setting,$(5),MAX_ROUTING_LAYER) \
     ECO_CLOCK_LAYERS=$(call eco_setting,$(5),MIN_CLK_ROUTING_LAYER)-$(call eco_setting,$(5),MAX_ROUTING_LAYER) \
-    ECO_LAYER_ADJUSTMENT=$(6) ECO_DROP_REGIONS='$(call eco_setting,$(5),ECO_DROP_REGIONS)'
+    ECO_LAYER_ADJUSTMENT=$(6) ECO_DROP_REGIONS='$(call eco_setting,$(5),ECO_DROP_REGIONS)' \
+    ECO_LIMIT_MARGIN=$(or $(call eco_setting,$(5),ECO_LIMIT_MARGIN),0)
 
 # ------------------------------------------------------------------------------
 # Channel partition

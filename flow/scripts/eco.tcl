@@ -33,6 +33,13 @@ foreach margin [list $setup_margin $hold_margin] {
     }
 }
 
+# Share of the slew and capacitance limits kept in hand, in percent, for
+# nets on which the sign-off's extraction reads more than the stage's own
+set limit_margin [expr {[info exists ::env(ECO_LIMIT_MARGIN)] ? $::env(ECO_LIMIT_MARGIN) : 0}]
+if {![string is double -strict $limit_margin]} {
+    utl::error FLW 909 "Limit margin '$limit_margin' is no share in percent."
+}
+
 # ------------------------------------------------------------------------------
 # Procedures
 # ------------------------------------------------------------------------------
@@ -230,15 +237,21 @@ if {$repairs_needed} {
         }
     }
 
-    if {[limit_violations [timing_figures]] > 0} {
+    # With a margin the limits are repaired whenever the stage repairs, since
+    # the timer counts only the pins over the limit itself.
+    if {[limit_violations [timing_figures]] > 0 || $limit_margin > 0} {
         lappend repairs design
-        repair_design -verbose
+        repair_design -slew_margin $limit_margin -cap_margin $limit_margin -verbose
     }
-    if {[worst_of [timing_figures] setup] < 0} {
+
+    # Once the stage repairs, setup and hold are repaired up to their
+    # margins, since the wires of the changed nets take a few ps once routed.
+    # At the top a setup slack of +2.3 ps before routing fell to -1.7 ps.
+    if {[worst_of [timing_figures] setup] < $setup_margin} {
         lappend repairs setup
         repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -verbose
     }
-    if {[worst_of [timing_figures] hold] < 0} {
+    if {[worst_of [timing_figures] hold] < $hold_margin} {
         lappend repairs hold
         repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
     }

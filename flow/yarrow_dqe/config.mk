@@ -133,6 +133,11 @@ export HOLD_SLACK_MARGIN  = 5
 export ECO_SETUP_SLACK_MARGIN = 10
 export ECO_HOLD_SLACK_MARGIN  = 5
 
+# Slew and capacitance keep 10% of their limits in hand. On the long status
+# nets from the partitions to the register block the sign-off read up to 8%
+# more slew than the stage's own extraction (324.4 against 300.9 ps).
+export ECO_LIMIT_MARGIN       = 10
+
 # The regions steer placement alone and are dropped in the ECO.
 export ECO_DROP_REGIONS = arbiter crd_port
 
