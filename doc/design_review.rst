@@ -22,7 +22,10 @@ DR-22 to DR-26 come from a review of the revised floorplan, in which the
 queue manager's notch grew to 30.2% of the bounding box and the write
 arbiter was held over the partition row, by one reviewer who had no part in
 it and was given only the requirements and the plan. Area, pin and track
-counts and the clock insertion were worked through and found sound.
+counts and the clock insertion were worked through and found sound. DR-27
+to DR-30 come from a review of the request stage of the write arbiter
+(Yarrow-DQE Specification, Section 3.2), by one reviewer who had no part in
+it and was given only the requirements and the plan with the stage.
 
 2. Findings
 ===========
@@ -234,6 +237,37 @@ covers it. Bench runs are named as in Yarrow-DQE Specification, Section 12.1.
 |       | bank 550 um from a partition, not    |          |                                      |                    |
 |       | 490 um (94 ps spare, not 136 ps).    |          |                                      |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-27 | The read mask leaves egress's        | serious  | Measured in the layout. In           | sign-off slack     |
+|       | register at the end of cycle t-1 and |          | top-route-11 the path missed by 26.5 | check              |
+|       | runs through both passes into the    |          | ps at SS after the ECO, with the     | (signoff-top-10),  |
+|       | grant registers, a path that no      |          | mask's egress leaf 37 ps after the   | run top-route-12   |
+|       | budget names. With egress control    |          | grant leaf. With the tree's aim 55   |                    |
+|       | 200 um from the arbiter, the plan's  |          | ps lower (top-route-12) it meets by  |                    |
+|       | own figures give a miss of about 70  |          | 1.1 ps in the ECO's extraction and   |                    |
+|       | ps at SS.                            |          | is the top's tightest path. The mask |                    |
+|       |                                      |          | registers placed in the arbiter's    |                    |
+|       |                                      |          | region broke the crossbar paths. A   |                    |
+|       |                                      |          | copy of the mask registered beside   |                    |
+|       |                                      |          | the arbiter would take the wire out  |                    |
+|       |                                      |          | of the path, but changes the RTL,    |                    |
+|       |                                      |          | and was not done.                    |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-28 | The sizing paragraph still gave the  | minor    | Corrected in the specification,      | reference model    |
+|       | worst burst of the design without    |          | Section 3.2: 28 words, 35 entries    | case 1             |
+|       | the stage, 31 words and 39 entries.  |          | with 25% headroom, 40 kept.          |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-29 | The grant budget counted 345 ps of   | minor    | Corrected in the specification,      | sign-off port      |
+|       | wire for the 230 um from the grant   |          | Section 7.2: 161 ps of wire, about   | budgets            |
+|       | registers to the farthest partition, |          | 346 ps in all. The 540 ps budget     |                    |
+|       | about 161 ps at the plan's wire      |          | stays, with about 190 ps for the     |                    |
+|       | delay.                               |          | placement of the grant registers.    |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-30 | The fifth request adds 11 pins per   | minor    | The pin tables are generated from    | pin tables, CI     |
+|       | lane (valid, bank, half and a 6-bit  |          | the layout and give 355 pins on the  | floorplan check    |
+|       | entry), 22 per partition, not 10:    |          | top edge. Their pitch fits the       |                    |
+|       | the top edge grows from 333 to 355   |          | 120 um edge on M5.                   |                    |
+|       | pins.                                |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
 
 3. Figures found sound
 ======================
@@ -253,3 +287,17 @@ The review also recomputed the following and found no fault:
   of each edge
 - the split of the 2% static drop between the levels
 
+
+The review of the request stage found the following sound:
+
+- a held request that is granted is still unwritten in the lane buffer,
+  since the masks of the two cycles before cover every grant that the lane
+  has not yet seen
+- no entry is granted twice
+- no lane waits without end, since the first pass offers each lane's
+  oldest word
+- a read mask never blocks an older request that an earlier read had left
+  waiting
+- the stage's registers leave reset with no request held
+- the clock plan of 450 ps insertion and 50 ps skew without useful skew,
+  with the port budgets of Yarrow-DQE Specification, Section 7.2

@@ -921,7 +921,11 @@ register port.
 
 Both check ownership of slots and entries, data, order and deadlock. Each
 counterexample becomes a bench case. A model that runs past five minutes is
-cut down, and what it then leaves out is stated here.
+cut down, and what it then leaves out is stated here. The message model
+leaves out the partition's second PC. In the pipeline model the first
+diagonal of the wavefront steps with each word written instead of each
+cycle, and two pages in flight never share a bank alignment. The diagonal's
+rotation with the cycle count is covered by reference model case 1.
 
 12.4 Unit test
 --------------
@@ -1025,6 +1029,6 @@ arbiter needed about 95 ps of useful skew (DR-22, DR-23). The request stage
 of Section 3.2 (commit ``a831c8e``) gives those paths a cycle of their own.
 It adds a fifth request to each lane at the partition's ports and was
 reviewed as DR-27 to DR-30. The outline of Section 8.1 is kept at 300 rows,
-so the partition's starting utilization rises from 58.0% to 58.2% instead of
+so the partition's starting utilization rises from 58.0% to 58.3% instead of
 the outline growing by two rows.
 

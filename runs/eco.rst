@@ -1,5 +1,5 @@
 =========================================================
-Runs eco-1 to eco-5: the ECO stage on the routed layouts
+Runs eco-1 to eco-6: the ECO stage on the routed layouts
 =========================================================
 
 1. Stage
@@ -13,19 +13,21 @@ to ``5_route.odb`` for the final stage. Both databases are kept.
 The routed wires are extracted with the flow's rules for the kit, and the
 parasitics are read at SS and FF. The level's constraints are read after the
 extraction, with the clocks propagated, so that the port budgets count from
-the clock arrivals of the routed tree. Slew, capacitance and fanout are
-repaired first, then setup and then hold, each only if one of its checks
-fails at either corner. A repair aims at the level's ECO margins where its
-flow configuration names them, else at its flow margins. They are listed
-below as they stand now. Runs eco-1 and eco-2 used the flow margins of the
-time (partition 10 and 15 ps, top 40 and 10 ps).
+the clock arrivals of the routed tree. The stage repairs only if a check
+fails at either corner, or at the top, whose tree it always trims. It then
+repairs slew, capacitance and fanout first, then setup and then hold, each
+where it falls under the level's margin. A repair aims at the level's ECO
+margins where its flow configuration names them, else at its flow margins.
+They are listed below as they stand now. Runs eco-1 and eco-2 used the flow
+margins of the time (partition 10 and 15 ps, top 40 and 10 ps), and runs up
+to eco-5 repaired setup and hold only where they failed.
 
-===========  =============  ============
-Level        Setup margin   Hold margin
-===========  =============  ============
-dqe_channel  10 ps          5 ps
-yarrow_dqe   10 ps          5 ps
-===========  =============  ============
+===========  =============  ============  =============================
+Level        Setup margin   Hold margin   Slew and capacitance in hand
+===========  =============  ============  =============================
+dqe_channel  10 ps          5 ps          none
+yarrow_dqe   10 ps          5 ps          10% of each limit
+===========  =============  ============  =============================
 
 Before its repairs the stage drops the placement regions that the level
 names (``ECO_DROP_REGIONS``), since the sign-off reads every region as a
@@ -228,7 +230,39 @@ Run time                     168 s
 The cells added are 80 trim pads, 207 hold buffers and 9 slew buffers, and
 the cells removed are 55 pads of the tree.
 
-6. Not checked
+6. Run eco-6: the final top layout
+==================================
+
+On top-route-12 the stage of eco-5 left setup at +2.3 ps before the
+incremental route and -1.7 ps after it, and the sign-off read two slew pins
+at up to 324.8 ps against the 320 ps limit, on status nets from ch1 to the
+register block that the stage read at 300.9 ps. The stage now repairs setup
+and hold up to their margins once it repairs at all, and the top keeps 10%
+of each slew and capacitance limit in hand. The figures are listed below, in
+ps from the stage's own extraction. The sign-off's slack and electrical
+checks on the result read setup +8.4 ps and hold +9.0 ps, with no slew,
+capacitance or fanout miss.
+
+===========================  ===========  ===========
+Figure                       Before       After
+===========================  ===========  ===========
+Setup WNS at SS              +21.1        +8.2
+Setup WNS at FF              +34.0        +34.0
+Hold WNS at SS               +10.2        +27.0
+Hold WNS at FF               -2.3         +9.2
+Slew violations              4            0
+core_clk group spread, SS    109.3        27.4
+Cells added, resized         938, 111
+Cells removed                134
+Nets ripped up, rerouted     234, 2,037 (348 clock nets)
+Router violations            0
+Run time                     167 s
+===========================  ===========  ===========
+
+The cells added are 773 hold buffers, 160 trim pads and 5 slew buffers. The
+paths that the hold buffers answer were not sorted by cause.
+
+7. Not checked
 ==============
 
 The router also moves wires of nets that the ECO left alone. At the top it
