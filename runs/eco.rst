@@ -222,7 +222,8 @@ Grant registers' leaf, SS    580.9        524.4
 ch2's partition pin, SS      552.0        519.8
 Cells added, resized         296, 70
 Cells removed                55
-Nets ripped up, rerouted     117, 882 (175 clock nets)
+Nets ripped up, rerouted     117, 882
+Clock nets rerouted          175
 Router violations            0
 Run time                     168 s
 ===========================  ===========  ===========
@@ -254,7 +255,8 @@ Slew violations              4            0
 core_clk group spread, SS    109.3        27.4
 Cells added, resized         938, 111
 Cells removed                134
-Nets ripped up, rerouted     234, 2,037 (348 clock nets)
+Nets ripped up, rerouted     234, 2,037
+Clock nets rerouted          348
 Router violations            0
 Run time                     167 s
 ===========================  ===========  ===========

@@ -108,17 +108,51 @@ release-1.0        release     +13.0, +17.4      0           +10.6,    n/a      
                    pass, top
                    fail,
                    clocks)
+channel-route-5    GDS         +16.8 (ECO)       0           +9.2      not kept  0        n/a           request-stage.rst
+                   (outline
+                   too tall)
+top-route-9        GDS         +9.8 (ECO)        0           +9.0      381 over  0        n/a           request-stage.rst
+                                                                       adjusted
+eco-5              ECO         -5.6 to +9.8      0           +9.0      n/a       0        n/a           eco.rst
+channel-route-6    GDS         +10.9 (ECO)       0           +11.1     8 over    0        6,047         request-stage.rst
+                                                                       adjusted
+signoff-channel-4  sign-off    +12.9             0           +10.3     n/a       0        6,047         request-stage.rst
+                   (pass)
+top-route-10       GDS         +9.9 (ECO)        0           +4.5      403 over  0        n/a           request-stage.rst
+                                                                       adjusted
+top-route-11       GDS         -26.5 (ECO)       -397        +7.9      506 over  0        n/a           request-stage.rst
+                                                                       adjusted
+top-place-3        placement   -226.9            -96,565     n/a       n/a       n/a      n/a           request-stage.rst
+top-route-12       GDS         +8.2 (ECO)        0           +9.2      442 over  0        6,741         request-stage.rst
+                                                                       adjusted
+eco-6              ECO         +21.1 to +8.2     0           -2.3 to   n/a       0        6,741         eco.rst
+                                                             +9.2
+signoff-top-10     sign-off    +8.4              0           +9.0      n/a       n/a      6,741         request-stage.rst
+                   (8 checks,
+                   record)
+flat-7             flat        +5.4 (func)       0           +9.0      n/a       n/a      n/a           request-stage.rst
+                   timing
+signoff-channel-5  sign-off    +12.9             0           +10.3     n/a       0        6,047         make-signoff.rst
+                   (pass)
+signoff-top-11     sign-off    +8.4              0           +9.0      n/a       0        6,741         make-signoff.rst
+                   (pass)
+flat-8             flat        +5.4 (func)       0           +9.0      n/a       n/a      n/a           make-signoff.rst
+                   timing
+handoff-4          hand-off    n/a               n/a         n/a       n/a       n/a      n/a           make-signoff.rst
+                   views (top
+                   read-back
+                   fails)
 =================  ==========  ================  ==========  ========  ========  =======  ============  ====================
 
 2. Sign-off figures
 ===================
 
 ``runs/signoff.csv`` holds the main figures of the partition's whole run
-signoff-channel-2 and of the top's whole run signoff-top-8, each written by
-``signoff run signoff/NAME.toml --record``. The top's power was written
-again by a power-only run on the same layout, since signoff-top-8 had left
-the partitions out of it (``release-1.0.rst``). The release's runs
-signoff-channel-3 and signoff-top-9 give the same figures.
+signoff-channel-4 and of the top's run signoff-top-10, each written by
+``signoff run signoff/NAME.toml --record``. signoff-top-10 ran the checks
+that give those figures (bench, size, placement, routing, power, slack,
+constrained and exceptions) on top-route-12. The runs signoff-channel-5
+and signoff-top-11 of make signoff give the same figures.
 Short excerpts of the sign-off's and the own scripts' reports are kept in
 ``runs/reports/``.
 
@@ -127,5 +161,5 @@ Short excerpts of the sign-off's and the own scripts' reports are kept in
 
 The pictures in ``runs/images/`` are written by ``make channel-unit-picture``,
 ``top-unit-picture``, ``top-clock-picture``, ``channel-route-picture`` and
-``top-route-picture`` on layouts channel-route-4 and top-route-8, and
+``top-route-picture`` on layouts channel-route-6 and top-route-12, and
 reduced to 800 pixels wide for the repository.
