@@ -197,24 +197,29 @@ covers it. Bench runs are named as in Yarrow-DQE Specification, Section 12.1.
 |       | as STOP.                             |          |                                      |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
 | DR-22 | With the partitions' registers 65 ps | serious  | None in this floorplan and RTL. The  | own clock report   |
-|       | ahead and the grant registers 30 ps  |          | offset is useful skew that the       | (flat-5), signoff  |
-|       | behind the top's, taps within 10 ps  |          | request paths need (DR-23). Three    | pending            |
+|       | ahead and the grant registers 30 ps  |          | offset is useful skew that the       | (flat-5, flat-8)   |
+|       | behind the top's, taps within 10 ps  |          | request paths need (DR-23). Three    |                    |
 |       | and leaves within 40 ps, the         |          | attempts are recorded, and the       |                    |
-|       | partition leaves sit at about 450 ps |          | figure stands open with its cause.   |                    |
-|       | and the grant registers at 545 ps:   |          |                                      |                    |
-|       | 145 ps across the hierarchy against  |          |                                      |                    |
-|       | 100 ps. The lead alone gives 115 ps. |          |                                      |                    |
+|       | partition leaves sit at about 450 ps |          | figure stood open with its cause.    |                    |
+|       | and the grant registers at 545 ps:   |          | The request stage (DR-27 to DR-30)   |                    |
+|       | 145 ps across the hierarchy against  |          | later removed the need for the       |                    |
+|       | 100 ps. The lead alone gives 115 ps. |          | offset, and skew across the          |                    |
+|       |                                      |          | hierarchy is 53.3 ps at SS (flat-8). |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
 | DR-23 | The request paths by the plan's own  | serious  | The arbiter and its logic cone are   | sign-off slack     |
-|       | figures: 600 ps of logic and 231 um  |          | held over the middle of the          | check (signoff-    |
-|       | from ch0's first request pin need    |          | partition row. The layout meets the  | top-8), run top-   |
-|       | about 1,069 ps, against 941 + 95 ps  |          | paths with the 95 ps of skew (+7.2   | floorplan          |
-|       | of skew = 1,036 ps.                  |          | ps of setup at SS in the ECO stage's |                    |
+|       | figures: 600 ps of logic and 231 um  |          | held over the middle of the          | check              |
+|       | from ch0's first request pin need    |          | partition row. The layout meets the  | (signoff-top-8,    |
+|       | about 1,069 ps, against 941 + 95 ps  |          | paths with the 95 ps of skew (+7.2   | signoff-top-11),   |
+|       | of skew = 1,036 ps.                  |          | ps of setup at SS in the ECO stage's | run top-floorplan  |
 |       |                                      |          | extraction of top-route-8).          |                    |
 |       |                                      |          | Registering a one-hot bank code in   |                    |
 |       |                                      |          | the partition would shorten the      |                    |
 |       |                                      |          | logic but changes the partition      |                    |
-|       |                                      |          | interface, and was not done.         |                    |
+|       |                                      |          | interface, and was not done. The     |                    |
+|       |                                      |          | request stage (DR-27 to DR-30) later |                    |
+|       |                                      |          | gave these paths a cycle of their    |                    |
+|       |                                      |          | own: +131.5 ps into the stage        |                    |
+|       |                                      |          | (top-route-12).                      |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
 | DR-24 | The scheduler's requests to ch0 and  | minor    | The scheduler is placed by the       | sign-off slack     |
 |       | ch1 take the 540 ps input budget     |          | placer beside the bend, within about | check, flat timing |

@@ -76,7 +76,7 @@ are built from it.
 -----------------------------
 
 The pins on the notch's bottom and side edges stand 96 nm inside the die
-outline in layout top-route-8, so the queue manager's wires must reach that far into the block to
+outline in layout top-route-12, so the queue manager's wires must reach that far into the block to
 land on them. On the bottom and left edges the pins touch the outline.
 
 The router treats the notch, which lies inside the bounding box but outside
@@ -117,17 +117,17 @@ chN_cmd_clk. In the scan mode every clock pin runs at 10 ns.
 
 The partition's Liberty views carry the insertion of each of its clock pins
 as minimum and maximum clock-tree paths. The values of the views of layout
-channel-route-4 are listed below, for a rising edge at an input transition
+channel-route-6 are listed below, for a rising edge at an input transition
 of 40 ps. They rise by about 4 ps for each further 40 ps of input
 transition.
 
 ===========  ==============  ==============  ==============
 Clock pin    SS, min / max   TT, min / max   FF, min / max
 ===========  ==============  ==============  ==============
-core_clk     172.4 / 205.4   128.1 / 154.7   102.5 / 127.1
-phy_clk      73.3 / 80.5     57.1 / 62.6     48.0 / 52.9
-rd_clk0      84.6 / 95.7     61.2 / 72.4     48.0 / 60.7
-rd_clk1      80.5 / 91.7     58.4 / 67.3     46.0 / 55.7
+core_clk     149.6 / 186.4   113.0 / 140.4   90.6 / 115.5
+phy_clk      56.9 / 63.5     44.8 / 50.3     37.9 / 43.0
+rd_clk0      85.8 / 97.3     63.8 / 75.0     50.6 / 63.2
+rd_clk1      82.4 / 94.5     59.6 / 69.9     46.7 / 58.2
 ===========  ==============  ==============  ==============
 
 Times are in ps. cmd_clk has no clock-tree path of its own, and the views
@@ -142,29 +142,26 @@ the partition's own constraints and not from its view alone.
 
 The latencies of the whole block, from each clock pin through the top's tree
 and the partitions' trees, are listed below. They come from the clock report
-of run flat-6 of release 1.0 on layout top-route-8, with extracted
+of run flat-8 on layouts top-route-12 and channel-route-6, with extracted
 parasitics and without derates. The link clocks are given for channel 0.
 
 ========================================  ==============  ==============
 Figure                                    SS              FF
 ========================================  ==============  ==============
-core_clk insertion, latest flop or SRAM   629.1           360.6
-core_clk arrivals, earliest to latest     452.9 to 615.3  270.3 to 354.4
-core_clk skew across the hierarchy        162.4           84.0
-ch0_phy_clk insertion, latest flop        101.0           62.0
-ch0_cmd_clk at its pin, from ch0_phy_clk  194.7           107.5
-ch0_rd_clk0 insertion                     118.7           72.2
-ch0_rd_clk1 insertion                     115.0           67.3
+core_clk insertion, latest flop or SRAM   554.0           335.0
+core_clk arrivals, earliest to latest     486.5 to 539.8  276.8 to 327.6
+core_clk skew across the hierarchy        53.3            50.8
+ch0_phy_clk insertion, latest flop        91.5            55.1
+ch0_cmd_clk at its pin, from ch0_phy_clk  185.0           100.9
+ch0_rd_clk0 insertion                     120.4           74.0
+ch0_rd_clk1 insertion                     115.8           69.2
 ========================================  ==============  ==============
 
-Times are in ps. core_clk insertion and skew across the hierarchy miss
-their limits at SS, because the write arbiter's grant registers are clocked
-after the partitions' request registers that feed them (Yarrow-DQE
-Specification, Section 9). The core-side port budgets of Section 4 count
-from the mean arrival of core_clk at the top's own registers, which the
-top's tree aimed at 543.4 ps at SS (estimate of top-route-8). A chip
-register on a core-side path must therefore see core_clk about as late as
-that, which the chip's clock tree must allow for.
+Times are in ps. The core-side port budgets of Section 4 count from the
+mean arrival of core_clk at the top's own registers, 504.2 ps at SS and
+290.2 ps at FF on the routed tree of top-route-12. A chip register on a
+core-side path must therefore see core_clk about as late as that, which the
+chip's clock tree must allow for.
 
 4. Port budgets
 ===============
@@ -202,8 +199,8 @@ synchronizers alone.
 
 The budgets assume a BUFx8_ASAP7_75t_R driving each clock pin, a
 BUFx4_ASAP7_75t_R driving each other input and 10 fF on each output. The
-whole sign-off run signoff-top-9 of release 1.0 meets them in both modes
-(setup +17.4 ps at SS, hold +7.2 ps at FF).
+whole sign-off run signoff-top-11 of make signoff meets them in both modes
+(setup +8.4 ps at SS, hold +9.0 ps at FF).
 
 5. Resets and the controller
 ============================
@@ -287,9 +284,9 @@ Register Map, Section 8) are therefore programmed in the order listed below.
 ----------
 
 The block has 24 scan chains. Each chain holds the flip-flops of one clock,
-so no chain needs a lock-up latch. The chains of layout top-route-8, with the
-partitions of layout channel-route-4, are listed below as the scan shift
-simulation of run flat-6 traced them. After the clock tree each chain is
+so no chain needs a lock-up latch. The chains of layout top-route-12, with the
+partitions of layout channel-route-6, are listed below as the scan shift
+simulation of run flat-8 traced them. After the clock tree each chain is
 ordered leaf by leaf, so the flip-flops of a chain follow its clock's leaf
 buffers, while its ports, clock, length and polarity stay as listed. An inverting chain delivers at
 scan_out the complement of the bits that entered at scan_in.
@@ -297,27 +294,27 @@ scan_out the complement of the bits that entered at scan_in.
 =====  ===========  =====  =========  ============================
 Chain  Clock pin    Flops  Polarity   Flip-flops
 =====  ===========  =====  =========  ============================
-0      core_clk     1515   inverting  Top
-1      core_clk     1515   inverting  Top
-2      core_clk     1515   inverting  Top
-3      core_clk     1514   true       Top
-4      core_clk     4315   inverting  u_channel0, partition chain 0
-5      core_clk     4314   true       u_channel0, partition chain 1
+0      core_clk     1639   inverting  Top
+1      core_clk     1639   inverting  Top
+2      core_clk     1639   inverting  Top
+3      core_clk     1638   true       Top
+4      core_clk     4326   true       u_channel0, partition chain 0
+5      core_clk     4325   inverting  u_channel0, partition chain 1
 6      ch0_phy_clk  319    inverting  u_channel0, partition chain 2
 7      ch0_rd_clk0  736    true       u_channel0, partition chain 3
 8      ch0_rd_clk1  736    true       u_channel0, partition chain 4
-9      core_clk     4315   inverting  u_channel1, partition chain 0
-10     core_clk     4314   true       u_channel1, partition chain 1
+9      core_clk     4326   true       u_channel1, partition chain 0
+10     core_clk     4325   inverting  u_channel1, partition chain 1
 11     ch1_phy_clk  319    inverting  u_channel1, partition chain 2
 12     ch1_rd_clk0  736    true       u_channel1, partition chain 3
 13     ch1_rd_clk1  736    true       u_channel1, partition chain 4
-14     core_clk     4315   inverting  u_channel2, partition chain 0
-15     core_clk     4314   true       u_channel2, partition chain 1
+14     core_clk     4326   true       u_channel2, partition chain 0
+15     core_clk     4325   inverting  u_channel2, partition chain 1
 16     ch2_phy_clk  319    inverting  u_channel2, partition chain 2
 17     ch2_rd_clk0  736    true       u_channel2, partition chain 3
 18     ch2_rd_clk1  736    true       u_channel2, partition chain 4
-19     core_clk     4315   inverting  u_channel3, partition chain 0
-20     core_clk     4314   true       u_channel3, partition chain 1
+19     core_clk     4326   true       u_channel3, partition chain 0
+20     core_clk     4325   inverting  u_channel3, partition chain 1
 21     ch3_phy_clk  319    inverting  u_channel3, partition chain 2
 22     ch3_rd_clk0  736    true       u_channel3, partition chain 3
 23     ch3_rd_clk1  736    true       u_channel3, partition chain 4
@@ -326,7 +323,7 @@ Chain  Clock pin    Flops  Polarity   Flip-flops
 The two stages of every reset synchronizer keep their asynchronous reset,
 which no ASAP7 scan flip-flop has, and are left off the chains. These are 2
 flip-flops at the top and 24 in each partition. The longest chain takes
-4315 shift cycles, 43.2 us at the 10 ns shift clock.
+4326 shift cycles, 43.3 us at the 10 ns shift clock.
 
 7.2 Shift protocol
 ------------------
@@ -389,15 +386,15 @@ below.
 ===================================  ==============  ===============================  =================
 Level                                Share           Measured                         Run
 ===================================  ==============  ===============================  =================
-Top, from its M7 straps              1.2% (8.4 mV)   1.12% (7.87 mV on VDD, VSS       signoff-top-9
-                                                     0.88%)
-Partition, from its M5 straps        0.8% (5.6 mV)   0.22% (1.5 mV)                   signoff-channel-3
+Top, from its M7 straps              1.2% (8.4 mV)   1.12% (7.86 mV on VDD, VSS       signoff-top-11
+                                                     1.09%)
+Partition, from its M5 straps        0.8% (5.6 mV)   0.27% (1.86 mV)                  signoff-channel-5
 ===================================  ==============  ===============================  =================
 
 The shares are taken of the 0.7 V typical supply. Power is that of the
-workload run at TT. The whole block takes 159.3 mW in run signoff-top-9,
-which counts each partition with the 10.48 mW of its own run
-(signoff-channel-3). The SRAM's view is a stand-in whose power is not
+workload run at TT. The whole block takes 162.9 mW in run signoff-top-11,
+which counts each partition with the 10.74 mW of its own run
+(signoff-channel-5). The SRAM's view is a stand-in whose power is not
 characterized, so 3 mW is added for each of the 16 SRAMs, 48 mW in all.
 
 9. Estimates
@@ -411,14 +408,14 @@ The figures listed below rest on these, and are estimates.
 =============================================  ==========================  ==================
 Figure                                         Value                       Source
 =============================================  ==========================  ==================
-Setup and hold of paths into and out of the    Within the top's worst      signoff-top-9
-16 SRAMs at SS, TT and FF                      slacks (setup +17.4 ps,
-                                               hold +7.2 ps)
+Setup and hold of paths into and out of the    Within the top's worst      signoff-top-11
+16 SRAMs at SS, TT and FF                      slacks (setup +8.4 ps,
+                                               hold +9.0 ps)
 Spare of the write path from a partition to    115 ps of 941 ps, with      Yarrow-DQE
 the farthest SRAM, as planned                  55 ps of SRAM setup         Specification,
                                                                            Section 7.2
-Power of the whole block                       159.3 mW at TT              signoff-top-9
-Static IR drop at the top                      1.12%                       signoff-top-9
+Power of the whole block                       162.9 mW at TT              signoff-top-11
+Static IR drop at the top                      1.12%                       signoff-top-11
 =============================================  ==========================  ==================
 
 10. Hand-off views
@@ -547,26 +544,31 @@ setup to a margin of 10 ps or more and hold to 5 ps, and a model may take a
 fifth of either. Setup arcs and late clock-to-output are therefore allowed
 2 ps, and hold arcs and early clock-to-output 1 ps.
 
-The results of run handoff-3 of release 1.0, on layouts channel-route-4
-and top-route-8, are listed below.
+The results of run handoff-4 of make signoff, on layouts channel-route-6
+and top-route-12, are listed below.
 
 ============  =====  ===========  ===========  ===========  ===========
 Level         Arcs   Setup        Hold         Late         Early
 ============  =====  ===========  ===========  ===========  ===========
-dqe_channel   2192   +0.41 ps     -0.01 ps     +0.34 ps     -0.41 ps
-yarrow_dqe    5161   +0.01 ps     +0.01 ps     +1.61 ps     -0.90 ps
+dqe_channel   2280   +0.83 ps     -0.01 ps     +0.55 ps     -0.47 ps
+yarrow_dqe    5161   -3.21 ps     -0.01 ps     +1.44 ps     -0.73 ps
 ============  =====  ===========  ===========  ===========  ===========
+
+The top's setup arc of egr_ready lies 3.21 ps on the optimistic side of
+the layout, outside the 2 ps tolerance, so its read-back fails. A chip that
+times egr_ready from the view must keep 3.2 ps more setup at that pin until
+the cause is found. Every other arc of both levels lies within tolerance.
 
 Each figure is the largest difference of the model from the layout for
 that kind of arc. The setup and hold arcs are read at the first point of
 their tables, which is the condition they were written for. The
 clock-to-output arcs are interpolated in load, and some of the top's
 outputs have load points at 0.19, 11.52, 46.08 and 92.16 fF only. At 10 fF the model's
-late arcs lie up to 1.6 ps above the layout and its early arcs up to 0.9 ps
-below it, so the error is on the safe side in both checks.
+late arcs lie up to 1.44 ps above the layout and its early arcs up to
+0.73 ps below it, so the error is on the safe side in both checks.
 
 The read-back compares the reset inputs without their set_max_delay bound,
 as the models give them, and it leaves out the command link's relation to
 chN_cmd_clk (Section 10.4). The command link's clock-to-output arcs are
-compared, since a multicycle path moves no arrival, and lie within 0.24 ps
+compared, since a multicycle path moves no arrival, and lie within 0.26 ps
 of the layout at both levels.

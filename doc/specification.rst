@@ -708,6 +708,14 @@ grant registers stand in a placement region in the band over the middle of
 the partition row, so that the request pins of ch0 and ch3 are equally far
 from it and the grants return to every partition within their budget.
 
+The top's groups are padded to the latest group before routing, so a group
+whose gated subtree runs deep raises every other. Each clock gate of the top
+is therefore copied until it drives at most 24 registers within 30 um. The
+tree is balanced on placement estimates, and after routing the ECO stage
+brings every group to the median of the group arrivals on the extracted
+wires. The registers of the credit port stand in a placement region under
+their pins, so that their leaf stays compact.
+
 The budgets at the slow corner are listed below. Skew figures are judged on
 propagated arrivals at each corner without derates, and timing carries the
 derates. Between a partition's leaf and a leaf of the top, the derate of 5%
