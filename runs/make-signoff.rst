@@ -1,14 +1,28 @@
-======================================================
-make signoff with the request stage: both levels pass
-======================================================
+===============================================
+make signoff and release 1.1: both levels pass
+===============================================
 
 1. Commands
 ===========
 
 The design with the write arbiter's request stage was built in a fresh
-clone of the repository, with an empty build folder, by ``make signoff`` at
-commit ``e2b8745``, from 16:06 to 17:06 UTC on 2026-12-21. The release
-bars (``make release``) were not run on this commit, for lack of time.
+clone of the repository, with an empty build folder, by the commands listed
+below. The times are UTC on 2026-12-21.
+
+==================  =======  ==============  ================================
+Command             Commit   Time            Result
+==================  =======  ==============  ================================
+``make signoff``    e2b8745  16:06 to 17:06  6 steps passed, 1 failed
+                                             (handoff)
+``git pull``        1308a65  17:13           records, documents and pending
+                                             rows only
+``make release``    1308a65  17:13 to 18:01  PASS at both levels (release
+                                             1.1)
+==================  =======  ==============  ================================
+
+The commits between e2b8745 and 1308a65 change only run records, documents
+and ``signoff/pending``, whose rows without a level name no build step
+reads, so the release bars judged the layouts that make signoff had built.
 
 2. Layouts
 ==========
@@ -80,11 +94,34 @@ this arc. Why the view and the layout differ here was not found. In release
 1.0 the same arc was within tolerance. The item stands in
 ``signoff/pending``, and the views are otherwise complete.
 
-5. Not run
+5. Release bars
+================
+
+``make release`` ran the sign-off with ``--release`` at each level, the
+partition first, on the layouts of make signoff. Its verdict lines are
+listed below, and the check lines are kept in
+``runs/reports/release-1.1-dqe_channel.txt`` and
+``runs/reports/release-1.1-yarrow_dqe.txt``.
+
+::
+
+    SIGNOFF PASS dqe_channel: 27 passed; not applicable: lock, frozen,
+    macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS yarrow_dqe: 29 passed; not applicable: lock, frozen,
+    antenna, rebuilt, faults
+
+The partition passes every release bar in 936 s, the top in 1,962 s. The
+partition's mutant bar is met by the top's bench alone, which is what binds
+at a release: 27 of 30, the request ranking's offset 5 surviving beside the
+two survivors of make signoff, and 20 of 20 in control. This is release
+1.1. The top's Liberty read-back, which the sign-off does not judge, stays
+open beside it.
+
+6. Not run
 ==========
 
-The release bars were not run on this commit, for lack of time. Release 1.0
-(``runs/release-1.0.rst``) judged the design without the request stage.
+Release 1.0 (``runs/release-1.0.rst``) judged the design without the
+request stage.
 DRC ran on the windows that the deck samples, as the sign-off notes say
 (partition 36 of 108, top 240 of 1,200). The cause of the top's read-back
 miss was not looked for beyond the view's table.

@@ -142,6 +142,8 @@ handoff-4          hand-off    n/a               n/a         n/a       n/a      
                    views (top
                    read-back
                    fails)
+release-1.1        release     +12.9, +8.4       0           +10.3,    n/a       0        6,047,        make-signoff.rst
+                   (pass)                                    +9.0                         6,741
 =================  ==========  ================  ==========  ========  ========  =======  ============  ====================
 
 2. Sign-off figures

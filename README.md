@@ -21,25 +21,27 @@ trunk and taps (`yarrow_dqe_core_clk.png`), the partition with its units
 
 ## Status
 
-The design is **signed off** at commit `e2b8745`. A `make signoff` in a
-fresh clone with an empty build folder gave SIGNOFF PASS at both levels
-(`signoff-channel-5`, `signoff-top-11`), and the project's own scripts of
-the targets pass: flat timing, the clock, lane, floorplan and cell-mix
-reports, and the scan shift and four-state reset simulations (`flat-8`).
-One step of that run failed: the read-back of the top's Liberty view
-against its layout (`handoff-4`) finds one arc of 5,161 outside its
-tolerance, so the hand-off views stand open (below). The run's record is
-`runs/make-signoff.rst`. The clean build wrote the same final DEF and
-netlist as layouts `channel-route-6` and `top-route-12`, so those names
-stand for its layouts. The figures below come from that run.
+This is **release 1.1** (commit `1308a65`), and the design is **signed
+off**. A `make signoff` in a fresh clone with an empty build folder, at
+commit `e2b8745`, gave SIGNOFF PASS at both levels (`signoff-channel-5`,
+`signoff-top-11`), and the project's own scripts of the targets pass: flat
+timing, the clock, lane, floorplan and cell-mix reports, and the scan shift
+and four-state reset simulations (`flat-8`). `make release` then passed
+every release bar at both levels, at commit `1308a65`, which differs only
+in run records, documents and pending rows. One step of make signoff
+failed: the read-back of the top's Liberty view against its layout
+(`handoff-4`) finds one arc of 5,161 outside its tolerance, so that view
+stands open (below). The record of both runs is `runs/make-signoff.rst`.
+The clean build wrote the same final DEF and netlist as layouts
+`channel-route-6` and `top-route-12`, so those names stand for its
+layouts. The figures below come from those runs.
 
 The write arbiter's request stage (specification, Sections 3.2 and 14) was
 added after release 1.0. It gave the request paths a cycle of their own, so
 core_clk needs no useful skew, and insertion and skew across the hierarchy
 now meet their limits (`runs/request-stage.rst`). Release 1.0 (commit
 `fa3ba58`, `runs/release-1.0.rst`) is the release of the design without
-the stage, whose top failed its clocks bar. The release bars
-(`make release`) have not been run on this commit.
+the stage, whose top failed its clocks bar.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,7 +66,7 @@ the stage, whose top failed its clocks bar. The release bars
 | Power of the whole block, workload at TT | (estimate) | 162.9 mW, 10.74 mW of it in each partition | `signoff-top-11`, `signoff-channel-5` |
 | DRC, LVS | clean | DRC clean on the windows that the deck samples (partition 36 of 108, top 240 of 1,200), LVS clean at both levels | `signoff-channel-5`, `signoff-top-11` |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff-channel-5`, `signoff-top-11` |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 27/30 by its own bench alone (28/30 with the request bench), 20/20; top 27/30, 19/20 | `signoff-channel-5`, `signoff-top-11` |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 27/30 by the top's bench alone (28/30 with the request bench), 20/20; top 27/30, 19/20 | `signoff-channel-5`, `signoff-top-11`, `release-1.1` |
 
 The sizes below are counted in the netlists. The layout adds the clock
 trees, hold buffers, timing and slew repair, the link port buffers and the
@@ -92,7 +94,7 @@ both levels in both modes, core_clk insertion and skew across the hierarchy
 without useful skew (`runs/request-stage.rst`), scan chains ordered by clock
 leaf after the tree at both levels, an ECO stage on the routed database of
 each level that also trims the top's tree on the routed wires, a clean
-`make signoff` of both levels, the hand-off views of both levels with the
+`make signoff` of both levels and the release bars of both (release 1.1), the hand-off views of both levels with the
 partition's Liberty read back against its layout (`make handoff`), the
 integration notes with generated pin tables, the whole per-lane skew report
 (`runs/reports/lane-skew-flat-8-SS.txt` and `-FF.txt`), and the
@@ -105,7 +107,6 @@ Open:
   the setup arc of egr_ready is 3.21 ps more optimistic in the view than
   in the layout, against a tolerance of 2 ps. The cause is not found, and
   the item stands in `signoff/pending`.
-- The release bars have not been run on this commit.
 - Mutants that survive at both levels, each with a written reason in
   `runs/function.rst`, stand in `signoff/pending`.
 - The read mask path from egress through both passes of the arbiter is
