@@ -133,7 +133,9 @@ proc measure_arcs {clocks inputs outputs} {
             catch {unset_output_delay -clock $clock {*}$edge $outputs}
         }
     }
-    create_clock -name readback_outside -period 1
+    if {[get_clocks -quiet readback_outside] eq ""} {
+        create_clock -name readback_outside -period 1
+    }
     set_output_delay 0 -clock readback_outside $outputs
 
     foreach entry $clocks {
@@ -287,9 +289,38 @@ if {$step eq "layout"} {
     }
     close $file
 
+    # The full adders' arcs from CON to SN start at an output pin. The view
+    # writer does not follow such arcs, and sign-off's timer drops them when
+    # it reads the library, so the view is compared with them cut. The
+    # layout's own timing with them is kept beside it and reported.
+    set full_arcs [dict merge [measure_arcs $clocks $inputs $outputs] [measure_generated $generated]]
+    set output_arcs {}
+    foreach name [lsort -unique [lmap instance [get_cells -hierarchical *] {get_property $instance ref_name}]] {
+        foreach cell [get_lib_cells -quiet */[exact $name]] {
+            foreach arc_set [get_timing_edges -of_objects $cell] {
+                if {![regexp {^\S+ (\S+) -> (\S+)$} [get_property $arc_set name] -> from to]} {
+                    cannot_check "unparsed arc set [get_property $arc_set name]"
+                }
+                set pin [get_lib_pins -quiet [get_full_name $cell]/[exact $from]]
+                if {$pin eq ""} {
+                    cannot_check "no pin $from on [get_full_name $cell]"
+                }
+                if {[get_property $pin direction] eq "output"} {
+                    lappend output_arcs [list [get_full_name $cell] $from $to]
+                }
+            }
+        }
+    }
+    foreach entry [lsort -unique $output_arcs] {
+        lassign $entry cell from to
+        set_disable_timing -from $from -to $to [get_lib_cells $cell]
+    }
     set arcs [dict merge [measure_arcs $clocks $inputs $outputs] [measure_generated $generated]]
     if {[dict size $arcs] == 0} {
         cannot_check "no port arcs in the layout of $top"
+    }
+    if {[lsort [dict keys $arcs]] ne [lsort [dict keys $full_arcs]]} {
+        cannot_check "cutting the arcs from output pins changed which port arcs exist"
     }
 
     set file [open $table_path w]
@@ -309,8 +340,12 @@ if {$step eq "layout"} {
     foreach name $bounded_inputs {
         puts $file [list bounded $name]
     }
+    foreach entry [lsort -unique $output_arcs] {
+        puts $file [list output_arc {*}$entry]
+    }
     dict for {key value} $arcs {
         puts $file [list arc {*}$key [format %.3f $value]]
+        puts $file [list full {*}$key [format %.3f [dict get $full_arcs $key]]]
     }
     close $file
 
@@ -372,6 +407,8 @@ set generated {}
 set loads {}
 set derates {}
 set layout_arcs {}
+set full_arcs {}
+set output_arcs {}
 set file [open [readable $table_path]]
 foreach line [split [read $file] "\n"] {
     if {$line eq ""} {
@@ -385,12 +422,17 @@ foreach line [split [read $file] "\n"] {
         derate    { lappend derates [lrange $line 1 end] }
         bounded   { lappend bounded_inputs [lindex $line 1] }
         arc       { dict set layout_arcs [lrange $line 1 4] [lindex $line 5] }
+        full      { dict set full_arcs [lrange $line 1 4] [lindex $line 5] }
+        output_arc { lappend output_arcs [lrange $line 1 3] }
         default   { cannot_check "unparsed line in $table_path: $line" }
     }
 }
 close $file
 if {$top eq "" || [llength $clocks] == 0 || [dict size $layout_arcs] == 0} {
     cannot_check "$table_path holds no design, clocks or arcs"
+}
+if {[lsort [dict keys $full_arcs]] ne [lsort [dict keys $layout_arcs]]} {
+    cannot_check "$table_path does not give the full timing of every arc"
 }
 
 if {[catch {read_liberty $view} message]} {
@@ -459,6 +501,13 @@ foreach entry $excluded_relations {
 foreach name $bounded_inputs {
     say "NOTE  $name compared without its set_max_delay bound"
 }
+if {[llength $output_arcs] > 0} {
+    set cells [lsort -unique [lmap entry $output_arcs {lindex $entry 0}]]
+    set pins [lsort -unique [lmap entry $output_arcs {join [lrange $entry 1 2] " to "}]]
+    say "NOTE  layout timed with [llength $output_arcs] library arcs from output pins cut\
+         ([join $pins {, }] of [llength $cells] cells), which the view writer and sign-off's\
+         timer leave out; column full gives the layout with them"
+}
 
 # Ports under case analysis, or tied, have no arc on either side
 set timed {}
@@ -476,12 +525,13 @@ if {[llength $untimed] > 0} {
 
 # Every arc into a table beside the report, the worst of each kind into it
 set misses 0
+set output_arc_effects {}
 set worst 0.0
 set worst_arc ""
 set compared 0
 set kind_worst {}
 set table [open [file rootname $report].arcs w]
-puts $table [format "%-8s %-6s %-16s %10s %10s %8s  %s" kind edge clock layout view diff port]
+puts $table [format "%-8s %-6s %-16s %10s %10s %8s %10s  %s" kind edge clock layout view diff full port]
 dict for {key layout_value} $layout_arcs {
     lassign $key kind port clock transition
     set name "$port $kind $transition $clock"
@@ -492,8 +542,12 @@ dict for {key layout_value} $layout_arcs {
     }
     set view_value [dict get $view_arcs $key]
     set difference [expr {$view_value - $layout_value}]
-    puts $table [format "%-8s %-6s %-16s %10.2f %10.2f %+8.2f  %s" $kind $transition $clock \
-                     $layout_value $view_value $difference $port]
+    set full_value [dict get $full_arcs $key]
+    puts $table [format "%-8s %-6s %-16s %10.2f %10.2f %+8.2f %10.2f  %s" $kind $transition $clock \
+                     $layout_value $view_value $difference $full_value $port]
+    if {abs($full_value - $layout_value) >= 0.005} {
+        lappend output_arc_effects [list [expr {$full_value - $layout_value}] $name $view_value $full_value]
+    }
     incr compared
     if {abs($difference) > abs($worst)} {
         set worst $difference
@@ -518,6 +572,19 @@ dict for {key view_value} $view_arcs {
 }
 
 close $table
+
+# Arcs that the cut library arcs move, largest first
+foreach entry [lsort -real -decreasing -index 0 [lmap effect $output_arc_effects {
+    lreplace $effect 0 0 [expr {abs([lindex $effect 0])}] [lindex $effect 0]
+}]] {
+    lassign $entry size shift name view_value full_value
+    say [format "NOTE  %s: %+.2f ps in the layout with the arcs from output pins (%.2f ps, view %.2f ps)" \
+             $name $shift $full_value $view_value]
+}
+if {[llength $output_arc_effects] == 0} {
+    say "NOTE  no port arc is moved by the library arcs from output pins"
+}
+
 foreach kind {setup hold late early} {
     if {[dict exists $kind_worst $kind]} {
         lassign [dict get $kind_worst $kind] difference name
