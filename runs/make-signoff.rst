@@ -124,4 +124,5 @@ Release 1.0 (``runs/release-1.0.rst``) judged the design without the
 request stage.
 DRC ran on the windows that the deck samples, as the sign-off notes say
 (partition 36 of 108, top 240 of 1,200). The cause of the top's read-back
-miss was not looked for beyond the view's table.
+miss was not looked for beyond the view's table. It was found afterwards, in run
+handoff-5 (``runs/liberty-readback.rst``).

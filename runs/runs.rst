@@ -144,6 +144,18 @@ handoff-4          hand-off    n/a               n/a         n/a       n/a      
                    fails)
 release-1.1        release     +12.9, +8.4       0           +10.3,    n/a       0        6,047,        make-signoff.rst
                    (pass)                                    +9.0                         6,741
+handoff-5          hand-off    n/a               n/a         n/a       n/a       n/a      n/a           liberty-readback.rst
+                   read-back
+                   (pass)
+signoff-channel-6  sign-off    +12.9             0           +10.3     n/a       0        6,047         release-1.2.rst
+                   (pass)
+signoff-top-12     sign-off    +8.4              0           +9.0      n/a       0        6,741         release-1.2.rst
+                   (pass)
+flat-9             flat        +5.4 (func)       0           +9.0      n/a       n/a      n/a           release-1.2.rst
+                   timing
+handoff-6          hand-off    n/a               n/a         n/a       n/a       n/a      n/a           release-1.2.rst
+                   views
+                   (pass)
 =================  ==========  ================  ==========  ========  ========  =======  ============  ====================
 
 2. Sign-off figures
@@ -154,7 +166,8 @@ signoff-channel-4 and of the top's run signoff-top-10, each written by
 ``signoff run signoff/NAME.toml --record``. signoff-top-10 ran the checks
 that give those figures (bench, size, placement, routing, power, slack,
 constrained and exceptions) on top-route-12. The runs signoff-channel-5
-and signoff-top-11 of make signoff give the same figures.
+and signoff-top-11 of make signoff, and signoff-channel-6 and signoff-top-12
+of the make signoff of release 1.2, give the same figures.
 Short excerpts of the sign-off's and the own scripts' reports are kept in
 ``runs/reports/``.
 
