@@ -15,7 +15,16 @@ empty build folder, by the commands listed below. The times are UTC on
 Command             Commit   Time            Result
 ==================  =======  ==============  ================================
 ``make signoff``    a9965c2  18:52 to 19:59  7 steps passed
+``git pull``        374323f  20:00           records, documents and pending
+                                             rows only
+``make release``    374323f  20:00 to 20:47  PASS at both levels (release
+                                             1.2)
 ==================  =======  ==============  ================================
+
+The commits between a9965c2 and 374323f change only the tools' notes, run
+records, documents and ``signoff/pending``, whose rows without a level name
+no build step reads, so the release bars judged the layouts that make
+signoff had built.
 
 2. Layouts
 ==========
@@ -78,7 +87,30 @@ The top's report lists egr_ready's setup arcs as 3.21 ps (rise) and
 1.64 ps (fall) longer in the layout's own timing, which follows the full
 adder's arcs from CON to SN. The integration notes give that figure.
 
-5. Not run
+5. Release bars
+===============
+
+``make release`` ran the sign-off with ``--release`` at each level, the
+partition first, on the layouts of make signoff. Its verdict lines are
+listed below, and the check lines are kept in
+``runs/reports/release-1.2-dqe_channel.txt`` and
+``runs/reports/release-1.2-yarrow_dqe.txt``.
+
+::
+
+    SIGNOFF PASS dqe_channel: 28 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults
+    SIGNOFF PASS yarrow_dqe: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
+
+The partition passes every release bar in about 16 minutes and the top in
+about 31, both with the lock check. The partition's mutant bar is met by
+the top's bench alone, 27 of 30 with survivors 6, 9 and 24, and 20 of 20
+in control. The top catches 27 of 30 with survivors 15, 27 and 30, and 19
+of 20 in control with survivor 98. These are the survivors of release 1.1,
+each answered in ``runs/function.rst``. This is release 1.2.
+
+6. Not run
 ==========
 
 DRC ran on the windows that the deck samples, as the sign-off notes say

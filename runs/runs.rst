@@ -156,6 +156,8 @@ flat-9             flat        +5.4 (func)       0           +9.0      n/a      
 handoff-6          hand-off    n/a               n/a         n/a       n/a       n/a      n/a           release-1.2.rst
                    views
                    (pass)
+release-1.2        release     +12.9, +8.4       0           +10.3,    n/a       0        6,047,        release-1.2.rst
+                   (pass)                                    +9.0                         6,741
 =================  ==========  ================  ==========  ========  ========  =======  ============  ====================
 
 2. Sign-off figures

@@ -21,14 +21,17 @@ trunk and taps (`yarrow_dqe_core_clk.png`), the partition with its units
 
 ## Status
 
-The design is **signed off**. A `make signoff` in a fresh clone with an
-empty build folder, at commit `a9965c2`, passed every step: SIGNOFF PASS at
+This is **release 1.2** (commit `374323f`), and the design is **signed
+off**. A `make signoff` in a fresh clone with an empty build folder, at
+commit `a9965c2`, passed every step: SIGNOFF PASS at
 both levels (`signoff-channel-6`, `signoff-top-12`), the project's own
 scripts of the targets (flat timing, the clock, lane, floorplan and
 cell-mix reports, and the scan shift and four-state reset simulations,
 `flat-9`), and the hand-off views of both levels with the read-back of each
-Liberty view against its layout (`handoff-6`). The release bars of that
-build follow in `runs/release-1.2.rst`, the record of the run. The clean
+Liberty view against its layout (`handoff-6`). `make release` then passed
+every release bar at both levels, at commit `374323f`, which differs only
+in the tools' notes, run records, documents and pending rows. The record of
+both runs is `runs/release-1.2.rst`. The clean
 build wrote the same final DEF and netlist as layouts `channel-route-6` and
 `top-route-12`, so those names stand for its layouts. The figures below
 come from those runs. Release 1.1 (commit `1308a65`,
@@ -65,7 +68,7 @@ the stage, whose top failed its clocks bar.
 | Power of the whole block, workload at TT | (estimate) | 162.9 mW, 10.74 mW of it in each partition | `signoff-top-12`, `signoff-channel-6` |
 | DRC, LVS | clean | DRC clean on the windows that the deck samples (partition 36 of 108, top 240 of 1,200), LVS clean at both levels | `signoff-channel-6`, `signoff-top-12` |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff-channel-6`, `signoff-top-12` |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 27/30 by the top's bench alone (28/30 with the request bench), 20/20; top 27/30, 19/20 | `signoff-channel-6`, `signoff-top-12`, `release-1.1` |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 27/30 by the top's bench alone (28/30 with the request bench), 20/20; top 27/30, 19/20 | `signoff-channel-6`, `signoff-top-12`, `release-1.2` |
 
 The sizes below are counted in the netlists. The layout adds the clock
 trees, hold buffers, timing and slew repair, the link port buffers and the
@@ -93,7 +96,8 @@ both levels in both modes, core_clk insertion and skew across the hierarchy
 without useful skew (`runs/request-stage.rst`), scan chains ordered by clock
 leaf after the tree at both levels, an ECO stage on the routed database of
 each level that also trims the top's tree on the routed wires, a clean
-`make signoff` of both levels with every step passing, the hand-off views
+`make signoff` of both levels with every step passing and the release bars
+of both (release 1.2), the hand-off views
 of both levels with each Liberty read back against its layout (`make
 handoff`, `make handoff-check`), the integration notes with generated pin
 tables, the whole per-lane skew report
