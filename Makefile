@@ -13,6 +13,7 @@ THREADS ?= 8
 -include flow/flow.mk
 -include flow/yarrow_dqe/top.mk
 -include flow/eco.mk
+-include flow/egress_eco.mk
 -include flow/handoff.mk
 -include flow/pictures.mk
 -include flow/docs.mk

@@ -74,6 +74,7 @@ egr_data               out    256    Beat data
 egr_queue              out    6      Queue of the page, steady for all 32 beats
 egr_start              out    1      First beat of a page
 egr_end                out    1      Last beat of a page
+egr_error              out    1      Page is damaged, steady for all 32 beats
 egr_ready              in     1      Beat taken when high with egr_valid
 =====================  =====  =====  ==========================================
 
@@ -84,6 +85,27 @@ word w of a fragment holds its bytes 8w to 8w+7, as returned on the lane
 (``rlM_data[63:0]``). A fragment that was dropped (Section 6.3) is sent as
 zeros, beats and framing unchanged. While ``egr_valid`` is high and
 ``egr_ready`` low, every egress output holds its value.
+
+``egr_error`` is high on every beat of a damaged page and low on every beat
+of any other page. A page is damaged when at least one of its fragments was
+dropped (Section 6.3) or at least one of its words was found uncorrectable
+(Section 5). Such a word is still sent as received. While ``egr_valid`` is
+low, ``egr_error`` carries no meaning. ``egr_error`` was added in release
+1.3, whose ID register reads 0x59440002 (Section 8.1). Release 1.2 has no
+such port.
+
+The top keeps a damage mark for each page slot. A partition reports an
+uncorrectable word on ``stat_ded`` with the word's slot (Section 3.4) in the
+cycle in which the word enters its lane buffer. The top sets the slot's mark
+two cycles later. The word itself reaches its bank five cycles after the
+report at the earliest (Section 3.3), and the slot completes two cycles
+after its last bank write, so every mark is set before the slot's page is
+decided for release. The mark is cleared when the slot is released after
+its last beat is decided, together with the slot's dropped bits. A core
+reset clears every mark with the slots. A channel reset damages every page
+whose fragments it drops, through their dropped bits, and a page of that
+channel that is already complete keeps its mark as it was. The first page
+after either reset is marked only by its own fragments and words.
 
 Pages leave in the order in which their credits were accepted. With
 ``egr_ready`` held high and the lanes returning data within the operating
@@ -445,7 +467,7 @@ counted after the clear, so the counter then reads 1.
 ===========  ==============  ======  ==========================================
 Index        Name            Access  Contents
 ===========  ==============  ======  ==========================================
-0x000        ID              RO      0x59440001
+0x000        ID              RO      0x59440002 (0x59440001 in release 1.2)
 0x001        STATUS          RO      Section 8.2
 0x002        CREDITS         RO/C    Credits accepted
 0x003        PAGES           RO/C    Pages sent on egress (egr_end taken)
