@@ -25,7 +25,12 @@ it and was given only the requirements and the plan. Area, pin and track
 counts and the clock insertion were worked through and found sound. DR-27
 to DR-30 come from a review of the request stage of the write arbiter
 (Yarrow-DQE Specification, Section 3.2), by one reviewer who had no part in
-it and was given only the requirements and the plan with the stage.
+it and was given only the requirements and the plan with the stage. DR-31
+to DR-33 come from a review of the egress error flag of release 1.3
+(Yarrow-DQE Interface and Register Map, Section 2.3), by one reviewer who
+had no part in it and was given only the requirements and the changed
+plan. The reviewer traced the cycles in the RTL and simulated the patched
+design with a watcher of the reports, marks and release decisions.
 
 2. Findings
 ===========
@@ -273,6 +278,33 @@ covers it. Bench runs are named as in Yarrow-DQE Specification, Section 12.1.
 |       | the top edge grows from 333 to 355   |          | 120 um edge on M5.                   |                    |
 |       | pins.                                |          |                                      |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-31 | The bench of release 1.2 reads ID    | serious  | The bench patch of the ECO expects   | ECO bench, ECO     |
+|       | 0x59440001 at the end of every run,  |          | 0x59440002 and checks egr_error on   | mutants, netlist   |
+|       | so every run fails on the changed    |          | every beat of every run against its  | simulations of the |
+|       | top, and once the ID is mended no    |          | own record of dropped fragments and  | ECO layout         |
+|       | run reads egr_error: a mutant that   |          | uncorrectable words, with directed   |                    |
+|       | ties it low survives. The four-state |          | runs of damaged pages and resets.    |                    |
+|       | reset and scan benches of the layout |          | The netlist benches list the new     |                    |
+|       | netlists do not list egr_error       |          | port.                                |                    |
+|       | either.                              |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-32 | The cycle table from a double-bit    | minor    | Corrected in the specification,      | ECO bench with a   |
+|       | report to the release decision is    |          | Section 3.3, and the interface,      | double-bit error   |
+|       | one cycle short: a word written into |          | Section 2.3. The margin is six       | on the last word   |
+|       | the lane buffer joins the request    |          | cycles.                              | of a fragment;     |
+|       | window a cycle later, so the         |          |                                      | reference model    |
+|       | earliest bank write is t+6 and the   |          |                                      | case 6             |
+|       | earliest release decision t+8, not   |          |                                      |                    |
+|       | t+5 and t+7.                         |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-33 | The change had no layout step: no    | minor    | The functional ECO stage adds the    | ECO sign-off, scan |
+|       | pin for egr_error among the 266      |          | pin on a free M4 track beside        | shift simulation   |
+|       | egress pins of the left edge, no     |          | egr_end, places each new cell beside | of the ECO layout, |
+|       | place for its output register, and   |          | the logic it joins, takes scan flops | CI floorplan check |
+|       | 44 new registers that are neither    |          | for the new registers and puts each  |                    |
+|       | scan flops nor on a chain.           |          | into the chain ahead of its nearest  |                    |
+|       |                                      |          | register of the same clock.          |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
 
 3. Figures found sound
 ======================
@@ -306,3 +338,23 @@ The review of the request stage found the following sound:
 - the stage's registers leave reset with no request held
 - the clock plan of 450 ps insertion and 50 ps skew without useful skew,
   with the port budgets of Yarrow-DQE Specification, Section 7.2
+
+The review of the egress error flag found the following sound:
+
+- no double-bit report can reach its page at or after the release
+  decision, since the mark is set at t+2 and the earliest decision is at
+  t+8 (at least 6, 8 and 8 cycles to the bank write, the completion and the
+  decision over more than 150,000 reports)
+- a reused slot never carries an old mark, since the mark is cleared in the
+  edge that frees the slot and a new page's report needs a command round
+  trip
+- a channel reset in mid-page marks its dropped pages through their
+  dropped bits, words already in SEC-DED are reported ahead of their writes,
+  and a page that was already complete keeps its mark
+- a core reset clears every mark and egr_error, and the first page after
+  either reset is marked only by its own words
+- the release bound and the page rate are unchanged, since the flag runs
+  beside the queue of each beat (page_cycles 32.00)
+- stat_ded_slot is loaded with stat_ded, so each report carries its own
+  word's slot, also with reports in consecutive cycles and on all 8 PCs at
+  once

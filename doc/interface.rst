@@ -97,7 +97,7 @@ such port.
 The top keeps a damage mark for each page slot. A partition reports an
 uncorrectable word on ``stat_ded`` with the word's slot (Section 3.4) in the
 cycle in which the word enters its lane buffer. The top sets the slot's mark
-two cycles later. The word itself reaches its bank five cycles after the
+two cycles later. The word itself reaches its bank six cycles after the
 report at the earliest (Section 3.3), and the slot completes two cycles
 after its last bank write, so every mark is set before the slot's page is
 decided for release. The mark is cleared when the slot is released after

@@ -47,10 +47,11 @@ Write crossbar     Request stage that holds each lane's requests for one
                    the cells are ordered as in Yarrow-DQE Interface and
                    Register Map, Section 4
 Banks, slot table  16 SRAMs addressed as in the same section, registered write
-                   event, complete flag
+                   event, complete flag, damage mark per slot
 Egress reader      Beat decision 3 cycles before the bank read, read data one
                    cycle later into the output FIFO of D entries (output
-                   register included), reads issued only against free entries
+                   register included), reads issued only against free entries,
+                   ``egr_error`` taken with each beat's decision
 =================  ============================================================
 
 Words carry their page, fragment and word numbers in place of data. Each
@@ -58,6 +59,14 @@ beat is compared with the words that its four bank addresses must hold, and
 beats are checked in credit order. A run stops with an error when two writes
 meet on a bank, a write meets a read on an SRAM, a return FIFO or the output
 FIFO overflows, or a beat is out of order.
+
+A run can name uncorrectable words by page (in credit order), fragment and
+word. Such a word is reported in the cycle in which it is written into its
+lane buffer, and its slot's damage mark is seen two cycles later, as
+Yarrow-DQE Interface and Register Map, Section 2.3 requires. Each beat takes
+the head slot's mark at its read decision and carries it through the read
+pipeline and the output FIFO as ``egr_error``. The mark is cleared when the
+slot is released. The word itself is written and read as received.
 
 2. Implementation choices
 =========================
@@ -89,24 +98,36 @@ Refresh-busy reaction      Capture flop, two-flop synchronizer and a registered
 Refresh pattern            350 ns in each 3.9 us on each PC (9.0% duty), either
                            staggered by 487.5 ns from one PC to the next or
                            aligned on all PCs
+Uncorrectable report       In the cycle in which the SEC-DED output writes the
+                           word into the lane buffer, cycle c+2 for a word
+                           read from the return FIFO in cycle c
+Damage mark cleared        With the bank read of the slot's last beat, 3
+                           cycles after its decision, when the slot returns
+                           to the free list
 =========================  ====================================================
 
 3. Omissions
 ============
 
-The model leaves out resets and the drain after them, dropped fragments, the
-register port (offsets are loaded before the first credit), error correction
-and counting (SEC-DED is modelled as its latency), the command word and its
-check bits, scan, and delays within a cycle. Credits for the sustained cases
-are always offered, so the credit port does not limit them.
+The model leaves out resets and the drain after them, the register port
+(offsets are loaded before the first credit), error correction and counting
+(SEC-DED is modelled as its latency, and an uncorrectable word is a flag on a
+named word), the command word and its check bits, scan, and delays within a
+cycle. Credits for the sustained cases are always offered, so the credit port
+does not limit them.
+
+Dropped fragments are not modelled, because the model has no channel reset.
+In the RTL a dropped fragment marks its page through the slot's dropped bits,
+which are ORed with the damage mark. In the model ``egr_error`` comes from
+the damage marks alone.
 
 4. Cases
 ========
 
 Each case runs with ``python3 model/dqe_model.py --case NAME``, and all of
-them with ``--all``. The cases are numbered as in Yarrow-DQE Specification,
-Section 12.2, and are listed below with the findings of Yarrow-DQE Design
-Review that they answer.
+them with ``--all``. Cases 1 to 5 are numbered as in Yarrow-DQE
+Specification, Section 12.2, and case 6 follows them. The cases are listed
+below with the findings of Yarrow-DQE Design Review that they answer.
 
 ====  =============  ========  ================================================
 Case  Name           Finding   Set-up
@@ -132,6 +153,10 @@ Case  Name           Finding   Set-up
                                until no stall is seen. The reaction to
                                refresh-busy is counted with the PC's queue
                                backlogged
+6     error_marking            The 217 set-ups of case 1, and case 3 with
+                               staggered refresh at REQ_QUEUE_DEPTH 8. Each
+                               set-up runs once clean and once with
+                               uncorrectable words on one page in four
 ====  =============  ========  ================================================
 
 In the aligned burst set-ups the lanes share one rd_clk phase and lane p
@@ -145,12 +170,25 @@ words and a random rd_clk phase, and half skew lane p by p times an odd stride
 holds the first fragment of each PC until its start, about 300 ns after the
 credits.
 
+Case 6 picks the damaged pages and their words from a seeded list. A third
+of the chosen pages take one to three random words, a third take the word
+that reached its bank last in the clean run, and a third take both. The last
+word leaves the least time between its mark and the release decision, and it
+therefore sets the margin. For every injected word the case
+measures the cycles from the report to the word's bank write and from the
+mark to the first read decision of its page. It fails when a mark is seen
+after that decision, when a page leaves with ``egr_error`` other than high
+on all 32 beats (damaged) or low on all 32 beats (every other page), or when
+any page leaves in a cycle other than in the clean run.
+
 5. Results
 ==========
 
 The results in this section were produced by
 ``python3 model/dqe_model.py --all`` with the default seed (1). The run took
-212 seconds, 155 of them in case 1.
+129 seconds, 76 of them in case 1 and 30 in case 6. Case 6 alone runs with
+``python3 model/dqe_model.py --case error_marking`` and prints the same
+figures.
 
 5.1 Lane buffer
 ---------------
@@ -293,6 +331,41 @@ a stall. With the queue backlogged and the other PC of the channel held, at
 most 4 commands of a PC left after its refresh-busy rose, over 50 phase
 placements, as the specification allows.
 
+5.6 Damage marks
+----------------
+
+The injected words and the least cycles from each word's report to its bank
+write and from its mark to the first read decision of its page are given
+below.
+
+==================  =====  =======  ========  ============  ==============
+Run                 Pages  Damaged  Injected  Report to     Mark to
+                                    words     bank write    decision
+==================  =====  =======  ========  ============  ==============
+Case 1 set-ups      6944   1736     3450      5             5
+Case 3, depth 8     577    144      291       5             28
+==================  =====  =======  ========  ============  ==============
+
+No mark was seen after its page's release decision. Every damaged page left
+with ``egr_error`` high on all 32 beats and every other page with it low.
+Slots are reused in the sustained run, and no mark reached the next page of
+a slot. Every page left in the same cycle as in the clean run, and
+page_cycles of the sustained run is 32.00 with and without the injected
+words.
+
+In the model a word reaches its bank 5 cycles after its report at the
+earliest. In the burst set-ups the last word of a page can be written that
+early, and its mark is then seen 5 cycles before the release decision. The
+RTL takes one cycle more, 6 cycles to the bank write and 6 from the mark to
+the decision (Yarrow-DQE Specification, Section 3.3), because a word written
+into the lane buffer joins the lane's request window a cycle later than the
+model lets it. The model's figure is therefore the smaller margin. In the
+sustained run a page completes well before it reaches the head of the order
+FIFO, so the least margin there is 28 cycles.
+
+The case does not cover dropped fragments, reports that meet a free or
+complete slot, or ``egr_error`` while ``egr_valid`` is low.
+
 6. Sizing
 =========
 
@@ -308,4 +381,7 @@ REQ_QUEUE_DEPTH     12 for one refresh        12 to 24. page_cycles is 32.00
                                               at 8, 12 and 16
 Release             W+7                       Limit W+8
 Return FIFO         5 of 8 entries            8, as planned
+Damage mark         Seen 5 cycles or more     Set 2 cycles after stat_ded
+                    before the release
+                    decision
 ==================  ========================  ================================

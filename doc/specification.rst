@@ -108,7 +108,8 @@ dqe_egress              top        core_clk  Head-slot tracking, bank reads
                                              zeros for a dropped fragment
 dqe_slot_table          top        core_clk  Free list, queue and word count of
                                              each slot, dropped bit per slot and
-                                             fragment, completion flag
+                                             fragment, damage mark per slot,
+                                             completion flag
 dqe_stripe_sched        top        core_clk  Offset table (64 x 3 bits), slot
                                              allocation, order FIFO, request
                                              fan-out
@@ -221,6 +222,42 @@ register and the pins, and back through the registered egr_ready, takes
 about seven cycles. Eight entries keep one beat per cycle while egr_ready
 toggles, and a beat is never lost. A fragment marked dropped is sent as
 zeros.
+
+From release 1.3, egress also sends ``egr_error`` with every beat of a
+damaged page (Yarrow-DQE Interface and Register Map, Section 2.3). The slot
+table holds one damage mark for each slot. It is set from the registered
+copies of the partitions' ``stat_ded`` and ``stat_ded_slot`` that the
+register block already keeps for the double-bit capture, so the change adds
+no register on the long wires from the partitions. The head slot's mark,
+ORed with its eight dropped bits, goes into the read pipeline with each
+beat's read decision, beside the queue of the page, and through one more
+bit of each output FIFO entry to the ``egr_error`` output register. The
+mark is cleared when the slot is released, as the dropped bits are.
+
+The table below gives the steps from a double-bit report to the release
+decision of its page at the earliest, with the report in cycle t at the
+partition's pins.
+
+========  ==========================================================
+Cycle     Step
+========  ==========================================================
+t         stat_ded is high, and the word is written into the lane
+          buffer
+t+1       The register block holds the report
+t+2       The slot's damage mark is set, and the word joins the
+          lane's request window
+t+3       The word is among the lane's requests at its pins
+t+4       The request stage holds it, and the arbiter grants it
+t+5       The lane takes the grant into its write register
+t+6       The word is written into its bank
+t+8       The slot completes, and its first read is decided
+========  ==========================================================
+
+Every mark is therefore set at least six cycles before its page's release
+decision. The RTL asserts that no report meets a free or complete slot. The
+mark is a function of the slot alone between its allocation and
+its release, so ``egr_error`` is steady for all 32 beats as ``egr_queue``
+is.
 
 4. Throughput and latency
 =========================

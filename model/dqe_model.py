@@ -9,8 +9,9 @@ import random
 import sys
 import time
 
-from dqe_sim import (BEATS, CORE_PS, LINK_PS, PCS, QUEUES, RETURN_FIFO_DEPTH,
-                     SLOTS, Config, Model, ModelError)
+from dqe_sim import (BEATS, CORE_PS, LINK_PS, MARK_DELAY, PCS, QUEUES,
+                     RETURN_FIFO_DEPTH, SLOTS, WORDS, Config, Model,
+                     ModelError)
 
 # -----------------------------------------------------------------------------
 # Operating condition and plan figures
@@ -31,6 +32,9 @@ BURST_PAGES          = 32
 BURST_RANDOM_TRIALS  = 200
 SUSTAINED_WARMUP     = 64
 SUSTAINED_PAGES      = 512
+
+DAMAGE_SHARE         = 4
+DAMAGE_QUEUE_DEPTH   = 8
 
 
 def print_table(title, header, rows):
@@ -265,7 +269,7 @@ def case_egress_fifo(seed):
 # Sustained workload with refresh on every PC
 # -----------------------------------------------------------------------------
 
-def sustained_run(depth, staggered, seed):
+def sustained_run(depth, staggered, seed, uncorrectable=frozenset()):
     rng = random.Random(seed)
     pages = SUSTAINED_WARMUP + SUSTAINED_PAGES + 1
     horizon_ns = (pages + 64) * 32 * CORE_PS / 1000 + 2000
@@ -273,7 +277,8 @@ def sustained_run(depth, staggered, seed):
                     read_latency_ns=READ_LATENCY_NS,
                     credits=random_credits(rng, pages + 48),
                     offsets=[rng.randrange(PCS) for _ in range(QUEUES)],
-                    refresh=refresh_windows(700.0, horizon_ns, staggered))
+                    refresh=refresh_windows(700.0, horizon_ns, staggered),
+                    uncorrectable=set(uncorrectable))
     model = Model(config)
     model.run(SUSTAINED_WARMUP)
     model.restart_measures()
@@ -388,6 +393,116 @@ def case_refresh_queue(seed):
 
 
 # -----------------------------------------------------------------------------
+# Damage marks and egr_error
+# -----------------------------------------------------------------------------
+
+def choose_uncorrectable(rng, clean):
+    pages = [page for page in clean.pages if page.end_taken is not None]
+    words = set()
+    for page in rng.sample(pages, len(pages) // DAMAGE_SHARE):
+        kind = rng.randrange(3)
+        if kind != 1:
+            for _ in range(rng.randint(1, 3)):
+                words.add((page.number, rng.randrange(PCS),
+                           rng.randrange(WORDS)))
+
+        # The last word of a page to reach its bank leaves the least time
+        # between its mark and the release decision. It is taken from the
+        # clean run, alone on a third of the pages.
+        if kind != 0:
+            words.add((page.number,) + page.last_word)
+    return words
+
+
+def damage_check(clean, damaged, words):
+    pages = [page for page in damaged.pages if page.end_taken is not None]
+    marked = {number for number, _, _ in words}
+    damaged_pages = [page for page in pages if page.number in marked]
+    if set(damaged.reports) != words:
+        raise ModelError(f"{len(words) - len(damaged.reports)} injected words "
+                         f"never reported")
+
+    report_write = None
+    mark_decision = None
+    late = []
+    for key, (report, mark, write) in damaged.reports.items():
+        page = damaged.pages[key[0]]
+        if report_write is None or write - report < report_write:
+            report_write = write - report
+        if mark_decision is None or page.first_decided - mark < mark_decision:
+            mark_decision = page.first_decided - mark
+        if mark > page.first_decided:
+            late.append((key, mark, page.first_decided))
+
+    wrong = [page.number for page in pages
+             if page.error_out != {page.number in marked}]
+    moved = [page.number for page, reference in zip(damaged.pages, clean.pages)
+             if page.end_taken != reference.end_taken]
+    return {"pages": len(pages), "damaged": len(damaged_pages),
+            "words": len(words), "report_write": report_write,
+            "mark_decision": mark_decision, "late": late, "wrong": wrong,
+            "moved": moved}
+
+
+def case_error_marking(seed):
+    print(f"Case error_marking: uncorrectable words on one page in "
+          f"{DAMAGE_SHARE}, damage mark set {MARK_DELAY} cycles after "
+          f"stat_ded, egr_error taken at each read decision")
+    rng = random.Random(seed)
+
+    burst = []
+    for _, config in burst_trials(seed):
+        clean = Model(config).run()
+        config.uncorrectable = choose_uncorrectable(rng, clean)
+        burst.append(damage_check(clean, Model(config).run(),
+                                  config.uncorrectable))
+
+    clean = sustained_run(DAMAGE_QUEUE_DEPTH, True, seed)
+    words = choose_uncorrectable(rng, clean)
+    damaged = sustained_run(DAMAGE_QUEUE_DEPTH, True, seed, words)
+    sustained = damage_check(clean, damaged, words)
+    page_cycles = [model.page_cycles(SUSTAINED_WARMUP, SUSTAINED_PAGES)
+                   for model in (clean, damaged)]
+
+    rows = []
+    for label, runs in ((f"burst, {len(burst)} set-ups", burst),
+                        (f"sustained, depth {DAMAGE_QUEUE_DEPTH}",
+                         [sustained])):
+        rows.append([label, sum(run["pages"] for run in runs),
+                     sum(run["damaged"] for run in runs),
+                     sum(run["words"] for run in runs),
+                     min(run["report_write"] for run in runs),
+                     min(run["mark_decision"] for run in runs),
+                     sum(len(run["late"]) for run in runs),
+                     sum(len(run["wrong"]) for run in runs),
+                     sum(len(run["moved"]) for run in runs)])
+    print_table("Injected words, least cycles from report to bank write and "
+                "from mark to release decision, and failures",
+                ["Run", "Pages", "Damaged", "Words", "Report-write",
+                 "Mark-decision", "Late marks", "Wrong pages", "Moved pages"],
+                rows)
+    print(f"page_cycles of the sustained run: {page_cycles[0]:.2f} without "
+          f"injection, {page_cycles[1]:.2f} with it")
+
+    runs = burst + [sustained]
+    late = [item for run in runs for item in run["late"]]
+    wrong = sum(len(run["wrong"]) for run in runs)
+    moved = sum(len(run["moved"]) for run in runs)
+    if late:
+        (page, frag, word), mark, decided = late[0]
+        raise ModelError(f"{len(late)} marks set after their page's release "
+                         f"decision, first page {page} fragment {frag} word "
+                         f"{word} marked in cycle {mark}, decided in cycle "
+                         f"{decided}")
+    if wrong:
+        raise ModelError(f"{wrong} pages left with the wrong egr_error")
+    if moved or page_cycles[0] != page_cycles[1]:
+        raise ModelError(f"injection moved the release of {moved} pages")
+    return {"report_write": min(row[4] for row in rows),
+            "mark_decision": min(row[5] for row in rows)}
+
+
+# -----------------------------------------------------------------------------
 # Command line
 # -----------------------------------------------------------------------------
 
@@ -397,6 +512,7 @@ CASES = {
     "sustained":     case_sustained,
     "release":       case_release,
     "refresh_queue": case_refresh_queue,
+    "error_marking": case_error_marking,
 }
 
 
@@ -420,6 +536,12 @@ def print_summary(results):
         queue = results["refresh_queue"]
         rows.append(["REQ_QUEUE_DEPTH for one refresh", queue["queue_depth"]])
         rows.append(["Commands after refresh-busy rises", queue["reaction"]])
+    if "error_marking" in results:
+        marking = results["error_marking"]
+        rows.append(["Report to bank write, least",
+                     f"{marking['report_write']} cycles"])
+        rows.append(["Damage mark to release decision, least",
+                     f"{marking['mark_decision']} cycles"])
     print_table("Summary", ["Figure", "Value"], rows)
 
 

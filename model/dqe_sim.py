@@ -29,6 +29,10 @@ RETURN_FIFO_DEPTH = 8
 # the fourth after the capture edge.
 REFRESH_REACTION_EDGES = 4
 
+# A report is registered in the register block before it is written into
+# the slot's damage mark, which is seen two cycles after stat_ded.
+MARK_DELAY = 2
+
 
 class ModelError(Exception):
     pass
@@ -60,13 +64,14 @@ class Config:
     return_start_ps:    list = None
     refresh:            list = field(default_factory=list)
     egr_ready:          object = None
+    uncorrectable:      set = field(default_factory=set)
     max_cycles:         int = 400000
 
 
 class Page:
     __slots__ = ("number", "queue", "pointer", "slot", "offset", "frag_of_pc",
-                 "last_write", "complete", "first_decided",
-                 "first_read", "first_valid", "end_taken")
+                 "last_write", "last_word", "complete", "first_decided",
+                 "first_read", "first_valid", "end_taken", "error_out")
 
     def __init__(self, number, queue, pointer, slot, offset):
         self.number = number
@@ -76,11 +81,13 @@ class Page:
         self.offset = offset
         self.frag_of_pc = [(pc - offset) % PCS for pc in range(PCS)]
         self.last_write = None
+        self.last_word = None
         self.complete = None
         self.first_decided = None
         self.first_read = None
         self.first_valid = None
         self.end_taken = None
+        self.error_out = set()
 
 
 class Lane:
@@ -165,6 +172,11 @@ class Model:
         self.first_arrival = None
         self.last_arrival = None
         self.writes_at_last_arrival = 0
+
+        # damage marks
+        self.damage = [False] * SLOTS
+        self.marks = {}
+        self.reports = {}
 
         # egress
         self.plan = {}
@@ -355,12 +367,17 @@ class Model:
             banks_used.add(bank)
             self.memory[(bank, half, address)] = (page.number, frag, word)
             self.writes += 1
+            if self.reports:
+                report = self.reports.get((page.number, frag, word))
+                if report is not None:
+                    report[2] = cycle
 
             # registered write event, count, then the complete flag
             slot = page.slot
             self.slot_words[slot] += 1
             if self.slot_words[slot] == PAGE_WORDS:
                 page.last_write = cycle
+                page.last_word = (frag, word)
                 page.complete = cycle + 2
 
     # -------------------------------------------------------------------------
@@ -371,7 +388,7 @@ class Model:
         reads = self.plan.pop(cycle, None)
         if reads is None:
             return
-        page, beat, _ = reads
+        page, beat, _, error = reads
         if beat == 0:
             page.first_read = cycle
         frag = beat // 4
@@ -382,19 +399,21 @@ class Model:
             if self.memory.get(key) != (page.number, frag, word):
                 raise ModelError(f"cycle {cycle}: page {page.number} beat "
                                  f"{beat} read {self.memory.get(key)}")
-        self.read_data[cycle + 1] = (page, beat)
+        self.read_data[cycle + 1] = (page, beat, error)
         if beat == BEATS - 1:
             self.free.append((cycle + 1, page.slot))
+            self.damage[page.slot] = False
 
     def egress_output(self, cycle):
         ready = self.egr_ready(cycle)
         popped = 0
         if self.out_fifo:
-            page, beat = self.out_fifo[0]
+            page, beat, error = self.out_fifo[0]
             if beat == 0 and page.first_valid is None:
                 page.first_valid = cycle
             if ready:
                 self.out_fifo.popleft()
+                page.error_out.add(error)
                 if (page.number, beat) != self.next_out:
                     raise ModelError(f"cycle {cycle}: beat {beat} of page "
                                      f"{page.number}, expected {self.next_out}")
@@ -430,7 +449,8 @@ class Model:
         half = 1 if beat % 4 >= 2 else 0
         srams = {((4 * (beat % 4) + index + frag + page.slot) % BANKS, half)
                  for index in range(4)}
-        self.plan[cycle + 3] = (page, beat, srams)
+        error = self.damage[page.slot]
+        self.plan[cycle + 3] = (page, beat, srams, error)
         if beat == 0:
             page.first_decided = cycle
         self.decided += 1
@@ -476,6 +496,8 @@ class Model:
                 self.first_arrival = cycle
             self.last_arrival = cycle
             self.writes_at_last_arrival = self.writes
+            if self.config.uncorrectable:
+                self.report_uncorrectable(entry, cycle)
 
         lane.peak = max(lane.peak, len(lane.words) - lane.head)
 
@@ -497,6 +519,15 @@ class Model:
                 requests.append(index)
             index += 1
         lane.requests = requests
+
+    def report_uncorrectable(self, entry, cycle):
+        page, frag, word = entry[:3]
+        key = (page.number, frag, word)
+        if key not in self.config.uncorrectable:
+            return
+        mark = cycle + MARK_DELAY
+        self.marks.setdefault(mark, []).append(page.slot)
+        self.reports[key] = [cycle, mark, None]
 
     def return_fifo_read(self, lane_id, cycle, fifo_write):
         # Occupancy is taken as the write side sees it, through the read
@@ -600,6 +631,9 @@ class Model:
                 edge += 1
                 time_ps += LINK_PS
             self.next_edge[channel] = edge
+
+        for slot in self.marks.pop(cycle, ()):
+            self.damage[slot] = True
 
         reads_now = self.plan.get(cycle)
         grants = self.crossbar(cycle)
