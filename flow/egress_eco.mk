@@ -61,3 +61,79 @@ $(ECO_NETLIST): $(ECO_SOURCE)/applied tools/synth.tcl $(wildcard $(PARTITION_LIB
 eco-ci: $(ECO_SOURCE)/applied
 	$(SIGNOFF) run $(ECO_SIGNOFF) -j $(THREADS) --only lock,design,bench \
 	    --out $(BUILD)/signoff/ci/yarrow_dqe_eco
+
+# ------------------------------------------------------------------------------
+# ECO stage on the released routed database
+# ------------------------------------------------------------------------------
+
+# Release 1.2's routed top, as make rebuilds it
+ECO_START_DB := $(TOP_RESULTS)/5_route.odb
+ECO_START_V  := $(ECO_DIR)/start/5_route.v
+ECO_PATCH    := $(ECO_DIR)/patch/patch.tcl
+ECO_SDC      := $(ECO_SOURCE)/constraints/yarrow_dqe.func.sdc
+
+ECO_LIBERTY = $(foreach lib,$(KIT_SLOW_LIBS) $(SRAM_LIB) $(abspath $(PARTITION_LIB)),--liberty $(lib))
+
+.PHONY: eco-patch eco-functional eco-repair eco-final
+
+eco-patch: $(ECO_PATCH)
+	@cat $(ECO_DIR)/patch/patch.rpt | sed -n '1,9p'
+
+$(ECO_START_V): $(ECO_START_DB) flow/scripts/write_views.tcl
+	@mkdir -p $(@D) $(ECO_DIR)/logs
+	VIEW_DB=$< VIEW_DEF=$(ECO_DIR)/start/5_route.def VIEW_NETLIST=$@ $(LAYOUT) flow/scripts/write_views.tcl \
+	    > $(ECO_DIR)/logs/write_start.log 2>&1 || { tail -20 $(ECO_DIR)/logs/write_start.log; exit 1; }
+
+# The scan outputs are left out, since the chains stand only in the layout.
+$(ECO_PATCH): $(ECO_START_V) $(ECO_NETLIST) flow/scripts/eco_patch.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/scripts/eco_patch.py --layout $(ECO_START_V) --new $(ECO_NETLIST) $(ECO_LIBERTY) \
+	    --skip-port scan_out --tcl $@ --report $(ECO_DIR)/patch/patch.rpt
+
+# The new logic goes in first, with its own placement and routing. The
+# level's ECO stage then repairs whatever the change left, on its own
+# extraction, without the clock trim of the released layout.
+ECO_STAGE = $(call eco_environment,$(ECO_DIR),$(ECO_SDC), \
+                $(KIT_SLOW_LIBS) $(SRAM_LIB) $(abspath $(PARTITION_LIB)), \
+                $(TOP_FAST_LIBS) $(SRAM_LIB) $(abspath $(PARTITION_DIR))/dqe_channel_fast.lib, \
+                $(TOP_CONFIG),0.25) ECO_DROP_REGIONS=
+
+eco-functional: $(ECO_RESULTS)/5_5_functional.odb
+	@cat $(ECO_DIR)/reports/5_5_functional.rpt
+
+$(ECO_RESULTS)/5_5_functional.odb: $(ECO_START_DB) $(ECO_PATCH) flow/scripts/functional_eco.tcl
+	@mkdir -p $(ECO_RESULTS) $(ECO_DIR)/reports $(ECO_DIR)/objects $(ECO_DIR)/logs
+	$(ECO_STAGE) ECO_INPUT=$(ECO_START_DB) ECO_PATCH=$(ECO_PATCH) ECO_OUTPUT=$@ \
+	    ECO_REPORT=$(ECO_DIR)/reports/5_5_functional.rpt ECO_SPEF=$(ECO_DIR)/objects/5_5_functional.spef \
+	    ECO_SDC_OUTPUT=$(ECO_RESULTS)/5_5_functional.sdc ECO_PORT_AFTER=egr_end \
+	    ECO_PORT_BUFFER=BUFx2_ASAP7_75t_SL \
+	    $(LAYOUT) flow/scripts/functional_eco.tcl > $(ECO_DIR)/logs/5_5_functional.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/logs/5_5_functional.log; exit 1; }
+
+eco-repair: $(ECO_RESULTS)/5_route.odb
+	@cat $(ECO_DIR)/reports/5_6_repair.rpt
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_5_functional.odb $(ECO_SCRIPT)
+	$(ECO_STAGE) ECO_INPUT=$< ECO_OUTPUT=$@ \
+	    ECO_REPORT=$(ECO_DIR)/reports/5_6_repair.rpt ECO_SPEF=$(ECO_DIR)/objects/5_6_repair.spef \
+	    $(LAYOUT) $(ECO_SCRIPT) > $(ECO_DIR)/logs/5_6_repair.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/logs/5_6_repair.log; exit 1; }
+	cp $(ECO_RESULTS)/5_5_functional.sdc $(ECO_RESULTS)/5_route.sdc
+
+# ------------------------------------------------------------------------------
+# Final stage and GDS
+# ------------------------------------------------------------------------------
+
+ECO_ORFS = $(TOP_ORFS) WORK_HOME=$(CURDIR)/$(ECO_DIR) RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) \
+    LOG_DIR=$(CURDIR)/$(ECO_DIR)/logs REPORTS_DIR=$(CURDIR)/$(ECO_DIR)/reports \
+    OBJECTS_DIR=$(CURDIR)/$(ECO_DIR)/objects
+
+eco-final: $(ECO_DIR)/6_final.def
+
+$(ECO_DIR)/6_final.def: $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-finish > $(ECO_DIR)/logs/orfs_final.log 2>&1 \
+	    || { grep -h "ERROR\|Error" $(ECO_DIR)/logs/orfs_final.log | tail -20; exit 1; }
+	$(ECO_ORFS) do-gds > $(ECO_DIR)/logs/orfs_gds.log 2>&1 \
+	    || { grep -h "ERROR\|Error" $(ECO_DIR)/logs/orfs_gds.log | tail -20; exit 1; }
+	cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/
+	cp $(ECO_RESULTS)/6_final.def $@

@@ -1,0 +1,605 @@
+# ==============================================================================
+# functional_eco.tcl : new logic into a routed layout
+# ==============================================================================
+
+set started  [clock seconds]
+set corners  {slow fast}
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+source [file join [file dirname [info script]] clock_trace.tcl]
+
+# ------------------------------------------------------------------------------
+# Corners, database and routing settings
+# ------------------------------------------------------------------------------
+
+define_corners {*}$corners
+foreach lib $::env(ECO_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+source $platform/setRC.tcl
+set_dont_use $::env(ECO_DONT_USE)
+set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(ECO_SIGNAL_LAYERS) $::env(ECO_LAYER_ADJUSTMENT)
+
+# ------------------------------------------------------------------------------
+# State of the released layout
+# ------------------------------------------------------------------------------
+
+proc is_filler {inst} {
+    expr {[[$inst getMaster] getType] eq "CORE_SPACER"}
+}
+
+proc is_signal {net} {
+    expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
+}
+
+proc cell_state {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_filler $inst]} {
+            dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        }
+    }
+    return $cells
+}
+
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![is_signal $net]} {
+            continue
+        }
+        set names [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]
+        lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+proc net_wiring {} {
+    set wiring {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {![is_signal $net] || $wire eq "NULL"} {
+            continue
+        }
+        set box [$wire getBBox]
+        dict set wiring [$net getName] [list [$wire getLength] [$wire length] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $wiring
+}
+
+proc total_wire_length {} {
+    set length 0
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {[is_signal $net] && $wire ne "NULL"} {
+            incr length [$wire getLength]
+        }
+    }
+    return $length
+}
+
+set cells_before  [cell_state]
+set pins_before   [net_pins]
+set wiring_before [net_wiring]
+set length_before [total_wire_length]
+
+set fill_masters {}
+foreach inst [$block getInsts] {
+    if {[is_filler $inst]} {
+        dict set fill_masters [[$inst getMaster] getName] 1
+    }
+}
+set fill_masters [lsort [dict keys $fill_masters]]
+
+remove_fillers
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Patch commands
+# ------------------------------------------------------------------------------
+
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 921 "The patch names net $name, which the layout does not hold."
+    }
+    return $net
+}
+
+proc connect_pins {inst connections} {
+    foreach {pin name} $connections {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            utl::error FLW 922 "[[$inst getMaster] getName] has no pin $pin."
+        }
+        $iterm connect [find_net $name]
+    }
+}
+
+proc eco_net {name} {
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+        utl::error FLW 923 "New net $name is already in the layout."
+    }
+    odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_cell {master name connections} {
+    set cell_master [[ord::get_db] findMaster $master]
+    if {$cell_master eq "NULL"} {
+        utl::error FLW 924 "No cell $master in the libraries."
+    }
+    set inst [odb::dbInst_create [ord::get_db_block] $cell_master $name]
+    connect_pins $inst $connections
+    lappend ::new_cells $inst
+}
+
+# New registers take the scan flop of their size, as the floorplan's swap
+# does. Clock, scan enable and scan input are joined once they are placed.
+proc eco_register {master name connections source} {
+    if {![regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} $master -> edge size flavour]} {
+        utl::error FLW 925 "Register $name is a $master, which has no scan flop."
+    }
+    eco_cell SDF${edge}x${size}_$flavour $name $connections
+    lappend ::new_registers [list [lindex $::new_cells end] $source]
+}
+
+proc eco_clock_peers {source names} {
+    set ::clock_peers($source) [lmap name $names {[ord::get_db_block] findInst $name}]
+}
+
+proc eco_reconnect {instance pin name} {
+    set inst [[ord::get_db_block] findInst $instance]
+    if {$inst eq "NULL"} {
+        utl::error FLW 926 "The patch names cell $instance, which the layout does not hold."
+    }
+    set iterm [$inst findITerm $pin]
+    lappend ::released_nets [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect [find_net $name]
+    lappend ::reconnected "$instance/$pin"
+}
+
+proc eco_reconnect_port {port name} {
+    utl::error FLW 927 "The patch changes output port $port, which this stage does not do."
+}
+
+proc eco_output {port name} {
+    lappend ::new_ports [list $port $name]
+}
+
+set new_cells      {}
+set new_registers  {}
+set new_ports      {}
+set released_nets  {}
+set reconnected    {}
+source $::env(ECO_PATCH)
+
+# ------------------------------------------------------------------------------
+# New output ports
+# ------------------------------------------------------------------------------
+
+# Each new pin stands on the track halfway between the pin that
+# ECO_PORT_AFTER names and the next pin above it on the same edge, on the
+# same layer and with the same shape. Its buffer is the flow's port buffer.
+set port_buffer [$db findMaster $::env(ECO_PORT_BUFFER)]
+foreach entry $new_ports {
+    lassign $entry port name
+    set anchor [$block findBTerm $::env(ECO_PORT_AFTER)]
+    set anchor_pin [lindex [$anchor getBPins] 0]
+    set anchor_box [lindex [$anchor_pin getBoxes] 0]
+    set layer [$anchor_box getTechLayer]
+    set x [$anchor_box xCenter]
+    set y [$anchor_box yCenter]
+
+    set above ""
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box xCenter] == $x && [$box yCenter] > $y &&
+                    ($above eq "" || [$box yCenter] < $above)} {
+                    set above [$box yCenter]
+                }
+            }
+        }
+    }
+    if {$above eq ""} {
+        utl::error FLW 928 "No pin above [$anchor getName] on its edge."
+    }
+    set pitch [$layer getPitchY]
+    set offset [expr {$y % $pitch}]
+    set new_y [expr {(($y + $above) / 2 - $offset) / $pitch * $pitch + $offset}]
+    if {$new_y <= $y || $new_y >= $above} {
+        utl::error FLW 929 "No free track between [$anchor getName] and the pin above it."
+    }
+
+    set port_net [odb::dbNet_create $block $port]
+    set bterm [odb::dbBTerm_create $port_net $port]
+    $bterm setIoType OUTPUT
+    $bterm setSigType SIGNAL
+    set bpin [odb::dbBPin_create $bterm]
+    set half_width  [expr {([$anchor_box xMax] - [$anchor_box xMin]) / 2}]
+    set half_height [expr {([$anchor_box yMax] - [$anchor_box yMin]) / 2}]
+    odb::dbBox_create $bpin $layer [expr {$x - $half_width}] [expr {$new_y - $half_height}] \
+        [expr {$x + $half_width}] [expr {$new_y + $half_height}]
+    $bpin setPlacementStatus [$anchor_pin getPlacementStatus]
+
+    set buffer [odb::dbInst_create $block $port_buffer output_$port]
+    [$buffer findITerm A] connect [find_net $name]
+    [$buffer findITerm Y] connect $port_net
+    lappend new_cells $buffer
+    utl::info FLW 930 "Port $port placed on [$layer getName] at ([expr {$x / double($dbu)}], [expr {$new_y / double($dbu)}]) um."
+}
+
+# ------------------------------------------------------------------------------
+# Logic that the changed connections left without loads
+# ------------------------------------------------------------------------------
+
+set removed_logic {}
+while {[llength $released_nets]} {
+    set net [$block findNet [lindex $released_nets 0]]
+    set released_nets [lrange $released_nets 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set driver ""
+    set loaded 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set loaded 1
+        } else {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$loaded || $driver eq "" || [$driver isBlock] || [$driver findITerm CLK] ne "NULL"} {
+        continue
+    }
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend released_nets [[$iterm getNet] getName]
+        }
+    }
+    lappend removed_logic [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+}
+utl::info FLW 931 "Removed [llength $removed_logic] cells that drove only the replaced logic."
+
+# ------------------------------------------------------------------------------
+# Placement of the new cells
+# ------------------------------------------------------------------------------
+
+# Each new cell starts at the mean of the pins it connects to, placed cells
+# and ports counted once each. Ten rounds let chains of new cells settle
+# between the logic at their ends.
+proc pin_location {iterm} {
+    set inst [$iterm getInst]
+    if {[info exists ::estimate($inst)]} {
+        return $::estimate($inst)
+    }
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+        return {}
+    }
+    set box [$inst getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+array set estimate {}
+set core [$block getCoreArea]
+foreach inst $new_cells {
+    set estimate($inst) [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+    set unplaced($inst) 1
+}
+for {set round 0} {$round < 10} {incr round} {
+    foreach inst $new_cells {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![is_signal $net] || [llength [$net getITerms]] > 40} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} {
+                    continue
+                }
+                set location [pin_location $other]
+                if {$location ne {} && !([info exists unplaced([$other getInst])] && $round == 0)} {
+                    lappend xs [lindex $location 0]
+                    lappend ys [lindex $location 1]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                foreach bpin [$bterm getBPins] {
+                    set box [lindex [$bpin getBoxes] 0]
+                    lappend xs [$box xCenter]
+                    lappend ys [$box yCenter]
+                }
+            }
+        }
+        if {[llength $xs]} {
+            set estimate($inst) [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                                      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+        }
+    }
+}
+foreach inst $new_cells {
+    lassign $estimate($inst) x y
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {$x - $width / 2}] $y
+    $inst setPlacementStatus PLACED
+}
+array unset estimate
+
+# ------------------------------------------------------------------------------
+# Clock, scan enable and scan chain of the new registers
+# ------------------------------------------------------------------------------
+
+proc distance {first second} {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    expr {abs([$a xCenter] - [$b xCenter]) + abs([$a yCenter] - [$b yCenter])}
+}
+
+proc nearest {inst candidates} {
+    set best ""
+    set best_distance 0
+    foreach candidate $candidates {
+        if {$candidate eq $inst || [$candidate findITerm SI] eq "NULL"} {
+            continue
+        }
+        set d [distance $inst $candidate]
+        if {$best eq "" || $d < $best_distance} {
+            set best $candidate
+            set best_distance $d
+        }
+    }
+    return $best
+}
+
+# A new register takes the clock leaf of the nearest register on its own
+# clock source, and enters the scan chain just ahead of that register, whose
+# chain is of the same clock. A register that feeds an output port feeds the
+# chain through a buffer of its own, as the stitching does.
+set tap_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set chained {}
+foreach entry $new_registers {
+    lassign $entry inst source
+    if {![info exists clock_peers($source)]} {
+        utl::error FLW 932 "No clock peers for [$inst getName] on $source."
+    }
+    set peer [nearest $inst $clock_peers($source)]
+    if {$peer eq ""} {
+        utl::error FLW 933 "No scan register on $source near [$inst getName]."
+    }
+    [$inst findITerm CLK] connect [[$peer findITerm CLK] getNet]
+    [$inst findITerm SE] connect [[$peer findITerm SE] getNet]
+
+    set scan_in [$peer findITerm SI]
+    set chain_net [$scan_in getNet]
+    $scan_in disconnect
+    [$inst findITerm SI] connect $chain_net
+
+    set output [[$inst findITerm QN] getNet]
+    set feeds_port 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] in [lmap item $new_ports {string cat output_ [lindex $item 0]}]} {
+            set feeds_port 1
+        }
+    }
+    if {$feeds_port} {
+        set tap [odb::dbInst_create $block $tap_buffer scan_tap_eco_[llength $chained]]
+        set tap_net [odb::dbNet_create $block scan_tap_eco_[llength $chained]_y]
+        [$tap findITerm A] connect $output
+        [$tap findITerm Y] connect $tap_net
+        set box [$inst getBBox]
+        $tap setLocation [$box xMax] [$box yMin]
+        $tap setPlacementStatus PLACED
+        lappend new_cells $tap
+        $scan_in connect $tap_net
+    } else {
+        $scan_in connect $output
+    }
+    lappend chained "[$inst getName] ahead of [$peer getName]"
+}
+
+# ------------------------------------------------------------------------------
+# Legalization: only the new cells move
+# ------------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Incremental routing
+# ------------------------------------------------------------------------------
+
+proc destroy_wire {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+proc route_changed_nets {arguments} {
+    for {set round 1} {1} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$arguments} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {$round == 3 || [llength $pins] == 0} {
+            error $message
+        }
+        foreach {line pin} $pins {
+            set iterm [[ord::get_db_block] findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "The router names pin $pin, which the database does not hold."
+            }
+            destroy_wire [$iterm getNet]
+            utl::info FLW 934 "Wires of [[$iterm getNet] getName] removed for the access to $pin."
+        }
+    }
+}
+
+set touched {}
+dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
+set ripped {}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        destroy_wire $net
+        lappend ripped $name
+    }
+}
+
+global_route -end_incremental
+set drc_report [file rootname $::env(ECO_REPORT)]_drc.rpt
+route_changed_nets [list -output_drc $drc_report -verbose 1]
+set router_violations [drt::detailed_route_num_drvs]
+
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Timing of the changed layout
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(ECO_SPEF)
+foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+write_sdc $::env(ECO_SDC_OUTPUT)
+
+set figures {}
+foreach corner $corners {
+    dict set figures "setup WNS $corner" [worst_slack -corner $corner -max]
+    dict set figures "hold WNS $corner"  [worst_slack -corner $corner -min]
+}
+dict set figures slew        [sta::max_slew_violation_count]
+dict set figures capacitance [sta::max_capacitance_violation_count]
+dict set figures fanout      [sta::max_fanout_violation_count]
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set cells_after [cell_state]
+set added {}
+set resized {}
+set moved {}
+set removed {}
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        lappend added $name
+        continue
+    }
+    set old [dict get $cells_before $name]
+    if {[lindex $old 0] ne [lindex $state 0]} {
+        lappend resized $name
+    } elseif {$old ne $state} {
+        lappend moved $name
+    }
+}
+foreach name [dict keys $cells_before] {
+    if {![dict exists $cells_after $name]} {
+        lappend removed $name
+    }
+}
+set rerouted {}
+dict for {name wiring} [net_wiring] {
+    if {![dict exists $wiring_before $name] || [dict get $wiring_before $name] ne $wiring} {
+        lappend rerouted $name
+    }
+}
+set length_after [total_wire_length]
+
+set report [open $::env(ECO_REPORT) w]
+puts $report "Functional ECO on [file tail $::env(ECO_INPUT)] with [file tail $::env(ECO_PATCH)]"
+puts $report ""
+puts $report [format "%-24s %10s" Change count]
+puts $report [format "%-24s %10d" "cells added" [llength $added]]
+puts $report [format "%-24s %10d" "  of them registers" [llength $new_registers]]
+puts $report [format "%-24s %10d" "cells resized" [llength $resized]]
+puts $report [format "%-24s %10d" "cells removed" [llength $removed]]
+puts $report [format "%-24s %10d" "cells moved" [llength $moved]]
+puts $report [format "%-24s %10d" "connections changed" [llength $reconnected]]
+puts $report [format "%-24s %10d" "ports added" [llength $new_ports]]
+puts $report [format "%-24s %10d" "nets ripped up" [llength $ripped]]
+puts $report [format "%-24s %10d" "nets rerouted" [llength $rerouted]]
+puts $report [format "%-24s %10d" "router violations" $router_violations]
+puts $report [format "%-24s %10.1f" "wire length before (um)" [expr {$length_before / double($dbu)}]]
+puts $report [format "%-24s %10.1f" "wire length after (um)" [expr {$length_after / double($dbu)}]]
+puts $report ""
+puts $report [format "%-24s %10s" Figure value]
+dict for {name value} $figures {
+    set format [expr {$name in {slew capacitance fanout} ? "%-24s %10d" : "%-24s %10.1f"}]
+    puts $report [format $format $name $value]
+}
+puts $report ""
+puts $report [format "%-24s %10d" "run time (s)" [expr {[clock seconds] - $started}]]
+close $report
+
+set changes [open [file rootname $::env(ECO_REPORT)]_changes.txt w]
+foreach name $added {
+    puts $changes "added    $name [lindex [dict get $cells_after $name] 0]"
+}
+foreach name $removed {
+    puts $changes "removed  $name [lindex [dict get $cells_before $name] 0]"
+}
+foreach name $resized {
+    puts $changes "resized  $name"
+}
+foreach name $moved {
+    puts $changes "moved    $name"
+}
+foreach line $reconnected {
+    puts $changes "rewired  $line"
+}
+foreach line $chained {
+    puts $changes "chained  $line"
+}
+foreach name $rerouted {
+    puts $changes "rerouted $name"
+}
+close $changes
+
+if {$router_violations > 0} {
+    write_db [file rootname $::env(ECO_OUTPUT)]-failed.odb
+    utl::error FLW 935 "The router left $router_violations violations after the functional ECO."
+}
+write_db $::env(ECO_OUTPUT)
