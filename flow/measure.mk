@@ -20,6 +20,9 @@ MEASURE_CHANNEL_NETLIST   ?= $(BUILD)/dqe_channel/6_final.v
 MEASURE_TOP_DEF           ?= $(BUILD)/yarrow_dqe/6_final.def
 MEASURE_TOP_NETLIST       ?= $(BUILD)/yarrow_dqe/6_final.v
 MEASURE_PARTITION_LEF     ?= $(BUILD)/dqe_channel/abstract/dqe_channel.lef
+MEASURE_CHANNEL_DEF       ?= $(BUILD)/dqe_channel/6_final.def
+MEASURE_CHANNEL_SYNTH     ?= $(BUILD)/dqe_channel/synth/dqe_channel.v
+MEASURE_TOP_SYNTH         ?= $(BUILD)/yarrow_dqe/synth/yarrow_dqe.v
 
 # Timing reads what the sign-off run of each level wrote
 MEASURE_CHANNEL_SIGNOFF ?= $(BUILD)/signoff/dqe_channel
@@ -55,7 +58,8 @@ MEASURE_CHECKS_FF := hold
 MEASURE_PORTS_yarrow_dqe  ?= crd_* reg_* egr_*
 MEASURE_PORTS_dqe_channel ?= req_ready ret0_* ret1_* stat_* cmd_link* rl0_* rl1_*
 
-MEASURE_TARGETS := measure-flat-timing measure-clocks measure-lanes measure-floorplan measure-cell-mix
+MEASURE_TARGETS := measure-flat-timing measure-clocks measure-lanes measure-floorplan measure-cell-mix \
+                   measure-cell-classes
 
 .PHONY: measure $(MEASURE_TARGETS) measure-selftest measure-scratch
 
@@ -158,6 +162,45 @@ measure-cell-mix:
 	    --level yarrow_dqe:1:$(MEASURE_TOP_NETLIST)
 
 # ------------------------------------------------------------------------------
+# Cell classes by the stage that made them
+# ------------------------------------------------------------------------------
+
+# Every stage database of a level names its cells, and a cell belongs to the
+# first stage from which it stands in every later one. The stock repair
+# commands share their names across stages (rebuffer in global placement and
+# in repair_timing), so the name alone cannot tell them apart.
+MEASURE_CELL_STAGES     ?= 2_1_floorplan 2_3_floorplan_tapcell 3_3_place_gp 3_4_place_resized \
+                           3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 5_4_eco 6_final
+MEASURE_CELL_DIR        := $(MEASURE_DIR)/cells
+MEASURE_REPEATER_GROUPS ?= 10
+
+# Arguments: level, synthesized netlist, final netlist, final DEF, LEFs. A
+# stage database that cannot be read fails the level.
+define measure_cell_classes
+mkdir -p $(MEASURE_CELL_DIR)/$(1); \
+for stage in $(MEASURE_CELL_STAGES); do \
+    rm -f $(MEASURE_CELL_DIR)/$(1)/$$stage.txt; \
+    MEASURE_STAGE_DB=$(BUILD)/$(1)/results/$$stage.odb \
+    MEASURE_STAGE_LISTING=$(MEASURE_CELL_DIR)/$(1)/$$stage.txt \
+    $(LAYOUT) scripts/measure_cell_stages.tcl > $(MEASURE_CELL_DIR)/$(1)/$$stage.log 2>&1 \
+        || { echo "ERROR  cannot list $(BUILD)/$(1)/results/$$stage.odb"; tail -3 $(MEASURE_CELL_DIR)/$(1)/$$stage.log; \
+             failed=1; }; \
+done; \
+$(PYTHON) scripts/measure_cell_classes.py --level $(1) --synthesized $(2) --netlist $(3) --def $(4) \
+    $(foreach lef,$(5),--lef $(lef)) --groups $(MEASURE_REPEATER_GROUPS) \
+    $(foreach stage,$(MEASURE_CELL_STAGES),--stage $(stage):$(MEASURE_CELL_DIR)/$(1)/$(stage).txt) \
+    || failed=1;
+endef
+
+measure-cell-classes:
+	@failed=0; \
+	$(call measure_cell_classes,dqe_channel,$(MEASURE_CHANNEL_SYNTH),$(MEASURE_CHANNEL_NETLIST), \
+	    $(MEASURE_CHANNEL_DEF),$(KIT_LEFS)) \
+	$(call measure_cell_classes,yarrow_dqe,$(MEASURE_TOP_SYNTH),$(MEASURE_TOP_NETLIST), \
+	    $(MEASURE_TOP_DEF),$(MEASURE_LEFS) $(MEASURE_PARTITION_LEF)) \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
 # Self-test: each script on a bad input
 # ------------------------------------------------------------------------------
 
@@ -176,6 +219,18 @@ MEASURE_SPEF=$(1) MEASURE_BLOCK_SPEFS=u_channel0=$(MEASURE_CASE)_block.spef \
 MEASURE_REPORT=$(MEASURE_SELFTEST)/$(2).rpt
 endef
 
+# A routed case of seven cells whose copy has its hold buffer renamed to a
+# name that no rule knows.
+MEASURE_CLASS_CASE := tests/cases/measure_classes
+
+# Arguments: final DEF, final netlist, listing after the clock tree
+define measure_class_case
+$(PYTHON) scripts/measure_cell_classes.py --level measure_classes \
+    --synthesized $(MEASURE_CLASS_CASE)_synth.v --netlist $(2) --def $(1) \
+    $(foreach lef,$(KIT_LEFS),--lef $(lef)) --groups 3 \
+    --stage 3_3_place_gp:$(MEASURE_CLASS_CASE)_place.txt --stage 4_1_cts:$(3)
+endef
+
 # Arguments: name, expected message, command. The command must fail, and
 # its log must hold the message.
 define measure_expect
@@ -191,6 +246,9 @@ endef
 measure-selftest:
 	@mkdir -p $(MEASURE_SELFTEST)
 	@sed '/^\*D_NET crd_valid /,/^\*END/d' $(MEASURE_CASE)_top.spef > $(MEASURE_SELFTEST)/measure_skew_top_short.spef
+	@for file in final.def final.v cts.txt; do \
+	    sed 's/hold7/spare7/g' $(MEASURE_CLASS_CASE)_$$file > $(MEASURE_SELFTEST)/measure_classes_spare_$$file; \
+	done
 	@failed=0; \
 	$(call measure_expect,flat_timing,FAIL  flat hold func SS, \
 	    $(call measure_case,$(MEASURE_CASE)_top.spef,flat_timing) MEASURE_MODE=func \
@@ -213,6 +271,9 @@ measure-selftest:
 	    --partition-lef tests/cases/measure_partition.lef) \
 	$(call measure_expect,cell_mix,FAIL  SLVT share measure_slvt, \
 	    $(PYTHON) scripts/measure_cell_mix.py --level measure_slvt:1:tests/cases/measure_slvt.v) \
+	$(call measure_expect,cell_classes,ERROR  no rule for instance spare7, \
+	    $(call measure_class_case,$(MEASURE_SELFTEST)/measure_classes_spare_final.def, \
+	    $(MEASURE_SELFTEST)/measure_classes_spare_final.v,$(MEASURE_SELFTEST)/measure_classes_spare_cts.txt)) \
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
