@@ -23,15 +23,22 @@ ECO_SIGNOFF ?= signoff/yarrow_dqe_eco.toml
 # of the ECO is a patch applied to this copy.
 ECO_SOURCE_FILES := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*/*.sv constraints/*.sdc))
 
-eco-source: $(ECO_SOURCE)/applied
+# The copy is made afresh and only files whose content changed are replaced,
+# so that a patch of the bench alone leaves the synthesis standing. The sum
+# of the RTL and constraints is rewritten only when they change.
+eco-source: $(ECO_SOURCE)/design.sum
 
-$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(ECO_SOURCE_FILES)
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb constraints $(ECO_SOURCE)/
+$(ECO_SOURCE)/design.sum: $(ECO_PATCHES) $(ECO_SOURCE_FILES)
+	rm -rf $(ECO_DIR)/source.new && mkdir -p $(ECO_DIR)/source.new $(ECO_SOURCE)
+	cp -r rtl tb constraints $(ECO_DIR)/source.new/
 	for patch in $(ECO_PATCHES); do \
-	    patch -s -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
+	    patch -s -p1 --no-backup-if-mismatch -d $(ECO_DIR)/source.new < $$patch || exit 1; \
 	done
-	printf '%s\n' $(ECO_PATCHES) > $@
+	printf '%s\n' $(ECO_PATCHES) > $(ECO_DIR)/source.new/applied
+	rsync -rc --delete --exclude design.sum $(ECO_DIR)/source.new/ $(ECO_SOURCE)/
+	rm -rf $(ECO_DIR)/source.new
+	cd $(ECO_SOURCE) && find rtl constraints -type f | sort | xargs sha256sum > design.sum.new
+	@$(call update_if_changed,$@)
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched top
@@ -45,7 +52,7 @@ eco-synth: $(ECO_NETLIST)
 
 $(ECO_NETLIST): KIT_SLOW_LIBS += $(SRAM_LIB) $(wildcard $(PARTITION_LIB))
 
-$(ECO_NETLIST): $(ECO_SOURCE)/applied tools/synth.tcl $(wildcard $(PARTITION_LIB))
+$(ECO_NETLIST): $(ECO_SOURCE)/design.sum tools/synth.tcl $(wildcard $(PARTITION_LIB))
 	@mkdir -p $(ECO_DIR)/synth
 	SYNTH_BLACKBOXES=dqe_channel \
 	$(call run_synthesis,yarrow_dqe,$(ECO_TOP_RTL),$(ECO_SOURCE)/constraints/yarrow_dqe.func.sdc,$@,$(ECO_DIR)/synth)
@@ -58,7 +65,7 @@ $(ECO_NETLIST): $(ECO_SOURCE)/applied tools/synth.tcl $(wildcard $(PARTITION_LIB
 # ------------------------------------------------------------------------------
 
 # Lock, design and bench of the ECO's own configuration, on the patched copy
-eco-ci: $(ECO_SOURCE)/applied
+eco-ci: $(ECO_SOURCE)/design.sum
 	$(SIGNOFF) run $(ECO_SIGNOFF) -j $(THREADS) --only lock,design,bench \
 	    --out $(BUILD)/signoff/ci/yarrow_dqe_eco
 
@@ -101,12 +108,13 @@ ECO_STAGE = $(call eco_environment,$(ECO_DIR),$(ECO_SDC), \
 eco-functional: $(ECO_RESULTS)/5_5_functional.odb
 	@cat $(ECO_DIR)/reports/5_5_functional.rpt
 
-$(ECO_RESULTS)/5_5_functional.odb: $(ECO_START_DB) $(ECO_PATCH) flow/scripts/functional_eco.tcl
+$(ECO_RESULTS)/5_5_functional.odb: $(ECO_START_DB) $(ECO_PATCH) flow/scripts/functional_eco.tcl \
+                                   flow/yarrow_dqe_eco/anchors.tcl
 	@mkdir -p $(ECO_RESULTS) $(ECO_DIR)/reports $(ECO_DIR)/objects $(ECO_DIR)/logs
 	$(ECO_STAGE) ECO_INPUT=$(ECO_START_DB) ECO_PATCH=$(ECO_PATCH) ECO_OUTPUT=$@ \
 	    ECO_REPORT=$(ECO_DIR)/reports/5_5_functional.rpt ECO_SPEF=$(ECO_DIR)/objects/5_5_functional.spef \
 	    ECO_SDC_OUTPUT=$(ECO_RESULTS)/5_5_functional.sdc ECO_PORT_AFTER=egr_end \
-	    ECO_PORT_BUFFER=BUFx2_ASAP7_75t_SL \
+	    ECO_PORT_BUFFER=BUFx2_ASAP7_75t_SL ECO_ANCHORS=flow/yarrow_dqe_eco/anchors.tcl ECO_SCAN_CHAINS=4 \
 	    $(LAYOUT) flow/scripts/functional_eco.tcl > $(ECO_DIR)/logs/5_5_functional.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/logs/5_5_functional.log; exit 1; }
 

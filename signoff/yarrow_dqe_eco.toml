@@ -140,3 +140,26 @@ from   = ["core_rst_n", "ch*_phy_rst_n"]
 to     = ["u_channel*.core_rst_n", "u_channel*.phy_rst_n"]
 modes  = ["func"]
 reason = "each partition asserts the reset asynchronously and releases it through a dqe_reset_sync in every domain that it reaches"
+
+# ------------------------------------------------------------------------------
+# ECO on release 1.2
+# ------------------------------------------------------------------------------
+
+# Release 1.2's routed top is the start. Outline, pins, partitions, SRAMs and
+# every placed cell stay where they are.
+[frozen]
+start  = "build/yarrow_dqe/6_final.def"
+keep   = ["placement", "outline", "pins", "pin_order"]
+except = ["egr_error"]
+reason = "egr_error is the ECO's new port, on a free track of the egress pins"
+
+# The patch adds 500 cells to the synthesized top (28,135 to 28,635, 44 of
+# them registers). The layout may add up to twice that with its repairs, and
+# reroute up to three nets for each synthesized cell.
+[[goal]]
+figure = "cells_added"
+max    = 1000
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1500

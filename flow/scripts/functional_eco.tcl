@@ -111,6 +111,15 @@ global_route -start_incremental
 # Patch commands
 # ------------------------------------------------------------------------------
 
+# The layout keeps the brackets of bus bits in names escaped, as DEF does.
+proc layout_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+proc plain_name {name} {
+    string map {\\[ [ \\] ]} $name
+}
+
 proc find_net {name} {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} {
@@ -152,16 +161,21 @@ proc eco_register {master name connections source} {
     if {![regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} $master -> edge size flavour]} {
         utl::error FLW 925 "Register $name is a $master, which has no scan flop."
     }
-    eco_cell SDF${edge}x${size}_$flavour $name $connections
+    eco_cell SDF${edge}x${size}_$flavour [layout_name $name] $connections
     lappend ::new_registers [list [lindex $::new_cells end] $source]
 }
 
 proc eco_clock_peers {source names} {
-    set ::clock_peers($source) [lmap name $names {[ord::get_db_block] findInst $name}]
+    set ::clock_peers($source) [lmap name $names {[ord::get_db_block] findInst [layout_name $name]}]
+    foreach inst $::clock_peers($source) name $names {
+        if {$inst eq "NULL"} {
+            utl::error FLW 942 "Clock peer $name is not in the layout."
+        }
+    }
 }
 
 proc eco_reconnect {instance pin name} {
-    set inst [[ord::get_db_block] findInst $instance]
+    set inst [[ord::get_db_block] findInst [layout_name $instance]]
     if {$inst eq "NULL"} {
         utl::error FLW 926 "The patch names cell $instance, which the layout does not hold."
     }
@@ -179,6 +193,63 @@ proc eco_reconnect_port {port name} {
 proc eco_output {port name} {
     lappend ::new_ports [list $port $name]
 }
+
+# Chains of the level, traced from each scan input through buffers to its
+# scan output, as the stitching reports them
+proc scan_successors {net} {
+    set found {}
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set cell [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $cell
+                continue
+            }
+            set outputs [lmap pin [$cell getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+            set inputs  [lmap pin [$cell getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+            if {[llength $inputs] == 1 && [llength $outputs] == 1 && [$cell findITerm CLK] eq "NULL" &&
+                ![$cell isBlock] && [[lindex $outputs 0] getNet] ne "NULL"} {
+                lappend nets [[lindex $outputs 0] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc scan_chain_lengths {} {
+    set lengths {}
+    for {set chain 0} {$chain < $::env(ECO_SCAN_CHAINS)} {incr chain} {
+        set bterm [[ord::get_db_block] findBTerm "scan_in\[$chain\]"]
+        if {$bterm eq "NULL"} {
+            utl::error FLW 938 "No scan input $chain."
+        }
+        set next [scan_successors [$bterm getNet]]
+        set count 0
+        set clock ""
+        while {[llength $next] == 1} {
+            set flop [lindex $next 0]
+            if {$clock eq ""} {
+                set clock [clock_port_of $flop]
+            }
+            incr count
+            if {$count > 100000} {
+                utl::error FLW 939 "Scan chain $chain does not end."
+            }
+            set next [scan_successors [[$flop findITerm QN] getNet]]
+        }
+        if {[llength $next] > 1} {
+            utl::error FLW 940 "Scan chain $chain forks after $count flops."
+        }
+        lappend lengths [list $chain $clock $count]
+    }
+    return $lengths
+}
+
+set released_chains [scan_chain_lengths]
 
 set new_cells      {}
 set new_registers  {}
@@ -281,9 +352,56 @@ utl::info FLW 931 "Removed [llength $removed_logic] cells that drove only the re
 # Placement of the new cells
 # ------------------------------------------------------------------------------
 
-# Each new cell starts at the mean of the pins it connects to, placed cells
-# and ports counted once each. Ten rounds let chains of new cells settle
-# between the logic at their ends.
+# A new register stands at the mean of the released registers that the
+# level's anchors name, or else of the released cells of its own scope. Each
+# new logic cell then stands at the mean of the pins that it drives, so that
+# a cone sits beside the register that it feeds and only its few inputs run
+# far. Twenty rounds settle chains of new cells.
+source $::env(ECO_ANCHORS)
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+proc mean {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+
+set released_cells {}
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && ![$inst isBlock] && ![is_filler $inst]} {
+        lappend released_cells $inst
+    }
+}
+
+array set estimate {}
+set new_register_cells [lmap entry $new_registers {lindex $entry 0}]
+foreach inst $new_register_cells {
+    set name [$inst getName]
+    set patterns [eco_anchor $name]
+    if {![llength $patterns]} {
+        set patterns [list "[string range $name 0 [string last . $name]]*"]
+    }
+    set points {}
+    foreach cell $released_cells {
+        foreach pattern $patterns {
+            if {[string match $pattern [plain_name [$cell getName]]]} {
+                lappend points [centre $cell]
+                break
+            }
+        }
+    }
+    if {![llength $points]} {
+        utl::error FLW 936 "No released cell matches the anchors of $name: $patterns."
+    }
+    set estimate($inst) [mean $points]
+    set anchored($inst) 1
+}
+
 proc pin_location {iterm} {
     set inst [$iterm getInst]
     if {[info exists ::estimate($inst)]} {
@@ -292,53 +410,63 @@ proc pin_location {iterm} {
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
         return {}
     }
-    set box [$inst getBBox]
-    return [list [$box xCenter] [$box yCenter]]
+    return [centre $inst]
 }
 
-array set estimate {}
-set core [$block getCoreArea]
-foreach inst $new_cells {
-    set estimate($inst) [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
-    set unplaced($inst) 1
-}
-for {set round 0} {$round < 10} {incr round} {
-    foreach inst $new_cells {
-        set xs {}
-        set ys {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || ![is_signal $net] || [llength [$net getITerms]] > 40} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                if {[$other getInst] eq $inst} {
-                    continue
-                }
-                set location [pin_location $other]
-                if {$location ne {} && !([info exists unplaced([$other getInst])] && $round == 0)} {
-                    lappend xs [lindex $location 0]
-                    lappend ys [lindex $location 1]
-                }
-            }
-            foreach bterm [$net getBTerms] {
-                foreach bpin [$bterm getBPins] {
-                    set box [lindex [$bpin getBoxes] 0]
-                    lappend xs [$box xCenter]
-                    lappend ys [$box yCenter]
-                }
+proc net_points {net inst direction} {
+    set points {}
+    foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} {
+            continue
+        }
+        if {($direction eq "loads" && [$other isInputSignal]) ||
+            ($direction eq "drivers" && [$other isOutputSignal])} {
+            set location [pin_location $other]
+            if {$location ne {}} {
+                lappend points $location
             }
         }
-        if {[llength $xs]} {
-            set estimate($inst) [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-                                      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set box [lindex [$bpin getBoxes] 0]
+            lappend points [list [$box xCenter] [$box yCenter]]
+        }
+    }
+    return $points
+}
+
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $new_cells {
+        if {[info exists anchored($inst)]} {
+            continue
+        }
+        set loads {}
+        set drivers {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![is_signal $net]} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                lappend loads {*}[net_points $net $inst loads]
+            } else {
+                lappend drivers {*}[net_points $net $inst drivers]
+            }
+        }
+        if {[llength $loads]} {
+            set estimate($inst) [mean $loads]
+        } elseif {[llength $drivers]} {
+            set estimate($inst) [mean $drivers]
         }
     }
 }
 foreach inst $new_cells {
+    if {![info exists estimate($inst)]} {
+        utl::error FLW 937 "New cell [$inst getName] connects to nothing placed."
+    }
     lassign $estimate($inst) x y
-    set width [[$inst getMaster] getWidth]
-    $inst setLocation [expr {$x - $width / 2}] $y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
     $inst setPlacementStatus PLACED
 }
 array unset estimate
@@ -415,6 +543,15 @@ foreach entry $new_registers {
     lappend chained "[$inst getName] ahead of [$peer getName]"
 }
 
+foreach entry $released_chains {
+    lassign $entry chain clock count
+    utl::info FLW 941 "Released scan chain $chain on $clock: $count flops."
+}
+foreach entry [scan_chain_lengths] {
+    lassign $entry chain clock count
+    utl::info FLW 564 "Scan chain $chain on $clock: $count flops."
+}
+
 # ------------------------------------------------------------------------------
 # Legalization: only the new cells move
 # ------------------------------------------------------------------------------
@@ -489,6 +626,11 @@ set router_violations [drt::detailed_route_num_drvs]
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
+
+if {$router_violations > 0} {
+    write_db [file rootname $::env(ECO_OUTPUT)]-failed.odb
+    utl::error FLW 935 "The router left $router_violations violations after the functional ECO, listed in [file tail $drc_report]."
+}
 
 # ------------------------------------------------------------------------------
 # Timing of the changed layout
@@ -598,8 +740,4 @@ foreach name $rerouted {
 }
 close $changes
 
-if {$router_violations > 0} {
-    write_db [file rootname $::env(ECO_OUTPUT)]-failed.odb
-    utl::error FLW 935 "The router left $router_violations violations after the functional ECO."
-}
 write_db $::env(ECO_OUTPUT)
