@@ -181,24 +181,40 @@ Egress error flag: a damage mark per slot, egr_error at the egress port, ID revi
      // Double-bit error capture
      input  logic [4:0]      error_slot,
      output logic [5:0]      error_queue,
-@@ -202,6 +207,41 @@
+@@ -202,6 +207,57 @@
      assign head_dropped  = dropped[head_slot];
  
      // -------------------------------------------------------------------------
 +    // Damaged pages
 +    // -------------------------------------------------------------------------
 +
-+    // A report always comes before its word's bank write, so the mark is set
-+    // before the slot completes and stays until the slot is released.
-+    logic [31:0] uncorrectable;
-+    logic [31:0] report_hit;
++    // The register block samples the reports beside the partitions, so they
++    // are registered again here before the slots are matched. A report
++    // always comes before its word's bank write, so the mark is set before
++    // the slot completes and stays until the slot is released.
++    logic [7:0]      report_valid;
++    logic [7:0][4:0] report_slot;
++    logic [31:0]     uncorrectable;
++    logic [31:0]     report_hit;
++
++    always_ff @(posedge clk) begin
++        if (!rst_n) begin
++            report_valid <= '0;
++        end else begin
++            report_valid <= ded_report;
++        end
++    end
++
++    always_ff @(posedge clk) begin
++        report_slot <= ded_report_slot;
++    end
 +
 +    always_comb begin
 +        for (int slot = 0; slot < 32; slot++) begin
 +            report_hit[slot] = 1'b0;
 +            for (int pc = 0; pc < 8; pc++) begin
 +                report_hit[slot] = report_hit[slot]
-+                                 | (ded_report[pc] & (ded_report_slot[pc] == 5'(slot)));
++                                 | (report_valid[pc] & (report_slot[pc] == 5'(slot)));
 +            end
 +        end
 +    end
@@ -223,7 +239,7 @@ Egress error flag: a damage mark per slot, egr_error at the egress port, ID revi
      // Assertions
      // -------------------------------------------------------------------------
  
-@@ -219,6 +259,10 @@
+@@ -219,6 +275,10 @@
                  else $error("free slot %0d released", free_request_slot);
              assert (!(free_request && !word_count[free_request_slot][7]))
                  else $error("slot %0d released before it was complete", free_request_slot);

@@ -81,7 +81,7 @@ ECO_SDC      := $(ECO_SOURCE)/constraints/yarrow_dqe.func.sdc
 
 ECO_LIBERTY = $(foreach lib,$(KIT_SLOW_LIBS) $(SRAM_LIB) $(abspath $(PARTITION_LIB)),--liberty $(lib))
 
-.PHONY: eco-patch eco-functional eco-repair eco-final
+.PHONY: eco-patch eco-functional eco-final
 
 eco-patch: $(ECO_PATCH)
 	@cat $(ECO_DIR)/patch/patch.rpt | sed -n '1,9p'
@@ -97,13 +97,13 @@ $(ECO_PATCH): $(ECO_START_V) $(ECO_NETLIST) flow/scripts/eco_patch.py
 	$(PYTHON) flow/scripts/eco_patch.py --layout $(ECO_START_V) --new $(ECO_NETLIST) $(ECO_LIBERTY) \
 	    --skip-port scan_out --tcl $@ --report $(ECO_DIR)/patch/patch.rpt
 
-# The new logic goes in first, with its own placement and routing. The
-# level's ECO stage then repairs whatever the change left, on its own
-# extraction, without the clock trim of the released layout.
+# The new logic goes in first, with its own placement and routing, and is
+# then repaired to the level's ECO margins in a second round that leaves the
+# released cells as they are.
 ECO_STAGE = $(call eco_environment,$(ECO_DIR),$(ECO_SDC), \
                 $(KIT_SLOW_LIBS) $(SRAM_LIB) $(abspath $(PARTITION_LIB)), \
                 $(TOP_FAST_LIBS) $(SRAM_LIB) $(abspath $(PARTITION_DIR))/dqe_channel_fast.lib, \
-                $(TOP_CONFIG),0.25) ECO_DROP_REGIONS=
+                $(TOP_CONFIG),0.25)
 
 eco-functional: $(ECO_RESULTS)/5_5_functional.odb
 	@cat $(ECO_DIR)/reports/5_5_functional.rpt
@@ -118,15 +118,10 @@ $(ECO_RESULTS)/5_5_functional.odb: $(ECO_START_DB) $(ECO_PATCH) flow/scripts/fun
 	    $(LAYOUT) flow/scripts/functional_eco.tcl > $(ECO_DIR)/logs/5_5_functional.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/logs/5_5_functional.log; exit 1; }
 
-eco-repair: $(ECO_RESULTS)/5_route.odb
-	@cat $(ECO_DIR)/reports/5_6_repair.rpt
-
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_5_functional.odb $(ECO_SCRIPT)
-	$(ECO_STAGE) ECO_INPUT=$< ECO_OUTPUT=$@ \
-	    ECO_REPORT=$(ECO_DIR)/reports/5_6_repair.rpt ECO_SPEF=$(ECO_DIR)/objects/5_6_repair.spef \
-	    $(LAYOUT) $(ECO_SCRIPT) > $(ECO_DIR)/logs/5_6_repair.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/logs/5_6_repair.log; exit 1; }
+# The final stage takes the ECO's database as the routed one.
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_5_functional.odb
 	cp $(ECO_RESULTS)/5_5_functional.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $< $@
 
 # ------------------------------------------------------------------------------
 # Final stage and GDS

@@ -472,8 +472,157 @@ foreach inst $new_cells {
 array unset estimate
 
 # ------------------------------------------------------------------------------
-# Clock, scan enable and scan chain of the new registers
+# Procedures of both rounds
 # ------------------------------------------------------------------------------
+
+# Legalization moves only the cells that the layout did not hold before the
+# change and those that the repair resized. Every other released cell is
+# locked where it stands.
+proc legalize_new_cells {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells_before $name] &&
+            [lindex [dict get $::cells_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+proc destroy_wire {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+proc route_changed_nets {arguments} {
+    for {set round 1} {1} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$arguments} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {$round == 3 || [llength $pins] == 0} {
+            error $message
+        }
+        foreach {line pin} $pins {
+            set iterm [[ord::get_db_block] findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "The router names pin $pin, which the database does not hold."
+            }
+            destroy_wire [$iterm getNet]
+            utl::info FLW 934 "Wires of [[$iterm getNet] getName] removed for the access to $pin."
+        }
+    }
+}
+
+# The wires of every net whose pins changed since the round began are
+# removed and routed again, and the fill returns.
+proc route_round {name pins_at_start} {
+    set block [ord::get_db_block]
+    set ripped 0
+    dict for {net_name pins} [net_pins] {
+        if {![dict exists $pins_at_start $net_name] || [dict get $pins_at_start $net_name] ne $pins} {
+            dict set ::touched_nets $net_name 1
+            set net [$block findNet $net_name]
+            if {[$net getWire] ne "NULL"} {
+                destroy_wire $net
+                incr ripped
+            }
+        }
+    }
+    # The router would otherwise also move the released clock wires beside
+    # the new ones, and the tree's arrivals with them. Clock nets that the
+    # round left alone are held as special nets while it routes. A held
+    # clock wire that the router names in a violation, where a new cell
+    # stands under it, is let go and routed again.
+    set held_clocks {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            $net setSpecial
+            dict set held_clocks [$net getName] $net
+        }
+    }
+    global_route -end_incremental
+    set drc_report [file rootname $::env(ECO_REPORT)]_${name}_drc.rpt
+    set released_clocks 0
+    for {set pass 1} {1} {incr pass} {
+        route_changed_nets [list -output_drc $drc_report -verbose 1]
+        set violations [drt::detailed_route_num_drvs]
+        set named {}
+        if {$violations > 0 && $pass < 4} {
+            set report [open $drc_report]
+            foreach net_name [regexp -all -inline {net:(\S+)} [read $report]] {
+                if {[string match net:* $net_name]} {
+                    continue
+                }
+                if {[dict exists $held_clocks $net_name]} {
+                    dict set named $net_name 1
+                }
+            }
+            close $report
+        }
+        if {![dict size $named]} {
+            break
+        }
+        foreach net_name [dict keys $named] {
+            set net [dict get $held_clocks $net_name]
+            $net clearSpecial
+            destroy_wire $net
+            dict unset held_clocks $net_name
+            incr released_clocks
+        }
+        utl::info FLW 946 "Pass $pass: [dict size $named] held clock nets let go for routing."
+    }
+    dict for {net_name net} $held_clocks {
+        $net clearSpecial
+    }
+    utl::info FLW 945 "The $name round held [dict size $held_clocks] clock nets and let $released_clocks go."
+    filler_placement $::fill_masters
+    global_connect
+    check_placement -verbose
+    if {$violations > 0} {
+        write_db [file rootname $::env(ECO_OUTPUT)]-failed.odb
+        utl::error FLW 935 "The router left $violations violations in the $name round, listed in [file tail $drc_report]."
+    }
+    return $ripped
+}
+
+proc routed_timing {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::env(ECO_SPEF)
+    foreach corner $::corners {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
+
+    set figures {}
+    foreach corner $::corners {
+        dict set figures "setup WNS $corner" [worst_slack -corner $corner -max]
+        dict set figures "hold WNS $corner"  [worst_slack -corner $corner -min]
+    }
+    dict for {name value} $figures {
+        if {![string is double -strict $value] || abs($value) > 1e6} {
+            utl::error FLW 943 "No $name figure: the timer gave '$value'."
+        }
+    }
+    dict set figures slew        [sta::max_slew_violation_count]
+    dict set figures capacitance [sta::max_capacitance_violation_count]
+    dict set figures fanout      [sta::max_fanout_violation_count]
+    return $figures
+}
 
 proc distance {first second} {
     set a [$first getBBox]
@@ -497,8 +646,19 @@ proc nearest {inst candidates} {
     return $best
 }
 
-# A new register takes the clock leaf of the nearest register on its own
-# clock source, and enters the scan chain just ahead of that register, whose
+proc worst_of {figures kind} {
+    tcl::mathfunc::min {*}[lmap corner $::corners {dict get $figures "$kind WNS $corner"}]
+}
+
+# ------------------------------------------------------------------------------
+# First round: the patch placed and routed
+# ------------------------------------------------------------------------------
+
+set touched_nets {}
+legalize_new_cells
+
+# Once the new cells are legal, each new register takes the clock leaf of
+# the nearest register on its own clock source, and enters the scan chain just ahead of that register, whose
 # chain is of the same clock. A register that feeds an output port feeds the
 # chain through a buffer of its own, as the stitching does.
 set tap_buffer [$db findMaster BUFx2_ASAP7_75t_R]
@@ -552,109 +712,83 @@ foreach entry [scan_chain_lengths] {
     utl::info FLW 564 "Scan chain $chain on $clock: $count flops."
 }
 
-# ------------------------------------------------------------------------------
-# Legalization: only the new cells move
-# ------------------------------------------------------------------------------
-
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# Incremental routing
-# ------------------------------------------------------------------------------
-
-proc destroy_wire {net} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-
-proc route_changed_nets {arguments} {
-    for {set round 1} {1} {incr round} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$arguments} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-        if {$round == 3 || [llength $pins] == 0} {
-            error $message
-        }
-        foreach {line pin} $pins {
-            set iterm [[ord::get_db_block] findITerm $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "The router names pin $pin, which the database does not hold."
-            }
-            destroy_wire [$iterm getNet]
-            utl::info FLW 934 "Wires of [[$iterm getNet] getName] removed for the access to $pin."
-        }
-    }
-}
-
-set touched {}
-dict for {name pins} [net_pins] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        dict set touched $name 1
-    }
-}
-set ripped {}
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        destroy_wire $net
-        lappend ripped $name
-    }
-}
-
-global_route -end_incremental
-set drc_report [file rootname $::env(ECO_REPORT)]_drc.rpt
-route_changed_nets [list -output_drc $drc_report -verbose 1]
-set router_violations [drt::detailed_route_num_drvs]
-
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-
-if {$router_violations > 0} {
-    write_db [file rootname $::env(ECO_OUTPUT)]-failed.odb
-    utl::error FLW 935 "The router left $router_violations violations after the functional ECO, listed in [file tail $drc_report]."
-}
-
-# ------------------------------------------------------------------------------
-# Timing of the changed layout
-# ------------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(ECO_SPEF)
-foreach corner $corners {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+legalize_new_cells
+set ripped [route_round patch $pins_before]
+set patch_figures [routed_timing]
 write_sdc $::env(ECO_SDC_OUTPUT)
 
-set figures {}
-foreach corner $corners {
-    dict set figures "setup WNS $corner" [worst_slack -corner $corner -max]
-    dict set figures "hold WNS $corner"  [worst_slack -corner $corner -min]
+# ------------------------------------------------------------------------------
+# Second round: repairs on the new logic
+# ------------------------------------------------------------------------------
+
+# The repairs act only where the patch changed the layout. Every released
+# net whose pins the patch left alone is kept as it is, and so is every
+# released cell but those on the changed nets, which may be resized for the
+# loads that the patch gave them or take a hold buffer at their pins. The margins are the level's ECO
+# margins, since the wires of the repaired nets take a few ps once routed.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+set limit_margin $::env(ECO_LIMIT_MARGIN)
+set repairs {}
+set repair_figures $patch_figures
+
+set limits [expr {[dict get $patch_figures slew] + [dict get $patch_figures capacitance] +
+                  [dict get $patch_figures fanout]}]
+if {$limits > 0 || [worst_of $patch_figures setup] < $setup_margin ||
+    [worst_of $patch_figures hold] < $hold_margin} {
+    set pins_repair [net_pins]
+    remove_fillers
+    global_route -start_incremental
+    set held_nets {}
+    set held_cells {}
+    foreach net [$block getNets] {
+        if {[is_signal $net] && [dict exists $pins_before [$net getName]] &&
+            ![dict exists $touched_nets [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $cells_before [$inst getName]] || [is_filler $inst]} {
+            continue
+        }
+        set on_changed 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [dict exists $touched_nets [[$iterm getNet] getName]]} {
+                set on_changed 1
+            }
+        }
+        if {!$on_changed} {
+            $inst setDoNotTouch 1
+            lappend held_cells $inst
+        }
+    }
+    utl::info FLW 944 "Repairs hold [llength $held_nets] released nets and [llength $held_cells] released cells as they are."
+
+    if {$limits > 0} {
+        lappend repairs design
+        repair_design -slew_margin $limit_margin -cap_margin $limit_margin -verbose
+    }
+    if {[worst_of $patch_figures setup] < $setup_margin} {
+        lappend repairs setup
+        repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+    }
+    if {[worst_of $patch_figures hold] < $hold_margin} {
+        lappend repairs hold
+        repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+    }
+    legalize_new_cells
+    incr ripped [route_round repair $pins_repair]
+
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+    foreach inst $held_cells {
+        $inst setDoNotTouch 0
+    }
+    set repair_figures [routed_timing]
 }
-dict set figures slew        [sta::max_slew_violation_count]
-dict set figures capacitance [sta::max_capacitance_violation_count]
-dict set figures fanout      [sta::max_fanout_violation_count]
+set figures $repair_figures
 
 # ------------------------------------------------------------------------------
 # Report
@@ -701,17 +835,18 @@ puts $report [format "%-24s %10d" "cells removed" [llength $removed]]
 puts $report [format "%-24s %10d" "cells moved" [llength $moved]]
 puts $report [format "%-24s %10d" "connections changed" [llength $reconnected]]
 puts $report [format "%-24s %10d" "ports added" [llength $new_ports]]
-puts $report [format "%-24s %10d" "nets ripped up" [llength $ripped]]
+puts $report [format "%-24s %10d" "nets ripped up" $ripped]
 puts $report [format "%-24s %10d" "nets rerouted" [llength $rerouted]]
-puts $report [format "%-24s %10d" "router violations" $router_violations]
 puts $report [format "%-24s %10.1f" "wire length before (um)" [expr {$length_before / double($dbu)}]]
 puts $report [format "%-24s %10.1f" "wire length after (um)" [expr {$length_after / double($dbu)}]]
 puts $report ""
-puts $report [format "%-24s %10s" Figure value]
-dict for {name value} $figures {
-    set format [expr {$name in {slew capacitance fanout} ? "%-24s %10d" : "%-24s %10.1f"}]
-    puts $report [format $format $name $value]
+puts $report [format "%-24s %10s %10s" Figure patch repaired]
+dict for {name value} $patch_figures {
+    set format [expr {$name in {slew capacitance fanout} ? "%-24s %10d %10d" : "%-24s %10.1f %10.1f"}]
+    puts $report [format $format $name $value [dict get $repair_figures $name]]
 }
+puts $report ""
+puts $report "Repairs: [expr {[llength $repairs] ? [join $repairs {, }] : {none}}]"
 puts $report ""
 puts $report [format "%-24s %10d" "run time (s)" [expr {[clock seconds] - $started}]]
 close $report
