@@ -146,12 +146,17 @@ reason = "each partition asserts the reset asynchronously and releases it throug
 # ------------------------------------------------------------------------------
 
 # Release 1.2's routed top is the start. Outline, pins, partitions, SRAMs and
-# every placed cell stay where they are.
+# every placed cell stay where they are, but for the changes listed.
 [frozen]
 start  = "build/yarrow_dqe/6_final.def"
 keep   = ["placement", "outline", "pins", "pin_order"]
-except = ["egr_error"]
-reason = "egr_error is the ECO's new port, on a free track of the egress pins"
+except = ["egr_error", "egr_ready",
+          "_39984_", "_39987_", "_39988_", "_39989_", "_39990_", "_40044_", "_40045_",
+          "_40046_", "_40088_", "_40101_", "_40102_", "_40103_", "_40104_", "_40105_",
+          "rebuffer11803", "rebuffer11804", "rebuffer13881", "rebuffer18392",
+          "rebuffer41032", "rebuffer4395", "rebuffer4416",
+          "_36917_", "_37028_", "remap23370", "_43234_", "load_slew16474", "rebuffer20986"]
+reason = "egr_error is the new port, on the free track between egr_end and egr_ready; the 21 removed cells drove only the ID register's old read data; _36917_, _37028_ and remap23370 drive changed nets and were resized for their new loads, and the legalizer shifted them and three neighbours within their rows"
 
 # The patch adds 500 cells to the synthesized top (28,135 to 28,635, 44 of
 # them registers). The layout may add up to twice that with its repairs, and

@@ -492,6 +492,7 @@ proc legalize_new_cells {} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+
     check_placement -verbose
 }
 
@@ -527,7 +528,7 @@ proc route_changed_nets {arguments} {
 
 # The wires of every net whose pins changed since the round began are
 # removed and routed again, and the fill returns.
-proc route_round {name pins_at_start} {
+proc route_round {name pins_at_start cells_at_start} {
     set block [ord::get_db_block]
     set ripped 0
     dict for {net_name pins} [net_pins] {
@@ -540,53 +541,130 @@ proc route_round {name pins_at_start} {
             }
         }
     }
-    # The router would otherwise also move the released clock wires beside
-    # the new ones, and the tree's arrivals with them. Clock nets that the
-    # round left alone are held as special nets while it routes. A held
-    # clock wire that the router names in a violation, where a new cell
-    # stands under it, is let go and routed again.
-    set held_clocks {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            $net setSpecial
-            dict set held_clocks [$net getName] $net
+    # The router would otherwise also move released wires far from the new
+    # ones, the clock trunk's among them, and their delays with them. A
+    # routed net that the round left alone is held as a special net while it
+    # routes, unless its wires come within 10 um of a cell new to the round,
+    # where the new
+    # cells need the tracks. A held wire that the router still names in a
+    # violation is let go and routed again.
+    set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+    set die [$block getDieArea]
+    set columns [expr {[$die xMax] / $bin + 2}]
+    set rows    [expr {[$die yMax] / $bin + 2}]
+    array unset near
+    foreach inst [$block getInsts] {
+        if {[dict exists $cells_at_start [$inst getName]] || [is_filler $inst]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set column [expr {[$box xCenter] / $bin + 1}]
+        set row    [expr {[$box yCenter] / $bin + 1}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set near([expr {$column + $dx}],[expr {$row + $dy}]) 1
+            }
         }
     }
+    # Sums of the marked bins, for a box test in constant time
+    for {set column 0} {$column <= $columns} {incr column} {
+        for {set row 0} {$row <= $rows} {incr row} {
+            set marked [info exists near($column,$row)]
+            set left  [expr {$column > 0 ? $sum([expr {$column - 1}],$row) : 0}]
+            set below [expr {$row > 0 ? $sum($column,[expr {$row - 1}]) : 0}]
+            set corner [expr {$column > 0 && $row > 0 ? $sum([expr {$column - 1}],[expr {$row - 1}]) : 0}]
+            set sum($column,$row) [expr {$marked + $left + $below - $corner}]
+        }
+    }
+    set held_nets_routing {}
+    foreach net [$block getNets] {
+        if {![is_signal $net] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set box [[$net getWire] getBBox]
+        set x0 [expr {[$box xMin] / $bin + 1}]
+        set y0 [expr {[$box yMin] / $bin + 1}]
+        set x1 [expr {min([$box xMax] / $bin + 1, $columns)}]
+        set y1 [expr {min([$box yMax] / $bin + 1, $rows)}]
+        set count [expr {$sum($x1,$y1) - $sum([expr {$x0 - 1}],$y1) - $sum($x1,[expr {$y0 - 1}]) +
+                         $sum([expr {$x0 - 1}],[expr {$y0 - 1}])}]
+        if {$count == 0} {
+            $net setSpecial
+            dict set held_nets_routing [$net getName] $net
+        }
+    }
+    array unset sum
     global_route -end_incremental
     set drc_report [file rootname $::env(ECO_REPORT)]_${name}_drc.rpt
-    set released_clocks 0
+    set released_held 0
     for {set pass 1} {1} {incr pass} {
         route_changed_nets [list -output_drc $drc_report -verbose 1]
         set violations [drt::detailed_route_num_drvs]
+        # Held nets that a violation names, or else those whose wires pass
+        # within 1 um of it
         set named {}
         if {$violations > 0 && $pass < 4} {
             set report [open $drc_report]
-            foreach net_name [regexp -all -inline {net:(\S+)} [read $report]] {
+            set text [read $report]
+            close $report
+            foreach net_name [regexp -all -inline {net:(\S+)} $text] {
                 if {[string match net:* $net_name]} {
                     continue
                 }
-                if {[dict exists $held_clocks $net_name]} {
+                if {[dict exists $held_nets_routing $net_name]} {
                     dict set named $net_name 1
                 }
             }
-            close $report
+            if {![dict size $named]} {
+                set margin [$block getDbUnitsPerMicron]
+                set scale  [$block getDbUnitsPerMicron]
+                foreach {match x0 y0 x1 y1} [regexp -all -inline \
+                        {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+                    set box [list [expr {round($x0 * $scale) - $margin}] [expr {round($y0 * $scale) - $margin}] \
+                                  [expr {round($x1 * $scale) + $margin}] [expr {round($y1 * $scale) + $margin}]]
+                    dict for {net_name net} $held_nets_routing {
+                        set wire_box [[$net getWire] getBBox]
+                        if {[$wire_box xMin] <= [lindex $box 2] && [$wire_box xMax] >= [lindex $box 0] &&
+                            [$wire_box yMin] <= [lindex $box 3] && [$wire_box yMax] >= [lindex $box 1]} {
+                            dict set named $net_name 1
+                        }
+                    }
+                }
+            }
+        }
+        # Nets of the round that the router could not part are routed again
+        # from scratch.
+        if {![dict size $named] && $violations > 0 && $pass < 4} {
+            set again 0
+            foreach net_name [regexp -all -inline {net:(\S+)} $text] {
+                set net [$block findNet [string range $net_name 4 end]]
+                if {![string match net:* $net_name] || $net eq "NULL" || [$net isSpecial]} {
+                    continue
+                }
+                destroy_wire $net
+                incr again
+            }
+            if {$again} {
+                utl::info FLW 949 "Pass $pass: wires of $again nets in violations routed again."
+                continue
+            }
         }
         if {![dict size $named]} {
             break
         }
         foreach net_name [dict keys $named] {
-            set net [dict get $held_clocks $net_name]
+            set net [dict get $held_nets_routing $net_name]
             $net clearSpecial
             destroy_wire $net
-            dict unset held_clocks $net_name
-            incr released_clocks
+            dict unset held_nets_routing $net_name
+            incr released_held
         }
-        utl::info FLW 946 "Pass $pass: [dict size $named] held clock nets let go for routing."
+        utl::info FLW 946 "Pass $pass: [dict size $named] held nets let go for routing."
     }
-    dict for {net_name net} $held_clocks {
+    dict for {net_name net} $held_nets_routing {
         $net clearSpecial
     }
-    utl::info FLW 945 "The $name round held [dict size $held_clocks] clock nets and let $released_clocks go."
+    utl::info FLW 945 "The $name round held [dict size $held_nets_routing] nets and let $released_held go."
     filler_placement $::fill_masters
     global_connect
     check_placement -verbose
@@ -713,7 +791,7 @@ foreach entry [scan_chain_lengths] {
 }
 
 legalize_new_cells
-set ripped [route_round patch $pins_before]
+set ripped [route_round patch $pins_before $cells_before]
 set patch_figures [routed_timing]
 write_sdc $::env(ECO_SDC_OUTPUT)
 
@@ -724,19 +802,30 @@ write_sdc $::env(ECO_SDC_OUTPUT)
 # The repairs act only where the patch changed the layout. Every released
 # net whose pins the patch left alone is kept as it is, and so is every
 # released cell but those on the changed nets, which may be resized for the
-# loads that the patch gave them or take a hold buffer at their pins. The margins are the level's ECO
-# margins, since the wires of the repaired nets take a few ps once routed.
+# loads that the patch gave them or take a hold buffer at their pins. The
+# margins are the level's ECO margins, since the wires of the repaired nets
+# take a few ps once routed.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 set limit_margin $::env(ECO_LIMIT_MARGIN)
 set repairs {}
 set repair_figures $patch_figures
 
-set limits [expr {[dict get $patch_figures slew] + [dict get $patch_figures capacitance] +
-                  [dict get $patch_figures fanout]}]
-if {$limits > 0 || [worst_of $patch_figures setup] < $setup_margin ||
-    [worst_of $patch_figures hold] < $hold_margin} {
-    set pins_repair [net_pins]
+# A round repairs to the margins. Further rounds, up to three in all, follow
+# only while a limit or a slack is still missed once the repairs are routed.
+proc limit_misses {figures} {
+    expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures fanout]}
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    set aims [expr {$round == 1 ? [list $setup_margin $hold_margin] : {0.0 0.0}}]
+    lassign $aims setup_aim hold_aim
+    if {[limit_misses $repair_figures] == 0 && [worst_of $repair_figures setup] >= $setup_aim &&
+        [worst_of $repair_figures hold] >= $hold_aim} {
+        break
+    }
+    set pins_repair  [net_pins]
+    set cells_repair [cell_state]
     remove_fillers
     global_route -start_incremental
     set held_nets {}
@@ -763,22 +852,22 @@ if {$limits > 0 || [worst_of $patch_figures setup] < $setup_margin ||
             lappend held_cells $inst
         }
     }
-    utl::info FLW 944 "Repairs hold [llength $held_nets] released nets and [llength $held_cells] released cells as they are."
+    utl::info FLW 944 "Repair round $round holds [llength $held_nets] released nets and [llength $held_cells] released cells as they are."
 
-    if {$limits > 0} {
-        lappend repairs design
+    if {[limit_misses $repair_figures] > 0} {
+        lappend repairs "design ($round)"
         repair_design -slew_margin $limit_margin -cap_margin $limit_margin -verbose
     }
-    if {[worst_of $patch_figures setup] < $setup_margin} {
-        lappend repairs setup
+    if {[worst_of $repair_figures setup] < $setup_aim} {
+        lappend repairs "setup ($round)"
         repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -verbose
     }
-    if {[worst_of $patch_figures hold] < $hold_margin} {
-        lappend repairs hold
+    if {[worst_of $repair_figures hold] < $hold_aim} {
+        lappend repairs "hold ($round)"
         repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
     }
     legalize_new_cells
-    incr ripped [route_round repair $pins_repair]
+    incr ripped [route_round repair$round $pins_repair $cells_repair]
 
     foreach net $held_nets {
         $net setDoNotTouch 0
@@ -787,6 +876,11 @@ if {$limits > 0 || [worst_of $patch_figures setup] < $setup_margin ||
         $inst setDoNotTouch 0
     }
     set repair_figures [routed_timing]
+    dict for {net_name pins} [net_pins] {
+        if {![dict exists $pins_repair $net_name] || [dict get $pins_repair $net_name] ne $pins} {
+            dict set touched_nets $net_name 1
+        }
+    }
 }
 set figures $repair_figures
 
