@@ -30,7 +30,9 @@ to DR-33 come from a review of the egress error flag of release 1.3
 (Yarrow-DQE Interface and Register Map, Section 2.3), by one reviewer who
 had no part in it and was given only the requirements and the changed
 plan. The reviewer traced the cycles in the RTL and simulated the patched
-design with a watcher of the reports, marks and release decisions.
+design with a watcher of the reports, marks and release decisions. DR-34
+was found by the layout's timing, and the register stage that mends it was
+reviewed again in the same way.
 
 2. Findings
 ===========
@@ -290,8 +292,8 @@ covers it. Bench runs are named as in Yarrow-DQE Specification, Section 12.1.
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
 | DR-32 | The cycle table from a double-bit    | minor    | Corrected in the specification,      | ECO bench with a   |
 |       | report to the release decision is    |          | Section 3.3, and the interface,      | double-bit error   |
-|       | one cycle short: a word written into |          | Section 2.3. The margin is six       | on the last word   |
-|       | the lane buffer joins the request    |          | cycles.                              | of a fragment;     |
+|       | one cycle short: a word written into |          | Section 2.3. The margin was six      | on the last word   |
+|       | the lane buffer joins the request    |          | cycles, five after DR-34.            | of a fragment;     |
 |       | window a cycle later, so the         |          |                                      | reference model    |
 |       | earliest bank write is t+6 and the   |          |                                      | case 6             |
 |       | earliest release decision t+8, not   |          |                                      |                    |
@@ -304,6 +306,15 @@ covers it. Bench runs are named as in Yarrow-DQE Specification, Section 12.1.
 |       | 44 new registers that are neither    |          | for the new registers and puts each  |                    |
 |       | scan flops nor on a chain.           |          | into the chain ahead of its nearest  |                    |
 |       |                                      |          | register of the same clock.          |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-34 | Found by the ECO stage's timing, not | serious  | The slot table registers the eight   | ECO stage timing,  |
+|       | by the review: the register block    |          | reports again before it matches      | ECO sign-off slack |
+|       | keeps its copies of the reports      |          | them, so the mark is set at t+3 and  | check, ECO bench   |
+|       | beside the partitions, up to 280 um  |          | the margin to the release decision   |                    |
+|       | from the slot table, and the direct  |          | is five cycles (Section 3.3).        |                    |
+|       | path through the slot match into the |          |                                      |                    |
+|       | marks missed setup by 77 ps before   |          |                                      |                    |
+|       | routing and 175 ps after it at SS.   |          |                                      |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
 
 3. Figures found sound
@@ -342,8 +353,8 @@ The review of the request stage found the following sound:
 The review of the egress error flag found the following sound:
 
 - no double-bit report can reach its page at or after the release
-  decision, since the mark is set at t+2 and the earliest decision is at
-  t+8 (at least 6, 8 and 8 cycles to the bank write, the completion and the
+  decision, since the mark was set at t+2 (t+3 after DR-34) and the
+  earliest decision is at t+8 (at least 6, 8 and 8 cycles to the bank write, the completion and the
   decision over more than 150,000 reports)
 - a reused slot never carries an old mark, since the mark is cleared in the
   edge that frees the slot and a new page's report needs a command round

@@ -89,6 +89,26 @@ top-route-2 on. The sign-off's routing check did not report these
 markers in top-route-1, so the inset is kept for the layout tool's router
 alone.
 
+2.3 Changes of release 1.3
+--------------------------
+
+Release 1.3 is release 1.2 with the egress error ECO. It adds one output
+pin and changes the ID register, and every other pin keeps its place, shape
+and layer. The changes are listed below.
+
+==================  ==========================================================
+Item                Release 1.3
+==================  ==========================================================
+``egr_error``       Output, left edge, M4, at y = 228.732 um, on the free track
+                    halfway between ``egr_end`` (228.492 um) and ``egr_ready``
+                    (228.972 um). Budget 470 ps, as the other egress outputs
+ID register         0x59440002 (0x59440001 in release 1.2)
+Scan chains 0 to 2  Longer by 10, 2 and 80 flip-flops (Section 7.1)
+==================  ==========================================================
+
+The pin tables of Yarrow-DQE Pin Tables, yarrow_dqe, are generated from the
+DEF of the changed top, layout top-eco-1.
+
 3. Clocks
 =========
 
@@ -288,8 +308,9 @@ so no chain needs a lock-up latch. The chains of layout top-route-12, with the
 partitions of layout channel-route-6, are listed below as the scan shift
 simulation of run flat-9 traced them. After the clock tree each chain is
 ordered leaf by leaf, so the flip-flops of a chain follow its clock's leaf
-buffers, while its ports, clock, length and polarity stay as listed. An inverting chain delivers at
-scan_out the complement of the bits that entered at scan_in.
+buffers, while its ports, clock, length and polarity stay as listed. An
+inverting chain delivers at scan_out the complement of the bits that entered
+at scan_in.
 
 =====  ===========  =====  =========  ============================
 Chain  Clock pin    Flops  Polarity   Flip-flops
@@ -324,6 +345,22 @@ The two stages of every reset synchronizer keep their asynchronous reset,
 which no ASAP7 scan flip-flop has, and are left off the chains. These are 2
 flip-flops at the top and 24 in each partition. The longest chain takes
 4326 shift cycles, 43.3 us at the 10 ns shift clock.
+
+Release 1.3 adds 92 flip-flops to the top (Yarrow-DQE Specification,
+Section 3.3). Each stands in the chain ahead of its nearest flip-flop of the
+same clock, so three of the top's chains are longer, as the table below
+gives for layout top-eco-1. Every chain grows by an even number of
+flip-flops and keeps its polarity, and the partitions' chains are
+unchanged.
+
+=====  ===========  ===========  ===========
+Chain  Release 1.2  Release 1.3  Polarity
+=====  ===========  ===========  ===========
+0      1639         1649         inverting
+1      1639         1641         inverting
+2      1639         1719         inverting
+3      1638         1638         true
+=====  ===========  ===========  ===========
 
 7.2 Shift protocol
 ------------------

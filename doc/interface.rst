@@ -97,15 +97,16 @@ such port.
 The top keeps a damage mark for each page slot. A partition reports an
 uncorrectable word on ``stat_ded`` with the word's slot (Section 3.4) in the
 cycle in which the word enters its lane buffer. The top sets the slot's mark
-two cycles later. The word itself reaches its bank six cycles after the
+three cycles later. The word itself reaches its bank six cycles after the
 report at the earliest (Section 3.3), and the slot completes two cycles
 after its last bank write, so every mark is set before the slot's page is
 decided for release. The mark is cleared when the slot is released after
 its last beat is decided, together with the slot's dropped bits. A core
 reset clears every mark with the slots. A channel reset damages every page
-whose fragments it drops, through their dropped bits, and a page of that
-channel that is already complete keeps its mark as it was. The first page
-after either reset is marked only by its own fragments and words.
+whose fragments it drops, through their dropped bits, and a page whose slot
+was already complete when the reset fell keeps its mark as it was. Every
+page, the first one after a core or a channel reset among them, is marked by
+its own fragments and words alone.
 
 Pages leave in the order in which their credits were accepted. With
 ``egr_ready`` held high and the lanes returning data within the operating

@@ -62,7 +62,7 @@ FIFO overflows, or a beat is out of order.
 
 A run can name uncorrectable words by page (in credit order), fragment and
 word. Such a word is reported in the cycle in which it is written into its
-lane buffer, and its slot's damage mark is seen two cycles later, as
+lane buffer, and its slot's damage mark is seen three cycles later, as
 Yarrow-DQE Interface and Register Map, Section 2.3 requires. Each beat takes
 the head slot's mark at its read decision and carries it through the read
 pipeline and the output FIFO as ``egr_error``. The mark is cleared when the
@@ -342,8 +342,8 @@ below.
 Run                 Pages  Damaged  Injected  Report to     Mark to
                                     words     bank write    decision
 ==================  =====  =======  ========  ============  ==============
-Case 1 set-ups      6944   1736     3450      5             5
-Case 3, depth 8     577    144      291       5             28
+Case 1 set-ups      6944   1736     3450      5             4
+Case 3, depth 8     577    144      291       5             27
 ==================  =====  =======  ========  ============  ==============
 
 No mark was seen after its page's release decision. Every damaged page left
@@ -355,13 +355,13 @@ words.
 
 In the model a word reaches its bank 5 cycles after its report at the
 earliest. In the burst set-ups the last word of a page can be written that
-early, and its mark is then seen 5 cycles before the release decision. The
-RTL takes one cycle more, 6 cycles to the bank write and 6 from the mark to
+early, and its mark is then seen 4 cycles before the release decision. The
+RTL takes one cycle more, 6 cycles to the bank write and 5 from the mark to
 the decision (Yarrow-DQE Specification, Section 3.3), because a word written
 into the lane buffer joins the lane's request window a cycle later than the
 model lets it. The model's figure is therefore the smaller margin. In the
 sustained run a page completes well before it reaches the head of the order
-FIFO, so the least margin there is 28 cycles.
+FIFO, so the least margin there is 27 cycles.
 
 The case does not cover dropped fragments, reports that meet a free or
 complete slot, or ``egr_error`` while ``egr_valid`` is low.
@@ -381,7 +381,7 @@ REQ_QUEUE_DEPTH     12 for one refresh        12 to 24. page_cycles is 32.00
                                               at 8, 12 and 16
 Release             W+7                       Limit W+8
 Return FIFO         5 of 8 entries            8, as planned
-Damage mark         Seen 5 cycles or more     Set 2 cycles after stat_ded
+Damage mark         Seen 4 cycles or more     Set 3 cycles after stat_ded
                     before the release
                     decision
 ==================  ========================  ================================

@@ -18,7 +18,7 @@ constraints and sign-off configurations.
 ==========  ===========  =======================  =============================
 Level       Module       Instances                Size after synthesis
 ==========  ===========  =======================  =============================
-Top         yarrow_dqe   1                        28,200 cells of its own, plus
+Top         yarrow_dqe   1                        28,100 cells of its own, plus
                                                   16 SRAMs
 Partition   dqe_channel  4 (u_channel0 to         25,700 cells each
                          u_channel3)
@@ -48,8 +48,59 @@ Partition  Handshakes of every crossing with both resets and the      about 130
 =========  =========================================================  =========
 
 The layout adds the clock trees, hold buffers, repair buffers and the link
-port buffers. The placed counts of both levels are given with the figures
-of each run (README).
+port buffers. The cells of both levels after synthesis and after layout
+are listed below by class, as the project's cell-class script counts them
+on layouts channel-route-6 and top-route-12 (run cells-1). Each cell is
+counted in the class of the step that made it, which the stage databases
+tell apart where the repair commands share their names. Tap cells, fill
+and decaps are not counted.
+
+==============================  =================  =================
+Class                           Partition, each    Top's own
+==============================  =================  =================
+After synthesis                 25,719             28,115
+Synthesis cells kept            25,179             26,316
+Repeaters and slew repair       793                7,898
+Timing repair                   1,721              8,217
+Hold buffers                    192                2,047
+Clock tree                      707                1,697
+Trim pads of the ECO stage      0                  160
+Port buffers                    560                1,155
+Scan enable tree                516                632
+Scan taps                       342                286
+Tie cells                       18                 2
+After layout                    30,028             48,410
+==============================  =================  =================
+
+The top's synthesized logic loses 1,799 cells to the layout's timing
+repair, which rebuilds them, and gains 22,094. Repeaters and timing repair
+take 16,115 of them, three quarters on the wires that cross the top. The
+groups of nets that take the most repeaters are listed below. Together
+they hold 12,161 of the top's 13,574 repeaters, and the write arbiter's
+request stage and the partitions' write data lead.
+
+===========================  =========  ===================  ===========
+Driving unit                 Repeaters  Of them timing       Wire (um)
+                                        repair
+===========================  =========  ===================  ===========
+u_write_xbar                 3,357      1,993                80,030
+u_channel3 pins              1,570      883                  82,114
+u_egress                     1,539      487                  45,523
+u_slot_table                 990        255                  19,348
+u_regs                       980        470                  30,668
+u_channel0 pins              963        288                  43,062
+u_channel2 pins              862        424                  52,870
+u_stripe_sched               784        217                  32,411
+u_channel1 pins              625        194                  34,685
+u_credit_intake              491        257                  17,460
+===========================  =========  ===================  ===========
+
+By bus, the request stage's held_id and held_bank (760 and 580), the
+crossbar's bank_lane (563), the write data of ch3 and ch2 (516, 439 and
+429), the slot table's write_address (473), egr_data (384) and the
+scheduler's req_page (376) take the most. The partition's grant ids
+(ret0_grant_id and ret1_grant_id) take 410 and 352 of its 793 repeaters.
+Area and power work on the layout would start there.
 
 Partition n serves PC 2n on return lane 0 and PC 2n+1 on return lane 1. It is
 hardened once and placed four times with no parameter override, so nothing in
@@ -227,8 +278,10 @@ From release 1.3, egress also sends ``egr_error`` with every beat of a
 damaged page (Yarrow-DQE Interface and Register Map, Section 2.3). The slot
 table holds one damage mark for each slot. It is set from the registered
 copies of the partitions' ``stat_ded`` and ``stat_ded_slot`` that the
-register block already keeps for the double-bit capture, so the change adds
-no register on the long wires from the partitions. The head slot's mark,
+register block already keeps for the double-bit capture. Those registers
+stand beside the partitions, up to 280 um from the slot table, so the slot
+table registers the eight reports again before it matches them with the
+slots, and the wire and the match each get a cycle. The head slot's mark,
 ORed with its eight dropped bits, goes into the read pipeline with each
 beat's read decision, beside the queue of the page, and through one more
 bit of each output FIFO entry to the ``egr_error`` output register. The
@@ -244,16 +297,17 @@ Cycle     Step
 t         stat_ded is high, and the word is written into the lane
           buffer
 t+1       The register block holds the report
-t+2       The slot's damage mark is set, and the word joins the
+t+2       The slot table holds the report, and the word joins the
           lane's request window
-t+3       The word is among the lane's requests at its pins
+t+3       The slot's damage mark is set, and the word is among the
+          lane's requests at its pins
 t+4       The request stage holds it, and the arbiter grants it
 t+5       The lane takes the grant into its write register
 t+6       The word is written into its bank
 t+8       The slot completes, and its first read is decided
 ========  ==========================================================
 
-Every mark is therefore set at least six cycles before its page's release
+Every mark is therefore set at least five cycles before its page's release
 decision. The RTL asserts that no report meets a free or complete slot. The
 mark is a function of the slot alone between its allocation and
 its release, so ``egr_error`` is steady for all 32 beats as ``egr_queue``
@@ -406,7 +460,10 @@ scan flip-flops (SDFH) after the floorplan and stitched by location after
 global placement. Once the clock tree stands, each domain's chains are
 ordered again leaf by leaf, so that nearly every shift path runs between two
 flip-flops of one leaf buffer and needs no hold buffer. Chains keep their
-ports, clock domains and lengths. ASAP7 scan flip-flops have no asynchronous
+ports, clock domains and lengths. The functional ECO of release 1.3 puts
+each new flip-flop into the chain ahead of its nearest flip-flop of the
+same clock, so the top's chains grow by an even number of flip-flops and
+keep their polarity (Yarrow-DQE Integration Notes, Section 7.1). ASAP7 scan flip-flops have no asynchronous
 reset, so logic behind a reset synchronizer uses a synchronous reset.
 
 Every chain stays in one clock domain, so no lock-up latches are needed. The
@@ -1077,3 +1134,16 @@ reviewed as DR-27 to DR-30. The outline of Section 8.1 is kept at 300 rows,
 so the partition's starting utilization rises from 58.0% to 58.3% instead of
 the outline growing by two rows.
 
+
+A second change followed release 1.2, the egress error flag of Section 3.3,
+asked for as an ECO on the released top. The released RTL, constraints and
+layout scripts stay as they are, so that make still rebuilds release 1.2.
+Every change of the RTL, the constraints and the benches is a patch that
+make applies to a copy, and the changed top is made by a functional ECO
+stage on release 1.2's routed database. The stage copies into the layout
+only the logic whose function changed, found by comparing the new
+netlist with the layout's on random values, places each new register
+beside the released registers that it joins and each new gate beside what
+it drives, and routes the changed nets while the released wires around
+them are held. The change was reviewed as DR-31 to DR-34, and it is
+release 1.3.

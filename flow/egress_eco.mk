@@ -140,3 +140,127 @@ $(ECO_DIR)/6_final.def: $(ECO_RESULTS)/5_route.odb
 	    || { grep -h "ERROR\|Error" $(ECO_DIR)/logs/orfs_gds.log | tail -20; exit 1; }
 	cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/
 	cp $(ECO_RESULTS)/6_final.def $@
+
+# ------------------------------------------------------------------------------
+# Hand-off views of the changed top
+# ------------------------------------------------------------------------------
+
+# The views carry the block's own name, yarrow_dqe, in a folder of their own.
+# They are built as the released top's are (flow/handoff.mk), from the ECO's
+# final stage and the patched constraints.
+HANDOFF_ECO     := $(HANDOFF_DIR)/yarrow_dqe_eco
+HANDOFF_ECO_SDC := $(HANDOFF_DIR)/work/view_sdc_eco
+ECO_SDC_FILES   := $(addprefix $(ECO_SOURCE)/constraints/,yarrow_dqe.func.sdc yarrow_dqe.scan.sdc \
+                       yarrow_dqe.clocks.sdc yarrow_dqe.ports.sdc)
+ECO_HANDOFF_LIBS = $(KIT_SLOW_LIBS) $(HANDOFF_SRAM_LIB) $(HANDOFF_CHANNEL)/dqe_channel_slow.lib
+
+.PHONY: eco-handoff eco-handoff-check
+
+$(HANDOFF_ECO)/layout.txt: handoff-layout-list
+	@mkdir -p $(@D)/made $(HANDOFF_DIR)/logs
+	@for file in $(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.gds 6_final.spef 6_final.v); do \
+	    test -f $$file || { echo "ERROR  no $$file to hand off" >&2; exit 1; }; \
+	    stat -c '%n %s %y' $$file; \
+	done > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_ECO)/yarrow_dqe.odb: $(HANDOFF_ECO)/layout.txt
+	cp $(ECO_RESULTS)/6_final.odb $@
+	@$(handoff_made)
+
+$(HANDOFF_ECO)/yarrow_dqe.gds: $(HANDOFF_ECO)/layout.txt
+	cp $(ECO_RESULTS)/6_final.gds $@
+	@$(handoff_made)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ECO)/yarrow_dqe_$(corner).spef): $(HANDOFF_ECO)/layout.txt
+	cp $(ECO_RESULTS)/6_final.spef $@
+	@$(handoff_made)
+
+$(HANDOFF_ECO)/yarrow_dqe.lef $(HANDOFF_ECO)/yarrow_dqe.v $(HANDOFF_ECO)/yarrow_dqe.pg.v \
+$(HANDOFF_ECO)/yarrow_dqe.func.sdc &: $(HANDOFF_ECO)/layout.txt flow/scripts/write_handoff.tcl $(ECO_SDC_FILES) \
+                                      $(HANDOFF_CHANNEL)/dqe_channel_slow.lib
+	HANDOFF_LIBS='$(ECO_HANDOFF_LIBS)' HANDOFF_DB=$(ECO_RESULTS)/6_final.odb \
+	HANDOFF_LEF=$(HANDOFF_ECO)/yarrow_dqe.lef HANDOFF_NETLIST=$(HANDOFF_ECO)/yarrow_dqe.v \
+	HANDOFF_POWER_NETLIST=$(HANDOFF_ECO)/yarrow_dqe.pg.v \
+	HANDOFF_SDC_SOURCE=$(ECO_SOURCE)/constraints/yarrow_dqe.func.sdc HANDOFF_SDC=$(HANDOFF_ECO)/yarrow_dqe.func.sdc \
+	$(LAYOUT) flow/scripts/write_handoff.tcl > $(HANDOFF_DIR)/logs/yarrow_dqe_eco_func.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/logs/yarrow_dqe_eco_func.log; exit 1; }
+	@for file in yarrow_dqe.lef yarrow_dqe.v yarrow_dqe.pg.v yarrow_dqe.func.sdc; do \
+	    echo "$(HANDOFF_RUN) $(HANDOFF_COMMIT)" > $(HANDOFF_ECO)/made/$$file; \
+	done
+
+$(HANDOFF_ECO)/yarrow_dqe.scan.sdc: $(HANDOFF_ECO)/layout.txt flow/scripts/write_handoff.tcl $(ECO_SDC_FILES) \
+                                    $(HANDOFF_CHANNEL)/dqe_channel_slow.lib
+	HANDOFF_LIBS='$(ECO_HANDOFF_LIBS)' HANDOFF_DB=$(ECO_RESULTS)/6_final.odb \
+	HANDOFF_SDC_SOURCE=$(ECO_SOURCE)/constraints/yarrow_dqe.scan.sdc HANDOFF_SDC=$@ \
+	$(LAYOUT) flow/scripts/write_handoff.tcl > $(HANDOFF_DIR)/logs/yarrow_dqe_eco_scan.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/logs/yarrow_dqe_eco_scan.log; exit 1; }
+	@$(handoff_made)
+
+# The view's constraints without their driving cells, as for the released top
+$(HANDOFF_ECO_SDC)/yarrow_dqe.func.sdc: $(ECO_SDC_FILES)
+	@mkdir -p $(@D)
+	for file in $(ECO_SDC_FILES); do sed '/^ *set_driving_cell /d' $$file > $(@D)/$${file##*/}; done
+	@! grep -l set_driving_cell $(@D)/*.sdc
+
+$(HANDOFF_ECO)/yarrow_dqe_%.lib: $(HANDOFF_ECO)/layout.txt $(HANDOFF_CHANNEL)/layout.txt \
+                                 $(HANDOFF_ECO_SDC)/yarrow_dqe.func.sdc flow/scripts/flat_timing_view.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	VIEW_LIBS='$(HANDOFF_LIBS_$*) $(HANDOFF_SRAM_LIB)' VIEW_TOP=yarrow_dqe \
+	VIEW_NETLISTS='$(ECO_RESULTS)/6_final.v $(CHANNEL_RESULTS)/6_final.v' \
+	VIEW_SPEF=$(ECO_RESULTS)/6_final.spef \
+	VIEW_BLOCK_SPEFS='$(foreach block,$(HANDOFF_BLOCKS),$(block)=$(CHANNEL_RESULTS)/6_final.spef)' \
+	VIEW_SDC=$(HANDOFF_ECO_SDC)/yarrow_dqe.func.sdc VIEW_LIB=$@ \
+	$(LAYOUT) flow/scripts/flat_timing_view.tcl > $(HANDOFF_DIR)/logs/yarrow_dqe_eco_$*_lib.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/logs/yarrow_dqe_eco_$*_lib.log; exit 1; }
+	@$(handoff_made)
+
+$(HANDOFF_ECO)/manifest.rst: $(addprefix $(HANDOFF_ECO)/yarrow_dqe,.odb .gds .lef .v .pg.v .func.sdc .scan.sdc \
+                                 $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
+                             flow/scripts/handoff_manifest.py
+	$(PYTHON) flow/scripts/handoff_manifest.py --level yarrow_dqe --folder $(HANDOFF_ECO) \
+	    --made $(HANDOFF_ECO)/made --layout $(HANDOFF_ECO)/layout.txt --expect 13 --flat --output $@
+
+eco-handoff: $(HANDOFF_CHANNEL)/manifest.rst $(HANDOFF_ECO)/manifest.rst
+	@cat $(HANDOFF_ECO)/manifest.rst
+
+# Read-back of the changed top's SS view against its own netlist and wires
+HANDOFF_READBACK_yarrow_dqe_eco = MEASURE_TOP=yarrow_dqe MEASURE_SDC=$(HANDOFF_ECO_SDC)/yarrow_dqe.func.sdc \
+    MEASURE_NETLISTS='$(HANDOFF_ECO)/yarrow_dqe.v $(HANDOFF_CHANNEL)/dqe_channel.v' \
+    MEASURE_SPEF=$(HANDOFF_ECO)/yarrow_dqe_slow.spef \
+    MEASURE_BLOCK_SPEFS='$(foreach block,$(HANDOFF_BLOCKS),$(block)=$(HANDOFF_CHANNEL)/dqe_channel_slow.spef)'
+HANDOFF_BOUNDED_yarrow_dqe_eco := $(HANDOFF_BOUNDED_yarrow_dqe)
+
+eco-handoff-check: $(HANDOFF_CHECK)/yarrow_dqe_eco/layout_arcs.txt
+	@failed=0; \
+	$(call handoff_readback,yarrow_dqe_eco,$(HANDOFF_ECO)/yarrow_dqe_slow.lib, \
+	                        $(HANDOFF_CHECK)/yarrow_dqe_eco/readback.rpt) || failed=1; \
+	grep -E "^(PASS|FAIL|ERROR|NOTE) |^      worst" $(HANDOFF_CHECK)/yarrow_dqe_eco/readback.log \
+	    || tail -5 $(HANDOFF_CHECK)/yarrow_dqe_eco/readback.log; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Own scripts on the changed top
+# ------------------------------------------------------------------------------
+
+# Flat timing, clocks, lanes, floorplan and cell mix read the ECO's layout and
+# its sign-off run, beside the released partitions. The cell classes follow
+# the release's stage databases, which hold none of the ECO's cells, so the
+# ECO's own report counts what it added.
+ECO_MEASURE = MEASURE_DIR=$(BUILD)/measure-eco MEASURE_TOP_DEF=$(ECO_DIR)/6_final.def \
+    MEASURE_TOP_NETLIST=$(ECO_DIR)/6_final.v MEASURE_TOP_SYNTH=$(ECO_NETLIST) \
+    MEASURE_TOP_SIGNOFF=$(BUILD)/signoff/yarrow_dqe_eco \
+    MEASURE_TARGETS='measure-flat-timing measure-clocks measure-lanes measure-floorplan measure-cell-mix'
+
+# The scan chains of the changed top are those that its own stage traced.
+ECO_NETSIM = NETSIM_DIR=$(BUILD)/netsim-eco NETSIM_TOP_NETLIST=$(ECO_DIR)/6_final.v \
+    NETSIM_TOP_STITCH=$(ECO_DIR)/logs/5_5_functional.log NETSIM_BENCH=$(ECO_SOURCE)/tb/netlist \
+    NETSIM_SCAN_TARGETS=netsim-scan-top NETSIM_RESET_TARGETS=netsim-reset-top
+
+.PHONY: eco-measure eco-netsim
+
+eco-measure:
+	$(MAKE) --no-print-directory measure $(ECO_MEASURE)
+
+eco-netsim: $(ECO_SOURCE)/design.sum
+	$(MAKE) --no-print-directory netsim $(ECO_NETSIM)

@@ -8,6 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 NETSIM_DIR     ?= $(BUILD)/netsim
 NETSIM_THREADS ?= 2
+NETSIM_BENCH   ?= tb/netlist
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -91,13 +92,13 @@ define netsim_scan
 for netlist in $(3); do \
     test -f $$netlist || { echo "FAIL scan shift of $(1): no netlist $$netlist"; exit 1; }; \
 done; \
-$(PYTHON) tb/netlist/scan_chains.py --top $(1) --netlist $(3) --cells $(NETSIM_CELLS) $(NETSIM_MACROS) \
+$(PYTHON) $(NETSIM_BENCH)/scan_chains.py --top $(1) --netlist $(3) --cells $(NETSIM_CELLS) $(NETSIM_MACROS) \
     --clocks $(5) --stitch $(4) --partition-chains $(6) --exempt $(foreach pattern,$(NETSIM_UNSCANNED),'$(pattern)') \
     --header $(NETSIM_DIR)/$(1)/scan_chains_pkg.sv --report $(NETSIM_DIR)/$(1)/scan_chains.rpt \
     > $(NETSIM_DIR)/$(1)/scan_chains.log \
     || { cat $(NETSIM_DIR)/$(1)/scan_chains.log; exit 1; }; \
 printf '%s\n' $(NETSIM_CELLS) $(NETSIM_MACROS) $(3) \
-    $(NETSIM_DIR)/$(1)/scan_chains_pkg.sv tb/netlist/scan_shift_check.sv tb/netlist/$(2).sv \
+    $(NETSIM_DIR)/$(1)/scan_chains_pkg.sv $(NETSIM_BENCH)/scan_shift_check.sv $(NETSIM_BENCH)/$(2).sv \
     > $(NETSIM_DIR)/$(1)/scan.f; \
 $(call run_netsim,$(2),$(NETSIM_DIR)/$(1)/scan.f,$(NETSIM_DIR)/$(1)/scan.log,$(NETSIM_THREADS)); \
 status=$$?; \
@@ -130,10 +131,10 @@ define netsim_reset
 for netlist in $(3); do \
     test -f $$netlist || { echo "FAIL reset of $(1): no netlist $$netlist"; exit 1; }; \
 done; \
-$(PYTHON) tb/netlist/preset_flops.py --top $(1) --scope u_dut --netlist $(3) \
+$(PYTHON) $(NETSIM_BENCH)/preset_flops.py --top $(1) --scope u_dut --netlist $(3) \
     --cells $(NETSIM_CELLS) $(NETSIM_MACROS) --preset $(foreach preset,$(NETSIM_RESET_PRESET),'$(preset)') \
     --output $(NETSIM_DIR)/$(1)/reset_preset.svh || exit 1; \
-printf '%s\n' $(NETSIM_CELLS) $(NETSIM_MACROS) $(3) tb/netlist/$(2).sv \
+printf '%s\n' $(NETSIM_CELLS) $(NETSIM_MACROS) $(3) $(NETSIM_BENCH)/$(2).sv \
     +incdir+$(NETSIM_DIR)/$(1) > $(NETSIM_DIR)/$(1)/reset.f; \
 $(call run_netsim,$(2),$(NETSIM_DIR)/$(1)/reset.f,$(NETSIM_DIR)/$(1)/reset.log,$(NETSIM_THREADS)); \
 status=$$?; \
