@@ -1,20 +1,84 @@
-Egress error flag: the bench checks egr_error on every page, expects ID revision 2 and adds the damage runs.
+Egress error flag: the bench checks egr_error on every page, expects ID revision 2, adds the damage runs and pages whose report comes at the least margin before their release.
 
 --- a/tb/tb_bench_pkg.sv
 +++ b/tb/tb_bench_pkg.sv
-@@ -172,6 +172,8 @@
+@@ -28,15 +28,23 @@
+     // Plusargs are read once into variables at the start of the run. A plusarg
+     // read inside a constructor argument was folded to a constant in the
+     // sign-off simulator's build.
+-    int unsigned seed_value = 1;
+-    bit          verbose    = 0;
++    int unsigned seed_value     = 1;
++    bit          verbose        = 0;
++    real         core_period_ns = 0.941;
+ 
+     function automatic void read_plusargs();
+         if (!$value$plusargs("seed=%d", seed_value))
+             seed_value = 1;
++        if (!$value$plusargs("period_ns=%f", core_period_ns))
++            core_period_ns = 0.941;
+         verbose = $test$plusargs("verbose");
+     endfunction
+ 
++    // Core clock edges after from, up to and including to
++    function automatic int core_edges(input realtime from, input realtime to);
++        return int'($ceil((to - from) / core_period_ns - 0.001));
++    endfunction
++
+     // -------------------------------------------------------------------------
+     // Random numbers
+     // -------------------------------------------------------------------------
+@@ -172,6 +180,11 @@
          bit          drop_allowed [8];
          bit          either       [8];
          bit          late         [8];
 +        bit          uncorrectable;
++        realtime     first_error_at;
++        realtime     last_error_at;
++        realtime     started_at;
 +        string       after_reset = "";
  
          function int pc_of(input int fragment);
              return (offset + fragment) % 8;
-@@ -323,6 +325,26 @@
+@@ -263,6 +276,13 @@
+     // Bench state shared by the models and the scoreboard
+     // -------------------------------------------------------------------------
+ 
++    typedef struct packed {
++        logic [2:0]  pc;
++        logic [5:0]  queue_id;
++        logic [4:0]  slot;
++        logic [33:0] page;
++    } tb_capture;
++
+     // A credit taken this long after a channel reset pin falls may still lose
+     // its fragments of that channel. The window covers a phy_clk cycle, the
+     // core side's two-flop synchronizer and the req_ready register.
+@@ -302,13 +322,13 @@
+         int           sec_count[8];
+         int           ded_count[8];
+         bit           capture_valid;
+-        int           capture_pc;
+-        int           capture_queue;
+-        int           capture_slot;
+-        logic [33:0]  capture_page;
++        realtime      capture_at;
++        tb_capture    capture_choices[$];
+ 
+-        // Error injection, flip mask {check, data} by word_key
++        // Error injection, flip mask {check, data} by word_key, and flips for
++        // word 15 of whichever fragment of a page returns last
+         logic [71:0]  injection[longint];
++        logic [71:0]  last_word_flip[logic [33:0]];
+ 
+         // Figures
+         longint       core_cycle;
+@@ -322,6 +342,28 @@
+         bit           zero_fragment;
          int           pages_left;
          int           zero_fragments;
- 
++        tb_page       last_started;
++
 +        // Damage flag of the page on egress
 +        logic         error_seen;
 +        bit           error_open;
@@ -34,11 +98,11 @@ Egress error flag: the bench checks egr_error on every page, expects ID revision
 +        int           clean_reuse;
 +        int           first_clean;
 +        int           first_damaged;
-+
++        int           least_lead = -1;
+ 
          tb_random     sink_random;
  
-         function new();
-@@ -331,6 +353,8 @@
+@@ -331,6 +373,8 @@
                  lane[pc].random_source = new(seed_value, 100 + pc);
              end
              sink_random = new(seed_value, 200);
@@ -47,7 +111,7 @@ Egress error flag: the bench checks egr_error on every page, expects ID revision
          endfunction
  
          // ---------------------------------------------------------------------
-@@ -351,6 +375,8 @@
+@@ -351,6 +395,8 @@
              record.offset   = offset[queue_id];
              offset[queue_id] = (offset[queue_id] + 1) % 8;
              accepted++;
@@ -56,7 +120,7 @@ Egress error flag: the bench checks egr_error on every page, expects ID revision
  
              // Credits inside a channel reset's window
              foreach (channel_reset_at[channel])
-@@ -401,6 +427,7 @@
+@@ -401,6 +447,7 @@
                  skip_allowed[pc] = 0;
              end
              stale_until = $realtime + 20.0;
@@ -64,7 +128,7 @@ Egress error flag: the bench checks egr_error on every page, expects ID revision
              pages.delete();
              foreach (offset[q])
                  offset[q] = 0;
-@@ -439,6 +466,13 @@
+@@ -439,6 +486,13 @@
              end
          endfunction
  
@@ -78,7 +142,7 @@ Egress error flag: the bench checks egr_error on every page, expects ID revision
          function bit lanes_idle();
              foreach (lane[pc])
                  if (!lane[pc].idle())
-@@ -551,6 +585,11 @@
+@@ -551,6 +605,11 @@
                  tb_note($sformatf("PC%0d command page %h fragment %0d queue %0d slot %0d seq %0d", pc, link[63:30],
                                    fragment, link[26:21], link[20:16], link[15:8]));
              record = take_command(pc, link[63:30], fragment, link[26:21], int'(link[20:16]));
@@ -90,16 +154,91 @@ Egress error flag: the bench checks egr_error on every page, expects ID revision
              state.return_page.push_back(record);
              state.return_fragment.push_back(fragment);
              state.return_due.push_back(launched + latency);
-@@ -633,6 +672,8 @@
+@@ -604,8 +663,10 @@
+                 if (state.word == 0 && state.return_issued[0] >= latency_from
+                         && sample_time - state.return_issued[0] > state.max_latency)
+                     state.max_latency = sample_time - state.return_issued[0];
++                if (record != null && state.word == 15)
++                    flip_if_last(pc, record, fragment);
+                 lane_word(pc, record == null ? 34'h0 : record.pointer, state.word, data, check);
+-                count_errors(pc, record, data, check);
++                count_errors(pc, record, data, check, sample_time);
+                 valid = 1'b1;
+                 state.word++;
+                 if (state.word == 16) begin
+@@ -625,24 +686,64 @@
+             end
+         endfunction
+ 
++        // The planned flip goes to the fragment that reaches word 15 while every
++        // other fragment of its page is back
++        function void flip_if_last(input int pc, input tb_page record, input int fragment);
++            if (!last_word_flip.exists(record.pointer))
++                return;
++            foreach (record.returned[k])
++                if (k != fragment && !record.returned[k])
++                    return;
++            injection[word_key(pc, record.pointer, 15)] = last_word_flip[record.pointer];
++            last_word_flip.delete(record.pointer);
++        endfunction
++
+         // Counters and capture that the registers must show
+-        function void count_errors(input int pc, input tb_page record, input logic [63:0] data, input logic [7:0] check);
++        function void count_errors(input int pc, input tb_page record, input logic [63:0] data, input logic [7:0] check,
++                                   input realtime sample_time);
+             logic [63:0] corrected;
+             int          outcome = secded_decode(data, check, corrected);
+             if (outcome == DECODE_SINGLE)
                  sec_count[pc]++;
              if (outcome == DECODE_DOUBLE) begin
                  ded_count[pc]++;
-+                if (record != null)
+-                if (!capture_valid && record != null) begin
+-                    capture_valid = 1;
+-                    capture_pc    = pc;
+-                    capture_queue = record.queue;
+-                    capture_slot  = record.slot;
+-                    capture_page  = record.pointer;
++                if (record != null) begin
++                    if (!record.uncorrectable)
++                        record.first_error_at = sample_time;
 +                    record.uncorrectable = 1;
-                 if (!capture_valid && record != null) begin
-                     capture_valid = 1;
-                     capture_pc    = pc;
-@@ -672,10 +713,75 @@
++                    record.last_error_at = sample_time;
++                    offer_capture(pc, record, sample_time);
+                 end
+             end
+         endfunction
+ 
++        // Lanes pass words to their reports through equal pipelines, so words
++        // taken at the pins less than a core cycle apart may be reported in one
++        // cycle, whose lowest PC takes the capture. Each such PC that is lower
++        // than every PC taken before it may therefore be captured.
++        function void offer_capture(input int pc, input tb_page record, input realtime sample_time);
++            tb_capture choice;
++            choice.pc       = 3'(pc);
++            choice.queue_id = record.queue;
++            choice.slot     = 5'(record.slot);
++            choice.page     = record.pointer;
++            if (!capture_valid) begin
++                capture_valid = 1;
++                capture_at    = sample_time;
++                capture_choices.delete();
++                capture_choices.push_back(choice);
++            end else if (sample_time - capture_at < core_period_ns && pc < lowest_choice())
++                capture_choices.push_back(choice);
++        endfunction
++
++        function int lowest_choice();
++            int lowest = 8;
++            foreach (capture_choices[i])
++                if (int'(capture_choices[i].pc) < lowest)
++                    lowest = int'(capture_choices[i].pc);
++            return lowest;
++        endfunction
++
+         // ---------------------------------------------------------------------
+         // Egress expectation
+         // ---------------------------------------------------------------------
+@@ -672,10 +773,75 @@
              current     = null;
              egress_beat = 0;
              streaming   = 0;
@@ -176,7 +315,14 @@ Egress error flag: the bench checks egr_error on every page, expects ID revision
              int           fragment = egress_beat / 4;
              logic [255:0] expected;
  
-@@ -689,7 +795,9 @@
+@@ -686,10 +852,16 @@
+                 end
+                 current   = pages.pop_front();
+                 streaming = 1;
++                current.started_at = $realtime;
++                last_started       = current;
++                if (current.uncorrectable && (least_lead < 0 || core_edges(current.first_error_at, $realtime) < least_lead))
++                    least_lead = core_edges(current.first_error_at, $realtime);
                  start_cycle.push_back(core_cycle);
                  if (verbose)
                      tb_note($sformatf("page %0d (queue %0d, page %h) starts on egress", current.number, current.queue, current.pointer));
@@ -187,7 +333,7 @@ Egress error flag: the bench checks egr_error on every page, expects ID revision
  
              if (queue_id !== current.queue)
                  tb_fail($sformatf("page %0d beat %0d: egr_queue %0d, expected %0d", current.number, egress_beat, queue_id, current.queue));
-@@ -705,6 +813,7 @@
+@@ -705,6 +877,7 @@
                      tb_fail($sformatf("page %0d: fragment %0d (PC%0d) left before the controller returned it",
                                        current.number, fragment, current.pc_of(fragment)));
                  if (zero_fragment) begin
@@ -195,7 +341,7 @@ Egress error flag: the bench checks egr_error on every page, expects ID revision
                      zero_fragments++;
                      dropped_count++;
                      if (current.late[fragment]) begin
-@@ -722,6 +831,8 @@
+@@ -722,6 +895,8 @@
                  tb_fail($sformatf("page %0d (queue %0d, page %h) beat %0d: data %h, expected %h",
                                    current.number, current.queue, current.pointer, egress_beat, data, expected));
  
@@ -298,16 +444,82 @@ Egress error flag: the bench checks egr_error on every page, expects ID revision
          .egr_ready  (egr_ready)
      );
  
-@@ -600,6 +603,8 @@
+@@ -561,7 +564,7 @@
+     endtask
+ 
+     task automatic check_registers();
+-        logic [31:0] capture;
++        int choice;
+         register_expect(REG_ID, ID_VALUE, "ID");
+         register_expect(REG_STATUS, STATUS_IDLE, "STATUS");
+         register_expect(REG_CREDITS, book.credits_count(), "CREDITS");
+@@ -572,23 +575,41 @@
+             register_expect(REG_DED_COUNT + 12'(pc), book.ded_count[pc], $sformatf("DED_COUNT[%0d]", pc));
+         end
+ 
+-        // A clearing write leaves the whole capture register at zero
+-        capture = '0;
+-        if (book.capture_valid) begin
+-            capture[31]    = 1'b1;
+-            capture[26:24] = 3'(book.capture_pc);
+-            capture[21:16] = 6'(book.capture_queue);
+-            capture[4:0]   = 5'(book.capture_slot);
+-        end
+-        register_expect(REG_DED_CAPTURE, capture, "DED_CAPTURE");
+-        if (book.capture_valid) begin
+-            register_expect(REG_DED_PAGE_LO, book.capture_page[31:0], "DED_PAGE_LO");
+-            register_expect(REG_DED_PAGE_HI, {30'b0, book.capture_page[33:32]}, "DED_PAGE_HI");
+-        end
++        check_capture(choice);
+         for (int queue = 0; queue < 64; queue++)
+             register_expect(REG_OFFSET + 12'(queue), book.offset[queue], $sformatf("OFFSET[%0d]", queue));
+     endtask
+ 
++    // A clearing write leaves the whole capture register at zero
++    task automatic check_capture(output int found);
++        logic [31:0] value;
++        logic [31:0] expected;
++        string       choices = "";
++
++        found = -1;
++        if (!book.capture_valid) begin
++            register_expect(REG_DED_CAPTURE, 32'h0, "DED_CAPTURE");
++            return;
++        end
++        register_read(REG_DED_CAPTURE, value);
++        foreach (book.capture_choices[i]) begin
++            expected        = '0;
++            expected[31]    = 1'b1;
++            expected[26:24] = book.capture_choices[i].pc;
++            expected[21:16] = book.capture_choices[i].queue_id;
++            expected[4:0]   = book.capture_choices[i].slot;
++            choices = {choices, (i > 0) ? " or " : "", $sformatf("%h", expected)};
++            if (value === expected && found < 0)
++                found = i;
++        end
++        if (found < 0) begin
++            tb_fail($sformatf("DED_CAPTURE (%h) reads %h, expected %s", REG_DED_CAPTURE, value, choices));
++            return;
++        end
++        register_expect(REG_DED_PAGE_LO, book.capture_choices[found].page[31:0], "DED_PAGE_LO");
++        register_expect(REG_DED_PAGE_HI, {30'b0, book.capture_choices[found].page[33:32]}, "DED_PAGE_HI");
++    endtask
++
+     task automatic finish_run();
+         wait_drained();
+         repeat (20)
+@@ -600,6 +621,10 @@
                            book.pages_left, book.zero_fragments, book.late_drops, book.stall_cycles));
          tb_note($sformatf("%0d refresh-busy periods, at most %0d commands of a PC after a rise, longest read latency %0.1f ns",
                            refresh_periods(), most_after_rise(), max_latency()));
 +        tb_note($sformatf("%0d damaged pages (%0d by dropped fragments alone), %0d clean, first pages after a reset %0d clean and %0d damaged",
 +                          book.damaged_pages, book.drop_damaged, book.clean_pages, book.first_clean, book.first_damaged));
++        if (book.least_lead >= 0)
++            tb_note($sformatf("least cycles from the first uncorrectable word of a page at the pins to its egr_start: %0d", book.least_lead));
          if (error_count == 0)
              $display("BENCH PASS");
          else
-@@ -673,16 +678,39 @@
+@@ -673,16 +698,39 @@
          if (test_name == "channel_reset")
              late_rd_channel = 1 + seed_value % 3;
  
@@ -350,7 +562,7 @@ Egress error flag: the bench checks egr_error on every page, expects ID revision
              default: begin
                  $display("BENCH FAIL: unknown run %s", test_name);
                  $finish;
-@@ -749,6 +777,7 @@
+@@ -749,6 +797,7 @@
          add_pages(60, 0, 63, 6);
          add_pages(40, 4, 7, 3);
          add_pages(60, 0, 63, 6);
@@ -358,7 +570,7 @@ Egress error flag: the bench checks egr_error on every page, expects ID revision
          start_up();
  
          fork
-@@ -836,6 +865,7 @@
+@@ -836,6 +885,7 @@
          book.ready_mode     = READY_RANDOM;
          book.ready_permille = 500;
          add_pages(160, 0, 63, 0);
@@ -366,7 +578,7 @@ Egress error flag: the bench checks egr_error on every page, expects ID revision
          start_up();
          wait_pages_left(40);
          book.ready_mode = READY_TOGGLE;
-@@ -1316,6 +1346,297 @@
+@@ -1316,6 +1366,413 @@
          wait_drained();
      endtask
  
@@ -376,16 +588,18 @@ Egress error flag: the bench checks egr_error on every page, expects ID revision
 +
 +    // Two flipped bits, in the data (kind 0), in the check bits (kind 1) or
 +    // one in each (kind 2)
-+    task automatic inject_double(input int pc, input logic [33:0] page, input int word, input int kind);
-+        int          first  = test_random.range(0, 63);
-+        int          second = (first + test_random.range(1, 63)) % 64;
-+        logic [71:0] flip;
++    function automatic logic [71:0] double_flip(input int kind);
++        int first  = test_random.range(0, 63);
++        int second = (first + test_random.range(1, 63)) % 64;
 +        case (kind)
-+            0:       flip = (72'(1) << first) | (72'(1) << second);
-+            1:       flip = (72'(1) << (64 + first % 4)) | (72'(1) << (68 + second % 4));
-+            default: flip = (72'(1) << first) | (72'(1) << (64 + second % 8));
++            0:       return (72'(1) << first) | (72'(1) << second);
++            1:       return (72'(1) << (64 + first % 4)) | (72'(1) << (68 + second % 4));
++            default: return (72'(1) << first) | (72'(1) << (64 + second % 8));
 +        endcase
-+        book.injection[word_key(pc, page, word)] = flip;
++    endfunction
++
++    task automatic inject_double(input int pc, input logic [33:0] page, input int word, input int kind);
++        book.injection[word_key(pc, page, word)] = double_flip(kind);
 +    endtask
 +
 +    // Three flipped bits whose syndrome is neither zero, a power of two nor
@@ -452,7 +666,8 @@ Egress error flag: the bench checks egr_error on every page, expects ID revision
 +
 +    // Uncorrectable words in known pages. A damaged page on each PC, with the
 +    // word first or last in its fragment, is followed by a clean page. Then
-+    // every slot takes damaged pages, and then a mix, while egr_ready stalls.
++    // every slot takes damaged pages, and then a mix, while egr_ready stalls,
++    // and last come lone pages whose last words are uncorrectable.
 +    task automatic error_pages();
 +        logic [33:0] page;
 +        int          planned       = 0;
@@ -524,6 +739,119 @@ Egress error flag: the bench checks egr_error on every page, expects ID revision
 +        tb_note($sformatf("damaged pages: %0d planned, %0d clean pages right after a damaged one, %0d damaged and %0d clean pages in a slot of a damaged one",
 +                          planned, book.clean_after_damaged - clean_after, book.damaged_reuse - damaged_reuse,
 +                          book.clean_reuse - clean_reuse));
++        last_word_errors();
++    endtask
++
++    function automatic realtime last_return(input tb_page record);
++        realtime last = 0;
++        foreach (record.returned_at[fragment])
++            if (record.returned_at[fragment] > last)
++                last = record.returned_at[fragment];
++        return last;
++    endfunction
++
++    function automatic void spread(input int value, inout int least, inout int most);
++        if (value < least)
++            least = value;
++        if (value > most)
++            most = value;
++    endfunction
++
++    // Pages read with equal latency on every PC. With word 15 uncorrectable
++    // on every PC, several PCs report at once, but the first report sets the
++    // mark a cycle or two ahead of the last bank write. The later pages
++    // therefore carry the flip only in the fragment that returns last, whose
++    // report then comes as late before the release decision as the pipeline
++    // allows. The train's gap lets each page complete only after the egress
++    // reads of the one before.
++    task automatic last_word_errors();
++        localparam int EVERY_PAGES = 4;
++        localparam int LAST_PAGES  = 4;
++        localparam int TRAIN_PAGES = 8;
++        localparam int TRAIN_GAP   = 48;
++        tb_page      record;
++        tb_page      every[$];
++        tb_page      last[$];
++        logic [33:0] page;
++        int          taken;
++        int          choice;
++        int          first_least    = 1000;
++        int          first_most     = 0;
++        int          last_least     = 1000;
++        int          last_most      = 0;
++        int          single_least   = 1000;
++        int          single_most    = 0;
++        int          open_captures  = 0;
++        int          later_captures = 0;
++        bit          slot_used[32];
++        int          slots          = 0;
++
++        configure_lanes(80.0, 80.0, 0, 2, 12, 16);
++        book.ready_mode = READY_HIGH;
++        wait_drained();
++
++        // Lone pages, word 15 uncorrectable on every PC
++        for (int i = 0; i < EVERY_PAGES; i++) begin
++            page = 34'(test_random.next());
++            register_write(REG_DED_CAPTURE, 32'h0);
++            for (int pc = 0; pc < 8; pc++)
++                inject_double(pc, page, 15, (pc + i) % 3);
++            add_page(page);
++            wait_drained();
++            every.push_back(book.last_started);
++            if (book.capture_choices.size() > 1)
++                open_captures++;
++            check_capture(choice);
++            if (choice > 0)
++                later_captures++;
++        end
++
++        // Lone pages, word 15 uncorrectable in the last fragment back
++        for (int i = 0; i < LAST_PAGES; i++) begin
++            page = 34'(test_random.next());
++            book.last_word_flip[page] = double_flip(i % 3);
++            add_page(page);
++            wait_drained();
++            last.push_back(book.last_started);
++        end
++
++        // Train of such pages
++        taken = book.accepted;
++        for (int i = 0; i < TRAIN_PAGES; i++) begin
++            page = 34'(test_random.next());
++            book.last_word_flip[page] = double_flip(i % 3);
++            book.add_credit(6'(test_random.range(0, 63)), page, (i == 0) ? 0 : TRAIN_GAP);
++        end
++        for (int i = 0; i < TRAIN_PAGES; i++) begin
++            while (book.accepted <= taken + i)
++                @(posedge core_clk);
++            last.push_back(book.pages[book.pages.size() - 1]);
++        end
++        wait_drained();
++
++        // Cycles from the words at the pins to egr_start
++        foreach (every[i]) begin
++            spread(core_edges(every[i].first_error_at, every[i].started_at), first_least, first_most);
++            spread(core_edges(every[i].last_error_at, every[i].started_at), last_least, last_most);
++        end
++        foreach (last[i]) begin
++            record = last[i];
++            if (!record.uncorrectable || record.first_error_at != record.last_error_at
++                    || record.last_error_at != last_return(record))
++                tb_fail($sformatf("page %0d: its only uncorrectable word is not its last word at the pins", record.number));
++            spread(core_edges(record.last_error_at, record.started_at), single_least, single_most);
++            if (!slot_used[record.slot])
++                slots++;
++            slot_used[record.slot] = 1;
++            if (verbose)
++                tb_note($sformatf("page %0d in slot %0d: uncorrectable word at the pins %0.3f ns, egr_start %0.3f ns",
++                                  record.number, record.slot, record.last_error_at, record.started_at));
++        end
++
++        tb_note($sformatf("%0d lone pages with word 15 uncorrectable on every PC: %0d to %0d cycles from the first such word at the pins to egr_start, %0d to %0d from the last; %0d captures open to several PCs, %0d taken by a PC after the first at the pins",
++                          every.size(), first_least, first_most, last_least, last_most, open_captures, later_captures));
++        tb_note($sformatf("%0d pages in %0d slots with word 15 uncorrectable in the last fragment back: %0d to %0d cycles from that word at the pins to egr_start",
++                          last.size(), slots, single_least, single_most));
 +    endtask
 +
 +    // A core reset in mid-page while damaged pages hold every slot. The first

@@ -29,9 +29,10 @@ RETURN_FIFO_DEPTH = 8
 # the fourth after the capture edge.
 REFRESH_REACTION_EDGES = 4
 
-# A report is registered in the register block before it is written into
-# the slot's damage mark, which is seen two cycles after stat_ded.
-MARK_DELAY = 2
+# A report is registered in the register block and again in the slot table
+# before it is written into the slot's damage mark, which is seen three
+# cycles after stat_ded.
+MARK_DELAY = 3
 
 
 class ModelError(Exception):

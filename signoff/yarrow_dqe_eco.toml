@@ -155,8 +155,9 @@ except = ["egr_error", "egr_ready",
           "_40046_", "_40088_", "_40101_", "_40102_", "_40103_", "_40104_", "_40105_",
           "rebuffer11803", "rebuffer11804", "rebuffer13881", "rebuffer18392",
           "rebuffer41032", "rebuffer4395", "rebuffer4416",
-          "_36917_", "_37028_", "remap23370", "_43234_", "load_slew16474", "rebuffer20986"]
-reason = "egr_error is the new port, on the free track between egr_end and egr_ready; the 21 removed cells drove only the ID register's old read data; _36917_, _37028_ and remap23370 drive changed nets and were resized for their new loads, and the legalizer shifted them and three neighbours within their rows"
+          "_36917_", "_37028_", "remap23370", "rebuffer60534", "remap38951",
+          "_43234_", "rebuffer20986"]
+reason = "egr_error is the new port, on the free track between egr_end and egr_ready; the 21 removed cells drove only the ID register's old read data; _36917_, _37028_ and remap23370 drive changed nets and were resized for their new loads, rebuffer60534 and remap38951 on the read mask path (DR-27) were resized to give back its setup, and the legalizer shifted these five and two neighbours by up to one row"
 
 # The patch adds 500 cells to the synthesized top (28,135 to 28,635, 44 of
 # them registers). The layout may add up to twice that with its repairs, and

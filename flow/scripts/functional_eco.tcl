@@ -531,21 +531,37 @@ proc route_changed_nets {arguments} {
 proc route_round {name pins_at_start cells_at_start} {
     set block [ord::get_db_block]
     set ripped 0
+    set changed_nets {}
     dict for {net_name pins} [net_pins] {
         if {![dict exists $pins_at_start $net_name] || [dict get $pins_at_start $net_name] ne $pins} {
-            dict set ::touched_nets $net_name 1
-            set net [$block findNet $net_name]
-            if {[$net getWire] ne "NULL"} {
-                destroy_wire $net
-                incr ripped
+            dict set changed_nets $net_name 1
+        }
+    }
+    # A resized or moved cell keeps its nets, whose wires then miss its pins
+    foreach inst [$block getInsts] {
+        set cell_name [$inst getName]
+        if {[dict exists $cells_at_start $cell_name] &&
+            [dict get $cells_at_start $cell_name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [is_signal [$iterm getNet]]} {
+                    dict set changed_nets [[$iterm getNet] getName] 1
+                }
             }
+        }
+    }
+    foreach net_name [dict keys $changed_nets] {
+        dict set ::touched_nets $net_name 1
+        set net [$block findNet $net_name]
+        if {[$net getWire] ne "NULL"} {
+            destroy_wire $net
+            incr ripped
         }
     }
     # The router would otherwise also move released wires far from the new
     # ones, the clock trunk's among them, and their delays with them. A
     # routed net that the round left alone is held as a special net while it
-    # routes, unless its wires come within 10 um of a cell new to the round,
-    # where the new
+    # routes, unless its wires come within 10 um of a cell that the round
+    # added, resized or moved, where the new
     # cells need the tracks. A held wire that the router still names in a
     # violation is let go and routed again.
     set bin [expr {10 * [$block getDbUnitsPerMicron]}]
@@ -554,7 +570,9 @@ proc route_round {name pins_at_start cells_at_start} {
     set rows    [expr {[$die yMax] / $bin + 2}]
     array unset near
     foreach inst [$block getInsts] {
-        if {[dict exists $cells_at_start [$inst getName]] || [is_filler $inst]} {
+        set cell_name [$inst getName]
+        if {[is_filler $inst] || ([dict exists $cells_at_start $cell_name] &&
+            [dict get $cells_at_start $cell_name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]])} {
             continue
         }
         set box [$inst getBBox]
@@ -881,6 +899,33 @@ for {set round 1} {$round <= 3} {incr round} {
             dict set touched_nets $net_name 1
         }
     }
+}
+# The change loads the released clock tree and couples into it, so released
+# paths that met setup with a few ps can lose them. The last round may
+# therefore resize released cells on paths under the setup margin. Their
+# nets stay as they are, so it inserts no buffer on a released net.
+if {[worst_of $repair_figures setup] < $setup_margin} {
+    set pins_repair  [net_pins]
+    set cells_repair [cell_state]
+    remove_fillers
+    global_route -start_incremental
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {[is_signal $net] && [dict exists $pins_before [$net getName]] &&
+            ![dict exists $touched_nets [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+    utl::info FLW 950 "Released paths under the setup margin may be resized; [llength $held_nets] released nets are held."
+    lappend repairs "released setup"
+    repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+    legalize_new_cells
+    incr ripped [route_round released $pins_repair $cells_repair]
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+    set repair_figures [routed_timing]
 }
 set figures $repair_figures
 
