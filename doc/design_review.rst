@@ -32,7 +32,7 @@ had no part in it and was given only the requirements and the changed
 plan. The reviewer traced the cycles in the RTL and simulated the patched
 design with a watcher of the reports, marks and release decisions. DR-34
 was found by the layout's timing, and the register stage that mends it was
-reviewed again in the same way.
+reviewed again in the same way, which gave DR-35 to DR-37.
 
 2. Findings
 ===========
@@ -303,9 +303,9 @@ covers it. Bench runs are named as in Yarrow-DQE Specification, Section 12.1.
 |       | pin for egr_error among the 266      |          | pin on a free M4 track beside        | shift simulation   |
 |       | egress pins of the left edge, no     |          | egr_end, places each new cell beside | of the ECO layout, |
 |       | place for its output register, and   |          | the logic it joins, takes scan flops | CI floorplan check |
-|       | 44 new registers that are neither    |          | for the new registers and puts each  |                    |
-|       | scan flops nor on a chain.           |          | into the chain ahead of its nearest  |                    |
-|       |                                      |          | register of the same clock.          |                    |
+|       | 44 new registers (92 after DR-34)    |          | for the new registers and puts each  |                    |
+|       | that are neither scan flops nor on a |          | into the chain ahead of its nearest  |                    |
+|       | chain.                               |          | register of the same clock.          |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
 | DR-34 | Found by the ECO stage's timing, not | serious  | The slot table registers the eight   | ECO stage timing,  |
 |       | by the review: the register block    |          | reports again before it matches      | ECO sign-off slack |
@@ -315,6 +315,29 @@ covers it. Bench runs are named as in Yarrow-DQE Specification, Section 12.1.
 |       | path through the slot match into the |          |                                      |                    |
 |       | marks missed setup by 77 ps before   |          |                                      |                    |
 |       | routing and 175 ps after it at SS.   |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-35 | No bench run comes within 16 cycles  | serious  | The ecc run ends with lone damaged   | ECO bench, ecc run |
+|       | of the five-cycle margin between a   |          | pages after idle, at equal lane      |                    |
+|       | report and its page's release        |          | latency, whose only uncorrectable    |                    |
+|       | decision, so a mark set six cycles   |          | word is the last word to return.     |                    |
+|       | late passes all 12 runs.             |          | Their reports come 13 cycles before  |                    |
+|       |                                      |          | egr_start, the earliest that Section |                    |
+|       |                                      |          | 3.3 allows, and a copy with the      |                    |
+|       |                                      |          | reports six cycles late fails there. |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-36 | The ECO's goals were set for the     | minor    | The goals stand as set. The layout   | ECO sign-off goals |
+|       | patch of 44 registers and 500        |          | adds 967 cells, within the goal of   |                    |
+|       | synthesized cells. The patch now     |          | 1,000, and reroutes 3,010 nets       |                    |
+|       | adds 92 registers and 684 cells of   |          | against the goal of 1,500, which     |                    |
+|       | logic, and the layout of the first   |          | stays open with its cause            |                    |
+|       | patch added 1,158 cells and rerouted |          | (signoff/pending).                   |                    |
+|       | about 4,900 nets.                    |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-37 | The integration notes still give the | minor    | The integration notes, Section 7.1,  | scan shift         |
+|       | chains of release 1.2, and the       |          | give both releases' lengths and      | simulation of the  |
+|       | specification said that chains keep  |          | polarities, and the specification,   | ECO layout         |
+|       | their lengths, but the ECO adds its  |          | Section 5.2, the rule.               |                    |
+|       | registers to chains 0 to 2.          |          |                                      |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
 
 3. Figures found sound
@@ -369,3 +392,16 @@ The review of the egress error flag found the following sound:
 - stat_ded_slot is loaded with stat_ded, so each report carries its own
   word's slot, also with reports in consecutive cycles and on all 8 PCs at
   once
+
+The review of the register stage found the following sound:
+
+- the cycle table of Yarrow-DQE Specification, Section 3.3, which matches
+  the RTL: the mark is seen at t+3 and the earliest release decision is at
+  t+8, and the five-cycle margin was reached in 13 runs of 84,550 reports
+- the assertion that no report meets a free or complete slot, whose
+  boundary is exact
+- the clear of a mark in the cycle that frees its slot, which takes
+  priority over a report, so no slot is allocated with its mark set
+- a core reset with a report in the two registers, which clears
+  report_valid, while the report's slot, which has no reset, is ignored
+- the release bound and the page rate (page_cycles 32.00)

@@ -103,11 +103,12 @@ Item                Release 1.3
                     halfway between ``egr_end`` (228.492 um) and ``egr_ready``
                     (228.972 um). Budget 470 ps, as the other egress outputs
 ID register         0x59440002 (0x59440001 in release 1.2)
-Scan chains 0 to 2  Longer by 10, 2 and 80 flip-flops (Section 7.1)
+Scan chains 0 to 2  Longer by 10, 43 and 39 flip-flops, and chains 1 and 2
+                    true instead of inverting (Section 7.1)
 ==================  ==========================================================
 
 The pin tables of Yarrow-DQE Pin Tables, yarrow_dqe, are generated from the
-DEF of the changed top, layout top-eco-1.
+DEF of the changed top, layout top-eco-2.
 
 3. Clocks
 =========
@@ -349,18 +350,19 @@ flip-flops at the top and 24 in each partition. The longest chain takes
 Release 1.3 adds 92 flip-flops to the top (Yarrow-DQE Specification,
 Section 3.3). Each stands in the chain ahead of its nearest flip-flop of the
 same clock, so three of the top's chains are longer, as the table below
-gives for layout top-eco-1. Every chain grows by an even number of
-flip-flops and keeps its polarity, and the partitions' chains are
-unchanged.
+gives for layout top-eco-2. Every flip-flop of a chain passes on its
+inverted output, so a chain with an even number of flip-flops is true.
+Chains 1 and 2 grow by an odd number and are true in release 1.3. The
+partitions' chains are unchanged.
 
-=====  ===========  ===========  ===========
-Chain  Release 1.2  Release 1.3  Polarity
-=====  ===========  ===========  ===========
-0      1639         1649         inverting
-1      1639         1641         inverting
-2      1639         1719         inverting
-3      1638         1638         true
-=====  ===========  ===========  ===========
+=====  ===========  =========  ===========  =========
+Chain  Release 1.2  Polarity   Release 1.3  Polarity
+=====  ===========  =========  ===========  =========
+0      1639         inverting  1649         inverting
+1      1639         inverting  1682         true
+2      1639         inverting  1678         true
+3      1638         true       1638         true
+=====  ===========  =========  ===========  =========
 
 7.2 Shift protocol
 ------------------

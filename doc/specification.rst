@@ -462,8 +462,8 @@ ordered again leaf by leaf, so that nearly every shift path runs between two
 flip-flops of one leaf buffer and needs no hold buffer. Chains keep their
 ports, clock domains and lengths. The functional ECO of release 1.3 puts
 each new flip-flop into the chain ahead of its nearest flip-flop of the
-same clock, so the top's chains grow by an even number of flip-flops and
-keep their polarity (Yarrow-DQE Integration Notes, Section 7.1). ASAP7 scan flip-flops have no asynchronous
+same clock, so three of the top's chains grow, and two of them change
+polarity (Yarrow-DQE Integration Notes, Section 7.1). ASAP7 scan flip-flops have no asynchronous
 reset, so logic behind a reset synchronizer uses a synchronous reset.
 
 Every chain stays in one clock domain, so no lock-up latches are needed. The
@@ -976,7 +976,35 @@ chan_cmd_issue        At most four commands of a PC leave after its
 dqe_credit_intake     No credit is accepted while core_rst_n is low
 dqe_regs              No register access is acknowledged while core_rst_n is
                       low
+dqe_slot_table        No double-bit report meets a free or complete slot
+                      (release 1.3)
 ====================  =========================================================
+
+The bench of release 1.3 also checks ``egr_error`` on every page of every
+run. A page whose fragments were dropped or whose words were sent with a
+double-bit error must show it high on all 32 beats, and every other page
+low, steady while ``egr_ready`` holds a beat. The random and egress_ready
+runs add double-bit words to about 15% of their pages. The sign-off takes
+at most 12 runs, so the directed cases of the flag run as phases at the
+end of three runs, as listed below.
+
+================  ============================================================
+Run               Phase and checks
+================  ============================================================
+ecc               error_pages. One damaged page for each PC, each followed by
+                  a clean page, pages with two damaged words, a triple error
+                  and single-bit errors alone, damaged pages through every
+                  slot and then reused by clean ones, and lone damaged pages
+                  after idle whose only uncorrectable word returns last, so
+                  that its report comes 13 cycles before egr_start, the least
+                  that Section 3.3 allows
+core_reset        error_core_reset. Damaged pages in all 32 slots, a core
+                  reset in mid-page, and a clean and then a damaged first
+                  page after it
+channel_reset     error_channel_reset. Complete pages that keep their marks,
+                  pages dropped in mid-fragment, and a clean and then a
+                  damaged first page after the reset
+================  ============================================================
 
 12.2 Reference model
 --------------------
