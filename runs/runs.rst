@@ -158,6 +158,21 @@ handoff-6          hand-off    n/a               n/a         n/a       n/a      
                    (pass)
 release-1.2        release     +12.9, +8.4       0           +10.3,    n/a       0        6,047,        release-1.2.rst
                    (pass)                                    +9.0                         6,741
+top-eco-1          ECO         +1.6 (stage)      0           +9.2      n/a       0        6,854         egress-eco.rst
+signoff-eco-1      sign-off    +1.05             0           +9.0      n/a       0        6,855         egress-eco.rst
+                   (open)
+flat-eco-1         flat        -0.3 (func)       -0.3        +9.0      n/a       n/a      n/a           egress-eco.rst
+                   timing
+top-eco-2          ECO         +6.6 (stage)      0           +9.2      n/a       0        6,854         egress-eco.rst
+signoff-eco-2      sign-off    +8.1              0           +9.0      n/a       0        6,854         egress-eco.rst
+                   (open)
+flat-eco-2         flat        +2.6 (func)       0           +9.0      n/a       n/a      n/a           egress-eco.rst
+                   timing
+handoff-eco-2      hand-off    n/a               n/a         n/a       n/a       n/a      n/a           egress-eco.rst
+                   views
+                   (pass)
+cells-1            cell        n/a               n/a         n/a       n/a       n/a      n/a           egress-eco.rst
+                   classes
 =================  ==========  ================  ==========  ========  ========  =======  ============  ====================
 
 2. Sign-off figures
@@ -169,7 +184,9 @@ signoff-channel-4 and of the top's run signoff-top-10, each written by
 that give those figures (bench, size, placement, routing, power, slack,
 constrained and exceptions) on top-route-12. The runs signoff-channel-5
 and signoff-top-11 of make signoff, and signoff-channel-6 and signoff-top-12
-of the make signoff of release 1.2, give the same figures.
+of the make signoff of release 1.2, give the same figures. The ECO's
+configuration, yarrow_dqe_eco, has the figures of its whole run
+signoff-eco-2 on layout top-eco-2.
 Short excerpts of the sign-off's and the own scripts' reports are kept in
 ``runs/reports/``.
 

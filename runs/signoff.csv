@@ -29,3 +29,18 @@ yarrow_dqe,setup_slack_ns,0.008393
 yarrow_dqe,synth_cells,28115
 yarrow_dqe,timed_endpoints,39091
 yarrow_dqe,wire_length_um,667619
+yarrow_dqe_eco,bench_page_cycles,32
+yarrow_dqe_eco,cell_area_um2,6854.29
+yarrow_dqe_eco,core_area_um2,112659
+yarrow_dqe_eco,die_area_um2,115793
+yarrow_dqe_eco,excepted_endpoints,576
+yarrow_dqe_eco,exceptions,7
+yarrow_dqe_eco,hold_slack_ns,0.009027
+yarrow_dqe_eco,max_delays_ns,12.191
+yarrow_dqe_eco,multicycles,-1
+yarrow_dqe_eco,period_ns,0.941
+yarrow_dqe_eco,power_mw,163.165
+yarrow_dqe_eco,setup_slack_ns,0.008063
+yarrow_dqe_eco,synth_cells,30098
+yarrow_dqe_eco,timed_endpoints,39553
+yarrow_dqe_eco,wire_length_um,710112

@@ -29,21 +29,32 @@ scripts of the targets (flat timing, the clock, lane, floorplan and
 cell-mix reports, and the scan shift and four-state reset simulations,
 `flat-9`), and the hand-off views of both levels with the read-back of each
 Liberty view against its layout (`handoff-6`). `make release` then passed
-every release bar at both levels, at commit `374323f`, which differs only
-in the tools' notes, run records, documents and pending rows. The record of
-both runs is `runs/release-1.2.rst`. The clean
-build wrote the same final DEF and netlist as layouts `channel-route-6` and
-`top-route-12`, so those names stand for its layouts. The figures below
-come from those runs. Release 1.1 (commit `1308a65`,
-`runs/make-signoff.rst`) is the same design, released while the top's
-Liberty read-back still failed.
+every release bar at both levels, at commit `374323f`. The record of
+both runs is `runs/release-1.2.rst`. The figures in the table below come
+from those runs, on layouts `channel-route-6` and `top-route-12`.
+
+**Release 1.3**, release 1.2 with the egress error ECO, is built but not
+released. It adds the output `egr_error`, high on every beat of a page that
+holds a dropped fragment or an uncorrectable word, and the ID register
+reads 0x59440002 (interface, Sections 2.3 and 8.1). The partitions are
+unchanged. The RTL, constraint and bench changes are patches in `eco/`,
+and the changed top is made by a functional ECO stage on release 1.2's
+routed top (`runs/egress-eco.rst`). On layout `top-eco-2`, at commit
+`7753016`, the ECO's own sign-off configuration gives SIGNOFF OPEN
+(`signoff-eco-2`): 29 checks pass, and the ECO's goal on rerouted nets is
+missed (3,010 against 1,500), which stands open in `signoff/pending` with
+its cause. The own scripts pass on the changed top (`flat-eco-2`), and so
+do its hand-off views and their Liberty read-back (`handoff-eco-2`). A
+clean `make signoff` and `make release` of release 1.3 were not run yet.
 
 The write arbiter's request stage (specification, Sections 3.2 and 14) was
 added after release 1.0. It gave the request paths a cycle of their own, so
 core_clk needs no useful skew, and insertion and skew across the hierarchy
-now meet their limits (`runs/request-stage.rst`). Release 1.0 (commit
-`fa3ba58`, `runs/release-1.0.rst`) is the release of the design without
-the stage, whose top failed its clocks bar.
+now meet their limits (`runs/request-stage.rst`). Release 1.1 (commit
+`1308a65`, `runs/make-signoff.rst`) is release 1.2 released while the
+top's Liberty read-back still failed, and release 1.0 (commit `fa3ba58`,
+`runs/release-1.0.rst`) the design without the stage, whose top failed its
+clocks bar.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -70,15 +81,35 @@ the stage, whose top failed its clocks bar.
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff-channel-6`, `signoff-top-12` |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 27/30 by the top's bench alone (28/30 with the request bench), 20/20; top 27/30, 19/20 | `signoff-channel-6`, `signoff-top-12`, `release-1.2` |
 
+The changed top of release 1.3 (`signoff-eco-2` on `top-eco-2`,
+`flat-eco-2`) keeps every target. Its figures that differ from the table
+above are listed below.
+
+| Target | Release 1.3 | Run |
+|---|---|---|
+| Setup at SS, both modes | top +8.1 ps; flat +2.6 ps | `signoff-eco-2`, `flat-eco-2` |
+| Hold at SS and FF | top +9.0 ps; flat +9.0 ps | `signoff-eco-2`, `flat-eco-2` |
+| core_clk insertion | 560.6 ps at SS, 338.6 ps at FF | `flat-eco-2` |
+| core_clk skew across the hierarchy | 56.5 ps at SS, 51.3 ps at FF | `flat-eco-2` |
+| core_clk port skew at the top | 36.2 ps at SS | `signoff-eco-2` |
+| Lane bit window | +52.1 to +69.2 ps at SS, +32.3 to +40.6 ps at FF | `flat-eco-2` |
+| SLVT share | 29.3% top, 21.4% in all | `flat-eco-2` |
+| Power, workload at TT | 163.2 mW | `signoff-eco-2` |
+| ECO: cells added, rerouted nets | 967 (goal 1,000); 3,010 (goal 1,500, missed) | `signoff-eco-2` |
+
 The sizes below are counted in the netlists. The layout adds the clock
 trees, hold buffers, timing and slew repair, the link port buffers and the
-scan taps. Tap cells, fill and decaps are not counted.
+scan taps. Tap cells, fill and decaps are not counted. The specification's
+Section 1 gives both levels' cells by class after synthesis and after
+layout, and the groups of nets that take most of the top's repeaters
+(run `cells-1`).
 
 | Level | After synthesis | Placed and routed | Of which hold buffers | Run |
 |---|---|---|---|---|
 | Partition, each | 25,719 | 30,028 | 192 | `channel-route-6` |
-| Top's own | 28,179 | 48,410 | 2,047 | `top-route-12` |
-| Whole design (four partitions) | 131,055 | 168,522 | 2,815 | `channel-route-6`, `top-route-12` |
+| Top's own | 28,115 | 48,410 | 2,047 | `top-route-12`, `cells-1` |
+| Whole design (four partitions) | 130,991 | 168,522 | 2,815 | `channel-route-6`, `top-route-12` |
+| Top's own, release 1.3 | 28,115 and 776 copied by the ECO | 49,356 | 2,059 | `top-eco-2` |
 
 The requirements estimated about 110,000 instances placed, and the plan
 23,000 a partition and 18,000 at the top. The specification's Section 1
@@ -87,7 +118,7 @@ gives the sizes after synthesis with their causes: the egress output FIFO
 arbiter (DR-17) and its request stage, the 40-entry lane buffers (DR-1,
 DR-17) and the reset handshakes (DR-14 to DR-21).
 
-Closed: the specification with its review table (DR-1 to DR-30), the
+Closed: the specification with its review table (DR-1 to DR-37), the
 reference model and the Murphi models, the RTL of both levels with the
 write arbiter's request stage (specification, Section 14), the testbench
 with line and branch coverage and a test or a written reason for every
@@ -118,7 +149,11 @@ Open:
 - The read mask path from egress through both passes of the arbiter is
   the top's tightest, with +8.2 ps of setup at SS in the ECO stage's
   extraction (DR-27). A copy of the mask registered beside the arbiter
-  would give it room, but changes the RTL.
+  would give it room, but changes the RTL. In release 1.3 it keeps +8.1 ps
+  at sign-off and +2.6 ps in flat timing.
+- Release 1.3: the ECO's goal on rerouted nets (3,010 against 1,500) is
+  missed, so its sign-off is OPEN, and a clean `make signoff` and `make
+  release` of release 1.3 were not run (`runs/egress-eco.rst`).
 
 ## Layout of the repository
 
@@ -134,6 +169,7 @@ Open:
 | `signoff/` | Sign-off configuration and limits of each level, and the pending list |
 | `doc/` | Specification, interface and register map, design review, model results, integration notes |
 | `runs/` | Run table, run records and report excerpts |
+| `eco/` | Patches of the egress error ECO (RTL, constraints, benches), applied by make to a copy under the build folder |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 
 ## Tools
@@ -148,10 +184,12 @@ and the step each one runs are given in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: lock, design, bench and coverage of both levels, mutants, the unit tests, the partition through placement with its equivalence, early sign-off and floorplan checks, the self-tests of the own scripts, and the top's early sign-off |
+| `make ci` | The landing checks: lock, design, bench and coverage of both levels, mutants, the unit tests, the partition through placement with its equivalence, early sign-off and floorplan checks, the self-tests of the own scripts, the top's early sign-off, and the lock, design and bench of the ECO's configuration on the patched copy |
 | `make bench` | The testbench and its coverage at both levels on the RTL |
-| `make signoff` | Both levels from a clean checkout to GDS at a pinned 8 threads, the sign-off command on each (the partition first, the top's layout built beside it), the own scripts and the hand-off views, with each step's time and verdict |
-| `make release` | The sign-off's release bars at each level, the partition first, on the layouts of `make signoff` |
+| `make signoff` | Both levels from a clean checkout to GDS at a pinned 8 threads, the sign-off command on each (the partition first, the top's layout built beside it), then the egress error ECO on the released top and its own sign-off, the own scripts and the hand-off views of all three, with each step's time and verdict |
+| `make release` | The sign-off's release bars at each level and of the ECO, the partition first, on the layouts of `make signoff` |
+| `make eco-source`, `eco-synth`, `eco-patch`, `eco-functional`, `eco-final` | The egress error ECO: the patched copy of the sources, its synthesis, the patch of the changed logic, the stage on release 1.2's routed top and its final stage |
+| `make eco-measure`, `eco-netsim`, `eco-handoff`, `eco-handoff-check` | The own scripts, the hand-off views and the Liberty read-back of the changed top |
 | `make channel-final`, `make top-final` | A level through routing, the ECO stage and the final stage to its GDS, each stage restarting from the saved database of the one before |
 | `make handoff`, `make handoff-check` | The hand-off views of both levels (database, GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) with their manifest, and the read-back of each Liberty against its layout |
 | `make pin-tables`, `make top-unit-picture`, `make top-clock-picture` | The generated pin tables of the integration notes, and the layout pictures with the units and the core_clk trunk |
