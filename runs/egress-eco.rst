@@ -102,6 +102,9 @@ Step   Change                                     Result and cause
 7      Last round resizes released cells on       Layout top-eco-2: setup +6.6
        paths under the setup margin               ps at the stage, +8.1 ps at
                                                   sign-off, flat +2.6 ps
+8      Every released net held, let go where      12,571 router violations left
+       the router names it or finds no pin        after three passes that let
+       access                                     1,411 nets go. Not kept
 =====  =========================================  ==============================
 
 4. What the stage changed
@@ -166,9 +169,9 @@ among them (``runs/reports/netsim-handoff-eco-2.txt``).
 - The goal on rerouted nets is missed, 3,010 against 1,500, and stands in
   ``signoff/pending`` with its cause. The router moves released wires near
   the changed nets. Holding every released net left pins of new cells
-  without access (DRT-0073), and the technique of routing the changed
-  nets in a scratch session from the DEF, with every other net as special
-  wires, was not tried.
+  without access (DRT-0073) and, with those let go, 12,571 violations
+  (step 8). The technique of routing the changed nets in a scratch session
+  from the DEF, with every other net as special wires, was not tried.
 - A clean ``make signoff`` and ``make release`` of release 1.3 were not
   run. The steps were run one by one on the release 1.2 build.
 - The bench's directed damage cases run as phases of three runs, since the
