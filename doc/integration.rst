@@ -616,6 +616,15 @@ outputs have load points at 0.19, 11.52, 46.08 and 92.16 fF only. At 10 fF the m
 late arcs lie up to 1.44 ps above the layout and its early arcs up to
 0.73 ps below it, so the error is on the safe side in both checks.
 
+The changed top of release 1.3 is handed off by ``make eco-handoff`` into a
+folder of its own, with the same thirteen views under the block's name,
+yarrow_dqe, and its constraints written from the patched sources. Its SS
+model read back against layout top-eco-2 in run handoff-eco-2 over 5165
+arcs, egr_error's among them: setup +0.01 ps, hold -0.01 ps, late +1.44 ps
+and early -0.73 ps, within the tolerances. There the adder's arcs from CON
+to SN lengthen the setup of egr_ready by 1.65 ps (fall) alone, which a
+timer that follows them must keep at that port.
+
 The read-back compares the reset inputs without their set_max_delay bound,
 as the models give them, and it leaves out the command link's relation to
 chN_cmd_clk (Section 10.4). The command link's clock-to-output arcs are
