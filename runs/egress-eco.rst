@@ -172,8 +172,8 @@ among them (``runs/reports/netsim-handoff-eco-2.txt``).
   without access (DRT-0073) and, with those let go, 12,571 violations
   (step 8). The technique of routing the changed nets in a scratch session
   from the DEF, with every other net as special wires, was not tried.
-- A clean ``make signoff`` and ``make release`` of release 1.3 were not
-  run. The steps were run one by one on the release 1.2 build.
+- ``make release`` of release 1.3 was not run. Its bars take nothing open,
+  so the ECO's release would fail on the reroute goal.
 - The bench's directed damage cases run as phases of three runs, since the
   sign-off takes at most 12 runs.
 - The cell classes of the changed top are counted from the stage's own
@@ -189,3 +189,40 @@ equals each level's placed count (30,028 and 48,410). The top's
 synthesized netlist holds 28,115 standard cells, 28,135 with its 16 SRAMs
 and 4 partitions, so the figure of 28,179 that the README gave for release
 1.2 was wrong, and the whole design after synthesis is 130,991 cells.
+
+8. Clean make signoff
+=====================
+
+``make signoff`` ran at commit 818f6b8 in a fresh clone beside the lock
+folder, with an empty build folder and an empty environment, from 02:35 to
+04:14 UTC on 2026-12-22. Every step passed, and it wrote the same final DEF
+and netlist as layouts channel-route-6, top-route-12 and top-eco-2, byte
+for byte (MD5 compared), so the runs above keep those names. The steps are
+listed below.
+
+=====================  ======  ========  =======================================
+Step                   Result  Time (s)  Verdict line
+=====================  ======  ========  =======================================
+channel-final          passed  180       partition to GDS and its views
+judge-dqe_channel      passed  1,503     SIGNOFF PASS dqe_channel: 28 passed
+top-final              passed  786       top to GDS
+judge-yarrow_dqe       passed  1,664     SIGNOFF PASS yarrow_dqe: 30 passed
+eco-final              passed  194       the ECO on the released top, to GDS
+judge-yarrow_dqe_eco   passed  1,852     SIGNOFF OPEN yarrow_dqe_eco: 30
+                                         passed, open: goals (reroutes)
+measure                passed  138       own scripts of release 1.2 (flat +5.4
+                                         ps)
+netsim                 passed  14        scan shift and reset of both levels
+handoff                passed  131       views and read-back of both levels
+eco-measure            passed  129       own scripts of the changed top (flat
+                                         +2.6 ps)
+eco-netsim             passed  10        scan shift and reset of the changed top
+eco-handoff            passed  103       views and read-back of the changed top
+                                         (5165 arcs, +1.44 ps)
+=====================  ======  ========  =======================================
+
+The ECO's sign-off gives the figures of signoff-eco-2 (setup +8.1 ps, hold
++9.0 ps, 163.16 mW), and its record check now passes against
+``runs/signoff.csv``. The step records its exit status, and SIGNOFF OPEN
+exits 0, so the step table counts it as passed while the verdict line
+gives the open goal.

@@ -173,6 +173,9 @@ handoff-eco-2      hand-off    n/a               n/a         n/a       n/a      
                    (pass)
 cells-1            cell        n/a               n/a         n/a       n/a       n/a      n/a           egress-eco.rst
                    classes
+make-signoff-1.3   sign-off    +12.9, +8.4,      0           +10.3,    n/a       0        6,047,        egress-eco.rst
+                   of three    +8.1                          +9.0,                        6,741,
+                   (ECO open)                                +9.0                         6,854
 =================  ==========  ================  ==========  ========  ========  =======  ============  ====================
 
 2. Sign-off figures

@@ -45,7 +45,10 @@ routed top (`runs/egress-eco.rst`). On layout `top-eco-2`, at commit
 missed (3,010 against 1,500), which stands open in `signoff/pending` with
 its cause. The own scripts pass on the changed top (`flat-eco-2`), and so
 do its hand-off views and their Liberty read-back (`handoff-eco-2`). A
-clean `make signoff` and `make release` of release 1.3 were not run yet.
+`make signoff` in a fresh clone at commit `818f6b8` passed all 12 steps and
+rebuilt the three layouts byte for byte (`runs/egress-eco.rst`, Section 8).
+`make release` of release 1.3 was not run, since its bars take nothing
+open.
 
 The write arbiter's request stage (specification, Sections 3.2 and 14) was
 added after release 1.0. It gave the request paths a cycle of their own, so
@@ -152,8 +155,8 @@ Open:
   would give it room, but changes the RTL. In release 1.3 it keeps +8.1 ps
   at sign-off and +2.6 ps in flat timing.
 - Release 1.3: the ECO's goal on rerouted nets (3,010 against 1,500) is
-  missed, so its sign-off is OPEN, and a clean `make signoff` and `make
-  release` of release 1.3 were not run (`runs/egress-eco.rst`).
+  missed, so its sign-off is OPEN and `make release` of release 1.3 was not
+  run (`runs/egress-eco.rst`).
 
 ## Layout of the repository
 
