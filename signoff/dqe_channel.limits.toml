@@ -67,7 +67,10 @@ against   = "pin"
 # Outline
 # ------------------------------------------------------------------------------
 
-# Fixed at the RTL freeze: 119.988 x 83.16 um at 58% starting utilization
+# 119.988 x 83.16 um (9,978 um2) at the RTL freeze, at 58% starting
+# utilization. The repair of the refresh-phase rate may deepen the request
+# queues up to the planned 16 entries, which synthesis gave 3.6% more cells
+# than depth 8, so the outline may grow by as much at the same utilization
 [[goal]]
 figure = "die_area_um2"
-max    = 9980.0
+max    = 10400.0

@@ -100,8 +100,10 @@ max    = 32.0
 # Outline
 # ------------------------------------------------------------------------------
 
-# Bounding box of the L, fixed at the RTL freeze: 496.368 x 233.28 um around
-# four partitions at 58% starting utilization
+# Bounding box of the L, 496.368 x 233.28 um (115,795 um2) at the RTL freeze
+# around four partitions at 58% starting utilization. Partitions 3.6% wider
+# (see dqe_channel.limits.toml) widen the row by 4 x 4.3 um, which adds about
+# 4,000 um2 at the same height
 [[goal]]
 figure = "die_area_um2"
-max    = 115800.0
+max    = 120000.0
