@@ -19,7 +19,6 @@ THREADS ?= 8
 -include model/murphi/model.mk
 -include flow/measure.mk
 -include flow/netsim.mk
--include flow/egress_eco.mk
 
 LEVELS := dqe_channel yarrow_dqe
 
@@ -29,7 +28,7 @@ help:
 	@echo "make ci          checks run on every landing"
 	@echo "make bench       bench of both levels on the RTL"
 	@echo "make model       Murphi models of the protocol (outside CI)"
-	@echo "make signoff     both levels and the ECO to GDS, the sign-off command and own checks"
+	@echo "make signoff     both levels to GDS, the sign-off command and own checks"
 	@echo "make release     the sign-off's release bars on the layouts of make signoff"
 
 # ------------------------------------------------------------------------------
@@ -112,7 +111,7 @@ top-early-ci: channel-abstract
 # checks of channel-ci run as steps of their own after its placement.
 CI_STEPS := lock bench mutants.dqe_channel mutants.yarrow_dqe unit measure-selftest \
             channel-place channel-equivalence channel-early channel-check check-floorplan-selftest \
-            netsim-selftest top-early-ci eco-ci
+            netsim-selftest top-early-ci
 
 # The steps run side by side. A step that reads what another builds waits
 # until that one has finished, passed or failed.
@@ -138,7 +137,6 @@ CI_THREADS_channel_check            ?= 1
 CI_THREADS_check_floorplan_selftest ?= 1
 CI_THREADS_netsim_selftest          ?= 1
 CI_THREADS_top_early_ci             ?= 3
-CI_THREADS_eco_ci                   ?= 3
 
 CI_LOGS := $(BUILD)/ci
 
@@ -222,18 +220,13 @@ signoff:
 	    step top-final & \
 	    wait; \
 	    step judge-yarrow_dqe; \
-	    step eco-final; \
-	    step judge-yarrow_dqe_eco; \
 	    step measure; \
 	    step netsim; \
 	    step handoff handoff-check; \
-	    step eco-measure; \
-	    step eco-netsim; \
-	    step eco-handoff eco-handoff-check; \
 	fi; \
 	passed=0; failed=0; \
-	for name in channel-final judge-dqe_channel top-final judge-yarrow_dqe eco-final judge-yarrow_dqe_eco \
-	            measure netsim handoff eco-measure eco-netsim eco-handoff; do \
+	for name in channel-final judge-dqe_channel top-final judge-yarrow_dqe \
+	            measure netsim handoff; do \
 	    status=none; seconds=0; \
 	    [ -f $(SIGNOFF_LOGS)/$$name.status ] && read status seconds < $(SIGNOFF_LOGS)/$$name.status; \
 	    if [ "$$status" = 0 ]; then \
@@ -252,7 +245,7 @@ signoff:
 # make signoff built
 release:
 	@status=0; \
-	for level in dqe_channel yarrow_dqe yarrow_dqe_eco; do \
+	for level in dqe_channel yarrow_dqe; do \
 	    $(MAKE) --no-print-directory judge-$$level SIGNOFF_FLAGS=--release || status=1; \
 	done; \
 	exit $$status

@@ -28,13 +28,21 @@ package tb_bench_pkg;
     // Plusargs are read once into variables at the start of the run. A plusarg
     // read inside a constructor argument was folded to a constant in the
     // sign-off simulator's build.
-    int unsigned seed_value = 1;
-    bit          verbose    = 0;
+    int unsigned seed_value     = 1;
+    bit          verbose        = 0;
+    real         core_period_ns = 0.941;
 
     function automatic void read_plusargs();
         if (!$value$plusargs("seed=%d", seed_value))
             seed_value = 1;
+        if (!$value$plusargs("period_ns=%f", core_period_ns))
+            core_period_ns = 0.941;
         verbose = $test$plusargs("verbose");
+    endfunction
+
+    // Core clock edges after from, up to and including to
+    function automatic int core_edges(input realtime from, input realtime to);
+        return int'($ceil((to - from) / core_period_ns - 0.001));
     endfunction
 
     // -------------------------------------------------------------------------
@@ -172,6 +180,11 @@ package tb_bench_pkg;
         bit          drop_allowed [8];
         bit          either       [8];
         bit          late         [8];
+        bit          uncorrectable;
+        realtime     first_error_at;
+        realtime     last_error_at;
+        realtime     started_at;
+        string       after_reset = "";
 
         function int pc_of(input int fragment);
             return (offset + fragment) % 8;
@@ -263,6 +276,13 @@ package tb_bench_pkg;
     // Bench state shared by the models and the scoreboard
     // -------------------------------------------------------------------------
 
+    typedef struct packed {
+        logic [2:0]  pc;
+        logic [5:0]  queue_id;
+        logic [4:0]  slot;
+        logic [33:0] page;
+    } tb_capture;
+
     // A credit taken this long after a channel reset pin falls may still lose
     // its fragments of that channel. The window covers a phy_clk cycle, the
     // core side's two-flop synchronizer and the req_ready register.
@@ -302,13 +322,13 @@ package tb_bench_pkg;
         int           sec_count[8];
         int           ded_count[8];
         bit           capture_valid;
-        int           capture_pc;
-        int           capture_queue;
-        int           capture_slot;
-        logic [33:0]  capture_page;
+        realtime      capture_at;
+        tb_capture    capture_choices[$];
 
-        // Error injection, flip mask {check, data} by word_key
+        // Error injection, flip mask {check, data} by word_key, and flips for
+        // word 15 of whichever fragment of a page returns last
         logic [71:0]  injection[longint];
+        logic [71:0]  last_word_flip[logic [33:0]];
 
         // Figures
         longint       core_cycle;
@@ -322,6 +342,28 @@ package tb_bench_pkg;
         bit           zero_fragment;
         int           pages_left;
         int           zero_fragments;
+        tb_page       last_started;
+
+        // Damage flag of the page on egress
+        logic         error_seen;
+        bit           error_open;
+        bit           page_dropped;
+        bit           last_valid;
+        bit           last_damaged;
+        int           slot_history[32];
+        string        core_restart;
+        bit           channel_restarted[4];
+
+        // Damaged and clean pages seen on egress
+        int           damaged_pages;
+        int           drop_damaged;
+        int           clean_pages;
+        int           clean_after_damaged;
+        int           damaged_reuse;
+        int           clean_reuse;
+        int           first_clean;
+        int           first_damaged;
+        int           least_lead = -1;
 
         tb_random     sink_random;
 
@@ -331,6 +373,8 @@ package tb_bench_pkg;
                 lane[pc].random_source = new(seed_value, 100 + pc);
             end
             sink_random = new(seed_value, 200);
+            foreach (slot_history[slot])
+                slot_history[slot] = -1;
         endfunction
 
         // ---------------------------------------------------------------------
@@ -351,6 +395,8 @@ package tb_bench_pkg;
             record.offset   = offset[queue_id];
             offset[queue_id] = (offset[queue_id] + 1) % 8;
             accepted++;
+            record.after_reset = core_restart;
+            core_restart = "";
 
             // Credits inside a channel reset's window
             foreach (channel_reset_at[channel])
@@ -401,6 +447,7 @@ package tb_bench_pkg;
                 skip_allowed[pc] = 0;
             end
             stale_until = $realtime + 20.0;
+            core_restart = "core reset";
             pages.delete();
             foreach (offset[q])
                 offset[q] = 0;
@@ -437,6 +484,13 @@ package tb_bench_pkg;
                     pending[pc][i].drop_allowed[pending[pc][i].fragment_of(pc)] = 1;
                 lane[pc].clear();
             end
+        endfunction
+
+        // The first command of the channel after its reset names the first
+        // page that the reset left untouched
+        function void channel_restart(input int channel);
+            if (accepted > 0)
+                channel_restarted[channel] = 1;
         endfunction
 
         function bit lanes_idle();
@@ -551,6 +605,11 @@ package tb_bench_pkg;
                 tb_note($sformatf("PC%0d command page %h fragment %0d queue %0d slot %0d seq %0d", pc, link[63:30],
                                   fragment, link[26:21], link[20:16], link[15:8]));
             record = take_command(pc, link[63:30], fragment, link[26:21], int'(link[20:16]));
+            if (record != null && channel_restarted[pc / 2]) begin
+                channel_restarted[pc / 2] = 0;
+                if (record.after_reset == "")
+                    record.after_reset = $sformatf("channel %0d reset", pc / 2);
+            end
             state.return_page.push_back(record);
             state.return_fragment.push_back(fragment);
             state.return_due.push_back(launched + latency);
@@ -604,8 +663,10 @@ package tb_bench_pkg;
                 if (state.word == 0 && state.return_issued[0] >= latency_from
                         && sample_time - state.return_issued[0] > state.max_latency)
                     state.max_latency = sample_time - state.return_issued[0];
+                if (record != null && state.word == 15)
+                    flip_if_last(pc, record, fragment);
                 lane_word(pc, record == null ? 34'h0 : record.pointer, state.word, data, check);
-                count_errors(pc, record, data, check);
+                count_errors(pc, record, data, check, sample_time);
                 valid = 1'b1;
                 state.word++;
                 if (state.word == 16) begin
@@ -625,22 +686,62 @@ package tb_bench_pkg;
             end
         endfunction
 
+        // The planned flip goes to the fragment that reaches word 15 while every
+        // other fragment of its page is back
+        function void flip_if_last(input int pc, input tb_page record, input int fragment);
+            if (!last_word_flip.exists(record.pointer))
+                return;
+            foreach (record.returned[k])
+                if (k != fragment && !record.returned[k])
+                    return;
+            injection[word_key(pc, record.pointer, 15)] = last_word_flip[record.pointer];
+            last_word_flip.delete(record.pointer);
+        endfunction
+
         // Counters and capture that the registers must show
-        function void count_errors(input int pc, input tb_page record, input logic [63:0] data, input logic [7:0] check);
+        function void count_errors(input int pc, input tb_page record, input logic [63:0] data, input logic [7:0] check,
+                                   input realtime sample_time);
             logic [63:0] corrected;
             int          outcome = secded_decode(data, check, corrected);
             if (outcome == DECODE_SINGLE)
                 sec_count[pc]++;
             if (outcome == DECODE_DOUBLE) begin
                 ded_count[pc]++;
-                if (!capture_valid && record != null) begin
-                    capture_valid = 1;
-                    capture_pc    = pc;
-                    capture_queue = record.queue;
-                    capture_slot  = record.slot;
-                    capture_page  = record.pointer;
+                if (record != null) begin
+                    if (!record.uncorrectable)
+                        record.first_error_at = sample_time;
+                    record.uncorrectable = 1;
+                    record.last_error_at = sample_time;
+                    offer_capture(pc, record, sample_time);
                 end
             end
+        endfunction
+
+        // Lanes pass words to their reports through equal pipelines, so words
+        // taken at the pins less than a core cycle apart may be reported in one
+        // cycle, whose lowest PC takes the capture. Each such PC that is lower
+        // than every PC taken before it may therefore be captured.
+        function void offer_capture(input int pc, input tb_page record, input realtime sample_time);
+            tb_capture choice;
+            choice.pc       = 3'(pc);
+            choice.queue_id = record.queue;
+            choice.slot     = 5'(record.slot);
+            choice.page     = record.pointer;
+            if (!capture_valid) begin
+                capture_valid = 1;
+                capture_at    = sample_time;
+                capture_choices.delete();
+                capture_choices.push_back(choice);
+            end else if (sample_time - capture_at < core_period_ns && pc < lowest_choice())
+                capture_choices.push_back(choice);
+        endfunction
+
+        function int lowest_choice();
+            int lowest = 8;
+            foreach (capture_choices[i])
+                if (int'(capture_choices[i].pc) < lowest)
+                    lowest = int'(capture_choices[i].pc);
+            return lowest;
         endfunction
 
         // ---------------------------------------------------------------------
@@ -672,10 +773,75 @@ package tb_bench_pkg;
             current     = null;
             egress_beat = 0;
             streaming   = 0;
+            last_valid  = 0;
+        endfunction
+
+        // Damage known when the page starts. A fragment that may leave either
+        // way leaves the flag open until its beats have been seen.
+        function void error_first_beat(input logic error);
+            bit    damaged = current.uncorrectable;
+            string cause   = "no damage";
+            if (damaged)
+                cause = "an uncorrectable word";
+            error_open   = 0;
+            page_dropped = 0;
+            error_seen   = error;
+            for (int fragment = 0; fragment < 8; fragment++)
+                if (current.drop_allowed[fragment] || !current.returned[fragment]) begin
+                    if (!damaged)
+                        cause = $sformatf("fragment %0d (PC%0d) dropped", fragment, current.pc_of(fragment));
+                    damaged = 1;
+                end else if (current.either[fragment])
+                    error_open = 1;
+            error_open &= !damaged;
+            if ($isunknown(error))
+                tb_fail($sformatf("page %0d beat 0: egr_error is unknown", current.number));
+            else if (!error_open && error !== damaged)
+                tb_fail($sformatf("page %0d (queue %0d, page %h, slot %0d) beat 0: egr_error %b, expected %b for %s",
+                                  current.number, current.queue, current.pointer, current.slot, error, damaged, cause));
+        endfunction
+
+        function void error_last_beat();
+            bit    damaged = current.uncorrectable || page_dropped;
+            string kind    = "clean";
+            if (damaged)
+                kind = "damaged";
+            if (error_open && error_seen !== damaged)
+                tb_fail($sformatf("page %0d (queue %0d, page %h, slot %0d): egr_error %b, expected %b for a page that left %s",
+                                  current.number, current.queue, current.pointer, current.slot, error_seen, damaged, kind));
+
+            if (damaged) begin
+                damaged_pages++;
+                if (!current.uncorrectable)
+                    drop_damaged++;
+            end else
+                clean_pages++;
+            if (last_valid && last_damaged && !damaged)
+                clean_after_damaged++;
+            if (current.slot >= 0) begin
+                if (slot_history[current.slot] == 1) begin
+                    if (damaged)
+                        damaged_reuse++;
+                    else
+                        clean_reuse++;
+                end
+                slot_history[current.slot] = damaged;
+            end
+            if (current.after_reset != "") begin
+                if (damaged)
+                    first_damaged++;
+                else
+                    first_clean++;
+                if (verbose)
+                    tb_note($sformatf("page %0d, the first after a %s, left %s", current.number, current.after_reset, kind));
+            end
+            last_valid   = 1;
+            last_damaged = damaged;
         endfunction
 
         // One beat taken on egress
-        function void egress_take(input logic [255:0] data, input logic [5:0] queue_id, input logic start, input logic last);
+        function void egress_take(input logic [255:0] data, input logic [5:0] queue_id, input logic start, input logic last,
+                                  input logic error);
             int           fragment = egress_beat / 4;
             logic [255:0] expected;
 
@@ -686,10 +852,16 @@ package tb_bench_pkg;
                 end
                 current   = pages.pop_front();
                 streaming = 1;
+                current.started_at = $realtime;
+                last_started       = current;
+                if (current.uncorrectable && (least_lead < 0 || core_edges(current.first_error_at, $realtime) < least_lead))
+                    least_lead = core_edges(current.first_error_at, $realtime);
                 start_cycle.push_back(core_cycle);
                 if (verbose)
                     tb_note($sformatf("page %0d (queue %0d, page %h) starts on egress", current.number, current.queue, current.pointer));
-            end
+                error_first_beat(error);
+            end else if (error !== error_seen)
+                tb_fail($sformatf("page %0d beat %0d: egr_error %b, %b on beat 0", current.number, egress_beat, error, error_seen));
 
             if (queue_id !== current.queue)
                 tb_fail($sformatf("page %0d beat %0d: egr_queue %0d, expected %0d", current.number, egress_beat, queue_id, current.queue));
@@ -705,6 +877,7 @@ package tb_bench_pkg;
                     tb_fail($sformatf("page %0d: fragment %0d (PC%0d) left before the controller returned it",
                                       current.number, fragment, current.pc_of(fragment)));
                 if (zero_fragment) begin
+                    page_dropped = 1;
                     zero_fragments++;
                     dropped_count++;
                     if (current.late[fragment]) begin
@@ -722,6 +895,8 @@ package tb_bench_pkg;
                 tb_fail($sformatf("page %0d (queue %0d, page %h) beat %0d: data %h, expected %h",
                                   current.number, current.queue, current.pointer, egress_beat, data, expected));
 
+            if (egress_beat == 31)
+                error_last_beat();
             beats_taken++;
             egress_beat = (egress_beat + 1) % 32;
             if (egress_beat == 0) begin

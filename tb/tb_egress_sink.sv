@@ -12,6 +12,7 @@ module tb_egress_sink (
     input  logic [5:0]   egr_queue,
     input  logic         egr_start,
     input  logic         egr_end,
+    input  logic         egr_error,
     output logic         egr_ready
 );
 
@@ -24,6 +25,7 @@ module tb_egress_sink (
     logic [5:0]   held_queue;
     logic         held_start;
     logic         held_end;
+    logic         held_error;
 
     initial begin
         egr_ready     = 1'b0;
@@ -70,7 +72,7 @@ module tb_egress_sink (
                 else if (egr_valid && !book.streaming && book.pages.size() == 0)
                     tb_fail("egr_valid with no page outstanding");
                 if (egr_valid === 1'b1 && egr_ready)
-                    book.egress_take(egr_data, egr_queue, egr_start, egr_end);
+                    book.egress_take(egr_data, egr_queue, egr_start, egr_end, egr_error);
                 held_valid = egr_valid && !egr_ready;
                 if (held_valid)
                     book.stall_cycles++;
@@ -78,6 +80,7 @@ module tb_egress_sink (
                 held_queue = egr_queue;
                 held_start = egr_start;
                 held_end   = egr_end;
+                held_error = egr_error;
             end
         end
     end
@@ -86,6 +89,9 @@ module tb_egress_sink (
         if (held_valid && (egr_valid !== 1'b1 || egr_data !== held_data || egr_queue !== held_queue
                            || egr_start !== held_start || egr_end !== held_end))
             tb_fail("egress outputs changed while egr_valid was high and egr_ready low");
+        else if (held_valid && egr_error !== held_error)
+            tb_fail($sformatf("egr_error changed from %b to %b while egr_valid was high and egr_ready low",
+                              held_error, egr_error));
     endfunction
 
 endmodule

@@ -92,6 +92,11 @@ module tb_lane #(
             book.channel_reset(CHANNEL, DROP_WINDOW);
     end
 
+    always @(posedge phy_rst_n) begin
+        if (book != null && LANE == 0)
+            book.channel_restart(CHANNEL);
+    end
+
     // -------------------------------------------------------------------------
     // Lane sampling, as the partition sees it
     // -------------------------------------------------------------------------

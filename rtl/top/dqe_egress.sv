@@ -12,6 +12,7 @@ module dqe_egress (
     input  logic [4:0]       head_slot,
     input  logic             head_complete,
     input  logic [7:0]       head_dropped,
+    input  logic             head_error,
     input  logic [5:0]       head_queue,
     output logic             release_valid,
     output logic [4:0]       release_slot,
@@ -28,6 +29,7 @@ module dqe_egress (
     output logic [5:0]       egr_queue,
     output logic             egr_start,
     output logic             egr_end,
+    output logic             egr_error,
     input  logic             egr_ready,
 
     output logic             page_sent,
@@ -96,6 +98,7 @@ module dqe_egress (
     logic [5:0] queue1;
     logic       first1;
     logic       last1;
+    logic       error1;
 
     logic            valid2;
     logic [1:0][7:0] mask2;
@@ -106,6 +109,7 @@ module dqe_egress (
     logic [5:0]      queue2;
     logic            first2;
     logic            last2;
+    logic            error2;
 
     logic       valid3;
     logic [2:0] start_bank3;
@@ -113,12 +117,14 @@ module dqe_egress (
     logic [5:0] queue3;
     logic       first3;
     logic       last3;
+    logic       error3;
 
     logic            valid4;
     logic [3:0][7:0] word_select;
     logic [5:0]      queue4;
     logic            first4;
     logic            last4;
+    logic            error4;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -159,6 +165,7 @@ module dqe_egress (
         queue1      <= head_queue;
         first1      <= beat == 5'd0;
         last1       <= beat == 5'd31;
+        error1      <= head_error;
     end
 
     always_ff @(posedge clk) begin
@@ -169,6 +176,7 @@ module dqe_egress (
         queue2      <= queue1;
         first2      <= first1;
         last2       <= last1;
+        error2      <= error1;
 
         read_address <= {slot2, fragment2};
         start_bank3  <= start_bank2;
@@ -176,10 +184,12 @@ module dqe_egress (
         queue3       <= queue2;
         first3       <= first2;
         last3        <= last2;
+        error3       <= error2;
 
         queue4 <= queue3;
         first4 <= first3;
         last4  <= last3;
+        error4 <= error3;
     end
 
     // Bank-to-word rotation, zero for a dropped fragment
@@ -223,9 +233,13 @@ module dqe_egress (
     assign take_incoming = advance & fifo_empty & valid4;
     assign push          = valid4 & ~(advance & fifo_empty);
 
+    logic [ENTRIES-1:0] fifo_error;
+    logic               fifo_head_error;
+
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
         logic             entry_clk;
         logic [WIDTH-1:0] entry_beat;
+        logic             entry_error;
 
         dqe_clock_gate u_entry_gate (
             .clk         (clk),
@@ -235,10 +249,12 @@ module dqe_egress (
         );
 
         always_ff @(posedge entry_clk) begin
-            entry_beat <= incoming_beat;
+            entry_beat  <= incoming_beat;
+            entry_error <= error4;
         end
 
         assign fifo_entry[entry] = entry_beat;
+        assign fifo_error[entry] = entry_error;
     end
 
     always_comb begin
@@ -247,6 +263,8 @@ module dqe_egress (
             fifo_head = fifo_head | ({WIDTH{fifo_read_slot[entry]}} & fifo_entry[entry]);
         end
     end
+
+    assign fifo_head_error = |(fifo_read_slot & fifo_error);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -274,14 +292,17 @@ module dqe_egress (
             egr_queue <= '0;
             egr_start <= 1'b0;
             egr_end   <= 1'b0;
+            egr_error <= 1'b0;
         end else begin
             if (advance) begin
                 egr_valid <= ~fifo_empty | valid4;
             end
             if (take_fifo) begin
                 {egr_queue, egr_start, egr_end} <= fifo_head[7:0];
+                egr_error                       <= fifo_head_error;
             end else if (take_incoming) begin
                 {egr_queue, egr_start, egr_end} <= incoming_beat[7:0];
+                egr_error                       <= error4;
             end
         end
     end

@@ -40,13 +40,17 @@ module dqe_regs (
     output logic [5:0]      offset_read_queue,
     input  logic [2:0]      offset_read_value,
 
+    // Double-bit reports for the slot table, a cycle after the partitions
+    output logic [7:0]      ded_report,
+    output logic [7:0][4:0] ded_report_slot,
+
     // Slot of the captured double-bit word
     output logic [4:0]      error_slot,
     input  logic [5:0]      error_queue,
     input  logic [33:0]     error_page
 );
 
-    localparam logic [31:0] ID_VALUE = 32'h5944_0001;
+    localparam logic [31:0] ID_VALUE = 32'h5944_0002;
 
     localparam logic [11:0] ADDR_ID          = 12'h000;
     localparam logic [11:0] ADDR_STATUS      = 12'h001;
@@ -172,6 +176,8 @@ module dqe_regs (
     end
 
     assign channels_ready = &ready_state;
+    assign ded_report      = ded_event;
+    assign ded_report_slot = ded_slot;
 
     // -------------------------------------------------------------------------
     // Counters

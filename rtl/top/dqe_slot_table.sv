@@ -24,9 +24,14 @@ module dqe_slot_table (
     input  logic [4:0]      head_slot,
     output logic            head_complete,
     output logic [7:0]      head_dropped,
+    output logic            head_error,
     output logic [5:0]      head_queue,
     input  logic            release_valid,
     input  logic [4:0]      release_slot,
+
+    // Double-bit reports by PC, with the slot of each word
+    input  logic [7:0]      ded_report,
+    input  logic [7:0][4:0] ded_report_slot,
 
     // Double-bit error capture
     input  logic [4:0]      error_slot,
@@ -202,6 +207,57 @@ module dqe_slot_table (
     assign head_dropped  = dropped[head_slot];
 
     // -------------------------------------------------------------------------
+    // Damaged pages
+    // -------------------------------------------------------------------------
+
+    // The register block samples the reports beside the partitions, so they
+    // are registered again here before the slots are matched. A report
+    // always comes before its word's bank write, so the mark is set before
+    // the slot completes and stays until the slot is released.
+    logic [7:0]      report_valid;
+    logic [7:0][4:0] report_slot;
+    logic [31:0]     uncorrectable;
+    logic [31:0]     report_hit;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            report_valid <= '0;
+        end else begin
+            report_valid <= ded_report;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        report_slot <= ded_report_slot;
+    end
+
+    always_comb begin
+        for (int slot = 0; slot < 32; slot++) begin
+            report_hit[slot] = 1'b0;
+            for (int pc = 0; pc < 8; pc++) begin
+                report_hit[slot] = report_hit[slot]
+                                 | (report_valid[pc] & (report_slot[pc] == 5'(slot)));
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            uncorrectable <= '0;
+        end else begin
+            for (int slot = 0; slot < 32; slot++) begin
+                if (free_request && free_request_slot == 5'(slot)) begin
+                    uncorrectable[slot] <= 1'b0;
+                end else if (report_hit[slot]) begin
+                    uncorrectable[slot] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    assign head_error = uncorrectable[head_slot] | (|dropped[head_slot]);
+
+    // -------------------------------------------------------------------------
     // Assertions
     // -------------------------------------------------------------------------
 
@@ -219,6 +275,10 @@ module dqe_slot_table (
                 else $error("free slot %0d released", free_request_slot);
             assert (!(free_request && !word_count[free_request_slot][7]))
                 else $error("slot %0d released before it was complete", free_request_slot);
+            for (int slot = 0; slot < 32; slot++) begin
+                assert (!(report_hit[slot] && (slot_free[slot] || word_count[slot][7])))
+                    else $error("double-bit report for slot %0d after it completed", slot);
+            end
         end
     end
 

@@ -25,6 +25,7 @@ module yarrow_dqe (
     output logic [5:0]   egr_queue,
     output logic         egr_start,
     output logic         egr_end,
+    output logic         egr_error,
     input  logic         egr_ready,
 
     // Register port
@@ -174,6 +175,7 @@ module yarrow_dqe (
     logic [4:0]       head_slot;
     logic             head_complete;
     logic [7:0]       head_dropped;
+    logic             head_error;
     logic [5:0]       head_queue;
     logic             release_valid;
     logic [4:0]       release_slot;
@@ -199,6 +201,8 @@ module yarrow_dqe (
     logic [5:0]       offset_read_queue;
     logic [2:0]       offset_read_value;
     logic [4:0]       error_slot;
+    logic [7:0]       ded_report;
+    logic [7:0][4:0]  ded_report_slot;
     logic [5:0]       error_queue;
     logic [33:0]      error_page;
 
@@ -502,9 +506,12 @@ module yarrow_dqe (
         .head_slot     (head_slot),
         .head_complete (head_complete),
         .head_dropped  (head_dropped),
+        .head_error    (head_error),
         .head_queue    (head_queue),
         .release_valid (release_valid),
         .release_slot  (release_slot),
+        .ded_report    (ded_report),
+        .ded_report_slot (ded_report_slot),
         .error_slot    (error_slot),
         .error_queue   (error_queue),
         .error_page    (error_page),
@@ -640,6 +647,7 @@ module yarrow_dqe (
         .head_slot     (head_slot),
         .head_complete (head_complete),
         .head_dropped  (head_dropped),
+        .head_error    (head_error),
         .head_queue    (head_queue),
         .release_valid (release_valid),
         .release_slot  (release_slot),
@@ -652,6 +660,7 @@ module yarrow_dqe (
         .egr_queue     (egr_queue),
         .egr_start     (egr_start),
         .egr_end       (egr_end),
+        .egr_error     (egr_error),
         .egr_ready     (egr_ready),
         .page_sent     (page_sent),
         .idle          (egress_idle)
@@ -687,6 +696,8 @@ module yarrow_dqe (
         .offset_write_value (offset_write_value),
         .offset_read_queue  (offset_read_queue),
         .offset_read_value  (offset_read_value),
+        .ded_report         (ded_report),
+        .ded_report_slot    (ded_report_slot),
         .error_slot         (error_slot),
         .error_queue        (error_queue),
         .error_page         (error_page)

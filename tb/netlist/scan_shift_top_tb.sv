@@ -49,6 +49,7 @@ module scan_shift_top_tb;
         .egr_queue            (),
         .egr_start            (),
         .egr_end              (),
+        .egr_error            (),
         .egr_ready            (1'b0),
         .reg_req              (1'b0),
         .reg_we               (1'b0),
