@@ -4,7 +4,7 @@
 
 module dqe_channel #(
     // Request queue entries per PC, 8 to 24
-    parameter int REQ_QUEUE_DEPTH = 8
+    parameter int REQ_QUEUE_DEPTH = 12
 ) (
     // Clocks and resets
     input  logic        core_clk,
