@@ -425,8 +425,9 @@ stalls and pages keep their order. Request credits restart from zero.
 
 The reset reaches the core side through a synchronizer, so ``req_ready`` can
 still be high for a few cycles after ``chN_phy_rst_n`` falls. A request may be
-taken up to the fourth rising edge of core_clk after the fall, and every such
-request is completed as dropped. ``chN_cmd_clk`` does not toggle while
+taken up to the fifth rising edge of core_clk after the fall (the sixth where
+the synchronizer resolves late), and every such request is completed as
+dropped. ``chN_cmd_clk`` does not toggle while
 ``chN_phy_rst_n`` is low, and no command leaves until the channel's crossings
 have restarted.
 
