@@ -61,7 +61,9 @@ crd_ready              out    1      Credit accepted when high with crd_valid
 Each accepted credit becomes one page read. ``crd_ready`` is low while
 ``core_rst_n`` is low, in every cycle (it is gated by the reset pin itself),
 and stays low after reset until every channel partition is ready to accept
-requests. It also falls while the 8-entry credit FIFO is full.
+requests. It is also low while any channel partition is not ready to accept
+requests, as during a channel reset, and while the 8-entry credit FIFO is
+full.
 
 2.3 Egress port
 ---------------
@@ -84,7 +86,9 @@ A page leaves as beats 0 to 31. Beat j carries words 4(j mod 4) to
 word w of a fragment holds its bytes 8w to 8w+7, as returned on the lane
 (``rlM_data[63:0]``). A fragment that was dropped (Section 6.3) is sent as
 zeros, beats and framing unchanged. While ``egr_valid`` is high and
-``egr_ready`` low, every egress output holds its value.
+``egr_ready`` low, every egress output holds its value. ``egr_valid`` is not
+gated by ``core_rst_n``, so a beat of the page in progress can still be taken
+at the first rising edge of core_clk after ``core_rst_n`` falls.
 
 ``egr_error`` is high on every beat of a damaged page and low on every beat
 of any other page. A page is damaged when at least one of its fragments was
@@ -131,13 +135,13 @@ reg_rdata              out    32     Read data, valid while reg_ack is high
 =====================  =====  =====  ==========================================
 
 An access starts in the first cycle in which ``reg_req`` is high while the
-port is idle. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must stay steady
-from then until ``reg_ack`` is seen. ``reg_ack`` rises two to four cycles
-after the access starts and is high for exactly one cycle. ``reg_req`` must
-be low in the cycle after ``reg_ack``, and a new access starts when it rises
-again. A write takes effect in the cycle in which ``reg_ack`` is high.
-``reg_ack`` is low in every cycle in which ``core_rst_n`` is low, and an
-access that is in progress when the reset is asserted is lost.
+port is idle. ``reg_req`` must stay high, and ``reg_we``, ``reg_addr`` and
+``reg_wdata`` steady, from then until ``reg_ack`` is seen. ``reg_ack`` rises
+two to four cycles after the access starts and is high for exactly one cycle.
+``reg_req`` must be low in the cycle after ``reg_ack``, and a new access
+starts when it rises again. A write takes effect in the cycle in which
+``reg_ack`` is high. ``reg_ack`` is low in every cycle in which ``core_rst_n``
+is low, and an access that is in progress when the reset is asserted is lost.
 
 2.5 Return lanes
 ----------------
@@ -188,7 +192,7 @@ Bits       Field    Meaning
 26:21      queue    Queue of the credit
 20:16      slot     Page slot, for the controller's trace only
 15:8       seq      Command count of this PC, modulo 256, from 0 after channel reset
-7:0        check    Check bits of the (72,64) code over {6'b0, cmd_link[65:8]}
+7:0        check    Check bits (Section 5) over {6'b0, cmd_link[65:8]}
 =========  =======  ============================================================
 
 The fragment is read from the PC at the page pointer's address. The
@@ -222,10 +226,14 @@ req_frag1              in     3      Fragment held in the channel's lane-1 PC
 req_ready              out    1      Request taken when high with req_valid
 =====================  =====  =====  ==========================================
 
-Each page sends one request to every partition. ``req_ready`` comes from a
-register. It is low while the channel or the core side is in reset, while a
-drain after a reset is in progress (Section 6), and while either request
-queue or either tag FIFO has no room for one more fragment.
+Each page sends one request to every partition. ``req_frag0`` and
+``req_frag1`` may be any two different fragments. The top sends
+``req_frag1 = req_frag0 + 1`` modulo 8.
+
+``req_ready`` comes from a register. It is low while the channel or the core
+side is in reset, while a drain after a reset is in progress (Section 6), and
+while either request queue or either tag FIFO has no room for one more
+fragment.
 
 3.3 Return words and grants
 ---------------------------
@@ -329,7 +337,8 @@ Lanes and the command link use one (72,64) code. Data bit i (0 to 63) sits at
 codeword position p(i), the (i+1)-th integer from 3 upward that is not a power
 of two (3, 5, 6, 7, 9, ..., 71). Check bit j (0 to 6) is the XOR of the data
 bits whose p(i) has bit j set. Check bit 7 is the XOR of all 64 data bits and
-check bits 0 to 6.
+check bits 0 to 6. Bit j of ``chN_rlM_ecc`` and of ``cmd_link[7:0]`` is check
+bit j.
 
 On receipt, the syndrome s is the XOR of the received and recomputed check
 bits 0 to 6, and q is the XOR of all 72 received bits.
@@ -393,11 +402,14 @@ could be seen by the far end as a step back or a step of two.
 
 The top drops every page in flight: its slots, FIFOs, counters and offset
 table (Section 8.3) return to their reset values. In each partition, command
-issue stops before the next command, and every request queue and return
-FIFO is flushed. The read side of each lane then discards returned words
-before the return FIFO, so that none enters it, until its count of returned
-fragments equals the count of issued commands of its PC. The issued and
-returned counts that decide this are reset only by the channel reset.
+issue stops, and every request queue and return FIFO is flushed. Commands can
+still leave at the first two rising edges of ``chN_phy_clk`` after
+``core_rst_n`` falls (the third where the synchronizer resolves late), and the
+drain waits for their fragments. The read side of each lane then discards
+returned words before the return FIFO, so that none enters it, until its count
+of returned fragments equals the count of issued commands of its PC. The
+issued and returned counts that decide this are reset only by the channel
+reset.
 
 The drain is itself a four-phase handshake between the core side (core_go)
 and each read side (discard). The core lowers core_go at its reset and
@@ -419,16 +431,20 @@ side of the partition completes every fragment of its two PCs that is
 outstanding, in order: words already in the lane buffer are written as usual,
 and every missing word is written as zero with ``retM_wr_drop`` set. The top
 marks such a fragment dropped, and egress sends the whole fragment as zeros.
-``stat_drop`` counts each dropped fragment. ``req_ready`` stays low until the
-channel is out of reset and its crossings have restarted, so the scheduler
-stalls and pages keep their order. Request credits restart from zero.
+``stat_drop`` counts each dropped fragment. A fragment whose last word was
+taken at one of the last two rising edges of ``chN_rd_clkM`` before
+``chN_phy_rst_n`` falls may be kept or dropped. Earlier fragments are kept.
+``req_ready`` stays low until the channel is out of reset and its crossings
+have restarted, so the scheduler stalls and pages keep their order. Request
+credits restart from zero.
 
 The reset reaches the core side through a synchronizer, so ``req_ready`` can
 still be high for a few cycles after ``chN_phy_rst_n`` falls. A request may be
 taken up to the fifth rising edge of core_clk after the fall (the sixth where
 the synchronizer resolves late), and every such request is completed as
-dropped. ``chN_cmd_clk`` does not toggle while
-``chN_phy_rst_n`` is low, and no command leaves until the channel's crossings
+dropped. ``chN_cmd_clk`` does not toggle while ``chN_phy_rst_n`` is low. It
+runs again from the third rising edge of ``chN_phy_clk`` after
+``chN_phy_rst_n`` rises, and no command leaves until the channel's crossings
 have restarted.
 
 6.4 Controller rules around reset
@@ -437,8 +453,11 @@ have restarted.
 ``chN_rd_clkM`` must run while ``chN_phy_rst_n`` is low and for at least 8
 cycles after it rises, before the controller sends a valid word or a credit.
 Credits that arrive before the partition's read side reports ready are
-ignored. A channel reset also resets the controller's side of the channel,
-which then returns nothing for commands issued before it.
+ignored. The read side is ready within those 8 cycles, so every credit from
+the ninth rising edge of ``chN_rd_clkM`` after the release is counted.
+``chN_phy_clk`` may stop while ``chN_phy_rst_n`` is low. A channel reset also
+resets the controller's side of the channel, which then returns nothing for
+commands issued before it.
 
 7. Operating condition
 ======================
@@ -491,7 +510,7 @@ Register           Bits    Meaning
 STATUS             0       Every channel's stat_ready (AND of bits 4:1)
 STATUS             4:1     stat_ready of channels 0 to 3
 STATUS             8       Credit FIFO empty
-STATUS             9       No page in flight
+STATUS             9       Every page slot is free and egress holds no beat
 DED_CAPTURE        31      Capture valid
 DED_CAPTURE        26:24   PC of the first double-bit word since re-arm
 DED_CAPTURE        21:16   Queue of its page
@@ -500,6 +519,8 @@ DED_CAPTURE        4:0     Slot of its page
 
 The capture holds the first double-bit word after reset or after a write to
 DED_CAPTURE. When several are seen in one cycle, the lowest PC is captured.
+As for a counter, a double-bit word in the cycle of the re-arming write is
+captured after the re-arm.
 
 8.3 Start offsets
 -----------------
