@@ -58,12 +58,15 @@ crd_page               in     34     Page pointer, in units of 1 KB
 crd_ready              out    1      Credit accepted when high with crd_valid
 =====================  =====  =====  ==========================================
 
-Each accepted credit becomes one page read. ``crd_ready`` is low while
-``core_rst_n`` is low, in every cycle (it is gated by the reset pin itself),
-and stays low after reset until every channel partition is ready to accept
-requests. It is also low while any channel partition is not ready to accept
-requests, as during a channel reset, and while the 8-entry credit FIFO is
-full.
+Each accepted credit becomes one page read. ``crd_ready`` is gated by
+``core_rst_n`` both at the pin and after its synchronizer, so it is low at
+every core_clk edge at which the core side is in reset, including the first
+edge after a ``core_rst_n`` pulse too short for any edge to see it low. Such
+a pulse still resets the core side, and as after any core reset,
+``crd_ready`` stays low until every channel partition has drained
+(Section 6.2). It is also low while any channel partition is not ready to
+accept requests, as during a channel reset, and while the 8-entry credit
+FIFO is full.
 
 2.3 Egress port
 ---------------
@@ -140,8 +143,12 @@ port is idle. ``reg_req`` must stay high, and ``reg_we``, ``reg_addr`` and
 two to four cycles after the access starts and is high for exactly one cycle.
 ``reg_req`` must be low in the cycle after ``reg_ack``, and a new access
 starts when it rises again. A write takes effect in the cycle in which
-``reg_ack`` is high. ``reg_ack`` is low in every cycle in which ``core_rst_n``
-is low, and an access that is in progress when the reset is asserted is lost.
+``reg_ack`` is high. ``reg_ack`` is gated by ``core_rst_n`` both at the pin
+and after its synchronizer, so it is low at every core_clk edge at which the
+core side is in reset, including the first edge after a ``core_rst_n`` pulse
+too short for any edge to see it low. Such a pulse still resets the core
+side, and an access in progress at any core reset is lost and gets no
+``reg_ack``.
 
 2.5 Return lanes
 ----------------
@@ -230,10 +237,12 @@ Each page sends one request to every partition. ``req_frag0`` and
 ``req_frag1`` may be any two different fragments. The top sends
 ``req_frag1 = req_frag0 + 1`` modulo 8.
 
-``req_ready`` comes from a register. It is low while the channel or the core
-side is in reset, while a drain after a reset is in progress (Section 6), and
-while either request queue or either tag FIFO has no room for one more
-fragment.
+``req_ready`` is a register gated by ``core_rst_n`` at the pin and by the
+synchronized core reset. It is low at every core_clk edge at which the core
+side is in reset, including the first edge that sees ``core_rst_n`` low and
+the edge after a pulse that no edge sees. It is also low while the channel is
+in reset, while a drain after a reset is in progress (Section 6), and while
+either request queue or either tag FIFO has no room for one more fragment.
 
 3.3 Return words and grants
 ---------------------------
@@ -520,7 +529,9 @@ DED_CAPTURE        4:0     Slot of its page
 The capture holds the first double-bit word after reset or after a write to
 DED_CAPTURE. When several are seen in one cycle, the lowest PC is captured.
 As for a counter, a double-bit word in the cycle of the re-arming write is
-captured after the re-arm.
+captured after the re-arm. A read that shows the capture valid shows the PC,
+queue, slot and page pointer of a single capture, and the capture is never
+shown valid before all of them are filled.
 
 8.3 Start offsets
 -----------------
