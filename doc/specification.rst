@@ -676,9 +676,11 @@ Ports                                                 Direction  Budget   Partit
 ====================================================  =========  =======  =========
 
 Every core-side output of the partition comes straight from a register, with
-no logic between the register and the pin. Minimum delays are 0, and hold
-across the boundary is checked at the top with the partition's timing view
-and by flat timing.
+no logic between the register and the pin. The one exception is req_ready,
+which is its register gated by core_rst_n at the pin and by the synchronized
+core reset, so that no edge at which the core side resets accepts a request.
+Minimum delays are 0, and hold across the boundary is checked at the top with
+the partition's timing view and by flat timing.
 
 8. Floorplan
 ============
