@@ -408,13 +408,28 @@ must still pass at the depth chosen. Below 12 entries the scheduler stalls
 during a full refresh-busy period. The queue must work at every allowed
 depth, including depths that are not a power of two.
 
+REQ_QUEUE_DEPTH is 12. At depth 8 a PC's request queue is full 241 ns into
+a refresh-busy period, and the partition's req_ready stall then stops the
+scheduler for every channel. The 32 slots carry one isolated period, but
+refresh-busy periods that follow one another on the PCs of one channel and
+of other channels add their stalls beyond the slot budget of Section 4.2.
+With refresh-busy periods of 348 ns every 1.042 us on every PC, staggered,
+a workload gives 35.5 core cycles per page at depth 8. Twelve entries, the
+least that hold one 350 ns period, carry the rate.
+
 With a clock gate on every lane-buffer and request-queue entry, synthesis
-gives the partition 25,360 cells at depth 8, against 26,270 at depth 16, so
-every allowed depth lies above the plan and depth 8 is the nearest.
-REQ_QUEUE_DEPTH is therefore 8. The scheduler then stalls during a
-refresh-busy period, but the 32 slots carry the egress rate through it: the
-reference model and the workload run both give 32.00 core cycles per page
-at depth 8.
+gives the partition the sizes below.
+
+=====  ======  ==========
+Depth  Cells   Area (um²)
+=====  ======  ==========
+8      25,719  4,790
+12     26,234  4,927
+16     27,030  5,091
+=====  ======  ==========
+
+Every allowed depth lies above the plan's 23,000 instances. Depth 12 is the
+smallest that keeps the rate, so it is also the nearest to the plan.
 
 5. Clocks and modes
 ===================
