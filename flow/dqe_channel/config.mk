@@ -33,9 +33,8 @@ export CORE_START_UTILIZATION = 58
 export CORE_EDGE_MARGIN       = 1.08
 export CORE_DIE_WIDTH         = 120
 
-# The outline is held at the RTL freeze, 119.988 x 83.160 um with 300 rows.
-# The request stage's fifth request per lane added 0.3% of cell area, which
-# raises the starting utilization to 58.2% instead of adding two rows.
+# The height is held at the RTL freeze's 300 rows (83.160 um), so that the
+# top keeps its height, and the width follows from the area.
 export CORE_FROZEN_ROWS       = 300
 
 export MIN_ROUTING_LAYER     = M2

@@ -30,17 +30,21 @@ set utilization [expr {$::env(CORE_START_UTILIZATION) / 100.0}]
 set margin      $::env(CORE_EDGE_MARGIN)
 
 # Four partitions and three channels of 10 um fill the top's 520 um edge at
-# 122.5 um each; the outline keeps to the 120 um of the plan.
+# 122.5 um each; a free outline keeps to the 120 um of the plan.
 set partition_row 520.0
 set channel       10.0
 set die_width [expr {min($::env(CORE_DIE_WIDTH), ($partition_row - 3 * $channel) / 4)}]
 set core_width [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
 
-# An even number of rows, so that both edges of the core carry the same rail,
-# unless the outline is frozen
-set rows [expr {2 * int(ceil($area / $utilization / $core_width / $row_height / 2))}]
+# An even number of rows, so that both edges of the core carry the same rail.
+# A frozen outline keeps its rows, and so the top's height, and takes the
+# width that the area needs.
 if {[info exists ::env(CORE_FROZEN_ROWS)] && $::env(CORE_FROZEN_ROWS) ne ""} {
     set rows $::env(CORE_FROZEN_ROWS)
+    set sites [expr {int(ceil($area / $utilization / ($rows * $row_height) / $site_width - 1e-6))}]
+    set core_width [expr {$sites * $site_width}]
+} else {
+    set rows [expr {2 * int(ceil($area / $utilization / $core_width / $row_height / 2))}]
 }
 set core_height [expr {$rows * $row_height}]
 set utilization [expr {$area / ($core_width * $core_height)}]
