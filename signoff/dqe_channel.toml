@@ -81,7 +81,7 @@ from   = ["u_queue*.wr_gray*", "u_queue*.rd_gray*", "u_return*.wr_gray*", "u_ret
           "u_return*.u_wr_handshake.state*", "u_return*.u_rd_handshake.state*",
           "u_cmd_issue.issued_gray*", "u_capture*.credit_gray*", "u_capture*.capture_refresh_busy*",
           "u_capture*.discard*", "u_reset_ctrl.core_go*", "u_capture*.rd_ready",
-          "u_reset_ctrl.u_core_reset.stage2*"]
+          "u_reset_ctrl.u_core_reset.*stage3*"]
 reason = "Gray-coded pointers and counts, handshake states and one-bit flags, each into a two-flop dqe_sync"
 
 [[crossing]]
@@ -91,14 +91,18 @@ reason = "FIFO words, read only from entries that the synchronized write pointer
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_reset_ctrl.u_core_reset.stage2*", "u_reset_ctrl.u_phy_reset.stage2*",
-          "u_reset_ctrl.u_rd_reset0.stage2*", "u_reset_ctrl.u_rd_reset1.stage2*"]
+from   = ["u_reset_ctrl.u_core_reset.*stage3*", "u_reset_ctrl.u_phy_reset.*stage3*",
+          "u_reset_ctrl.u_rd_reset0.*stage3*", "u_reset_ctrl.u_rd_reset1.*stage3*"]
 to     = ["*u_both_reset.stage*"]
 modes  = ["func"]
-reason = "each domain's released reset, with the far domain's, asserts a handshake hold asynchronously; the hold's own dqe_reset_sync releases it"
+stages = 3
+reason = "each domain's registered reset, with the far domain's, asserts a handshake hold asynchronously; the hold's own dqe_reset_sync releases it, and the hold's logic takes its registered third stage"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "phy_rst_n"]
+to     = ["u_reset_ctrl.u_core_reset.*", "u_reset_ctrl.u_phy_reset.*",
+          "u_reset_ctrl.u_rd_reset0.*", "u_reset_ctrl.u_rd_reset1.*"]
 modes  = ["func"]
-reason = "asserted asynchronously, released through dqe_reset_sync in each domain"
+stages = 3
+reason = "asserted asynchronously and released through dqe_reset_sync in each domain, whose registered third stage alone resets the domain's logic"

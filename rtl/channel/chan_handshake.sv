@@ -49,7 +49,7 @@ module chan_handshake #(
     // its view of the other shows ZERO. A phase forced on one side alone can
     // be seen by the far side as a step back or two ahead. The hold also gives
     // the phases a known value at power-up.
-    dqe_reset_sync u_both_reset (
+    dqe_reset_sync #(.REGISTERED_OUTPUT(1'b1)) u_both_reset (
         .clk       (clk),
         .rst_n_in  (rst_n | far_rst_n),
         .rst_n_out (both_reset_n)

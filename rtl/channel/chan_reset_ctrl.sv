@@ -46,25 +46,25 @@ module chan_reset_ctrl (
     // Reset synchronizers
     // -------------------------------------------------------------------------
 
-    dqe_reset_sync u_core_reset (
+    dqe_reset_sync #(.REGISTERED_OUTPUT(1'b1)) u_core_reset (
         .clk       (core_clk),
         .rst_n_in  (core_rst_n),
         .rst_n_out (core_reset_n)
     );
 
-    dqe_reset_sync u_phy_reset (
+    dqe_reset_sync #(.REGISTERED_OUTPUT(1'b1)) u_phy_reset (
         .clk       (phy_clk),
         .rst_n_in  (phy_rst_n),
         .rst_n_out (phy_reset_n)
     );
 
-    dqe_reset_sync u_rd_reset0 (
+    dqe_reset_sync #(.REGISTERED_OUTPUT(1'b1)) u_rd_reset0 (
         .clk       (rd_clk0),
         .rst_n_in  (phy_rst_n),
         .rst_n_out (rd_reset_n0)
     );
 
-    dqe_reset_sync u_rd_reset1 (
+    dqe_reset_sync #(.REGISTERED_OUTPUT(1'b1)) u_rd_reset1 (
         .clk       (rd_clk1),
         .rst_n_in  (phy_rst_n),
         .rst_n_out (rd_reset_n1)
