@@ -412,8 +412,8 @@ could be seen by the far end as a step back or a step of two.
 The top drops every page in flight: its slots, FIFOs, counters and offset
 table (Section 8.3) return to their reset values. In each partition, command
 issue stops, and every request queue and return FIFO is flushed. Commands can
-still leave at the first two rising edges of ``chN_phy_clk`` after
-``core_rst_n`` falls (the third where the synchronizer resolves late), and the
+still leave at the first three rising edges of ``chN_phy_clk`` after
+``core_rst_n`` falls (the fourth where the synchronizer resolves late), and the
 drain waits for their fragments. The read side of each lane then discards
 returned words before the return FIFO, so that none enters it, until its count
 of returned fragments equals the count of issued commands of its PC. The
@@ -449,7 +449,7 @@ credits restart from zero.
 
 The reset reaches the core side through a synchronizer, so ``req_ready`` can
 still be high for a few cycles after ``chN_phy_rst_n`` falls. A request may be
-taken up to the fifth rising edge of core_clk after the fall (the sixth where
+taken up to the sixth rising edge of core_clk after the fall (the seventh where
 the synchronizer resolves late), and every such request is completed as
 dropped. ``chN_cmd_clk`` does not toggle while ``chN_phy_rst_n`` is low. It
 runs again from the third rising edge of ``chN_phy_clk`` after
