@@ -143,7 +143,7 @@ foreach channel {0 1 2 3} {
 
 set egress_ports [concat [port_names egr_data*] [port_names egr_queue*] \
                          [port_names egr_valid] [port_names egr_start] \
-                         [port_names egr_end] [port_names egr_ready]]
+                         [port_names egr_end] [port_names egr_error] [port_names egr_ready]]
 spread_pins $egress_ports left M4 [expr {$notch_y + $margin}] [expr {$die_height - 2 * $margin}]
 
 # ------------------------------------------------------------------------------
