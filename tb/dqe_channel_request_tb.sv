@@ -8,6 +8,9 @@ module dqe_channel_request_tb;
 
     import tb_bench_pkg::memory_word;
     import tb_bench_pkg::secded_encode;
+    import tb_bench_pkg::tb_random;
+    import tb_bench_pkg::read_plusargs;
+    import tb_bench_pkg::seed_value;
 
     int error_count = 0;
 
@@ -73,6 +76,8 @@ module dqe_channel_request_tb;
     logic [1:0]       wr_drop;
     logic [1:0][7:0]  wr_addr;
     logic [1:0][63:0] wr_data;
+    logic [1:0]       stat_ded;
+    logic [1:0][4:0]  stat_ded_slot;
 
     dqe_channel dut (
         .core_clk         (core_clk),
@@ -121,9 +126,9 @@ module dqe_channel_request_tb;
         .ret1_wr_addr     (wr_addr[1]),
         .ret1_wr_data     (wr_data[1]),
         .stat_sec         (),
-        .stat_ded         (),
-        .stat_ded_slot0   (),
-        .stat_ded_slot1   (),
+        .stat_ded         (stat_ded),
+        .stat_ded_slot0   (stat_ded_slot[0]),
+        .stat_ded_slot1   (stat_ded_slot[1]),
         .stat_drop        (),
         .stat_ready       (),
         .scan_en          (1'b0),
@@ -137,6 +142,13 @@ module dqe_channel_request_tb;
 
     // Each command is answered at once with its sixteen words, and its credit
     // comes back. Eight credits follow the release of the channel reset.
+    // Pages with bit 33 set return every word with two data bits flipped.
+    function automatic logic [63:0] word_flip(input logic [33:0] page, input int word);
+        if (!page[33])
+            return '0;
+        return (64'(1) << ((5 * word) % 64)) | (64'(1) << ((5 * word + 29) % 64));
+    endfunction
+
     logic [33:0] command_page  [2][$];
     int          command_frag  [2][$];
     int          word_number   [2];
@@ -174,7 +186,7 @@ module dqe_channel_request_tb;
 
                 if (command_page[lane].size() > 0) begin
                     data = memory_word(lane, command_page[lane][0], 16 * command_frag[lane][0] + word_number[lane]);
-                    lane_data[lane]  <= data;
+                    lane_data[lane]  <= data ^ word_flip(command_page[lane][0], word_number[lane]);
                     lane_ecc[lane]   <= secded_encode(data);
                     lane_valid[lane] <= 1'b1;
                     word_number[lane]++;
@@ -195,53 +207,69 @@ module dqe_channel_request_tb;
     // Lane-buffer model
     // -------------------------------------------------------------------------
 
-    // Word n since the core reset sits in entry n modulo 40. Words are only
-    // compared once the lane has been quiet long enough for every word sent
-    // to be stored.
+    // Word n since the core reset sits in entry n modulo 40. The quiet rounds
+    // compare words only once the lane has been quiet long enough for every
+    // word sent to be stored.
     localparam int DEPTH    = 40;
     localparam int REQUESTS = 5;
+    localparam int WINDOW   = 8;
+    localparam int WORDS    = 2048;
 
-    bit          entry_written [2][DEPTH];
-    int          entry_slot    [2][DEPTH];
-    int          entry_frag    [2][DEPTH];
-    int          entry_word    [2][DEPTH];
-    logic [33:0] entry_page    [2][DEPTH];
-    int          oldest        [2];
-    int          stored        [2];
+    bit          word_written [2][WORDS];
+    int          word_slot    [2][WORDS];
+    int          word_frag    [2][WORDS];
+    int          word_index   [2][WORDS];
+    logic [33:0] word_page    [2][WORDS];
+    int          oldest       [2];
+    int          stored       [2];
 
-    // Expected requests of a quiet lane: its five oldest unwritten entries
-    // among the eight from its oldest unwritten one (Yarrow-DQE Interface
-    // and Register Map, Section 3.3)
-    function automatic void expected_requests(input int lane, output logic [REQUESTS-1:0] valid,
-                                              output int id [REQUESTS]);
+    // Expected requests of a lane whose first limit words are stored: its
+    // five oldest unwritten words among the eight from its oldest unwritten
+    // one (Yarrow-DQE Interface and Register Map, Section 3.3)
+    function automatic void expected_requests(input int lane, input int limit, output logic [REQUESTS-1:0] valid,
+                                              output int word [REQUESTS]);
         int found = 0;
         valid = '0;
-        id    = '{default: 0};
-        for (int offset = 0; offset < 8 && oldest[lane] + offset < stored[lane]; offset++) begin
-            int entry = (oldest[lane] + offset) % DEPTH;
-            if (!entry_written[lane][entry] && found < REQUESTS) begin
+        word  = '{default: 0};
+        for (int offset = 0; offset < WINDOW && oldest[lane] + offset < limit; offset++)
+            if (!word_written[lane][oldest[lane] + offset] && found < REQUESTS) begin
                 valid[found] = 1'b1;
-                id[found]    = entry;
+                word[found]  = oldest[lane] + offset;
                 found++;
             end
-        end
+    endfunction
+
+    // The unwritten word held in an entry, or -1
+    function automatic int word_of_entry(input int lane, input int entry);
+        for (int n = oldest[lane]; n < stored[lane] && n < oldest[lane] + DEPTH; n++)
+            if (!word_written[lane][n] && n % DEPTH == entry)
+                return n;
+        return -1;
+    endfunction
+
+    function automatic void mark_written(input int lane, input int word);
+        word_written[lane][word] = 1'b1;
+        write_expected[lane].push_back(word);
+        while (oldest[lane] < stored[lane] && word_written[lane][oldest[lane]])
+            oldest[lane]++;
     endfunction
 
     task automatic compare_requests(input int lane, input string step);
         logic [REQUESTS-1:0] valid;
-        int                  id [REQUESTS];
-        expected_requests(lane, valid, id);
+        int                  word [REQUESTS];
+        expected_requests(lane, stored[lane], valid, word);
         for (int r = 0; r < REQUESTS; r++) begin
             int entry = int'(lane_req_id[lane][6*r +: 6]);
+            int n     = word[r];
             if (lane_req_valid[lane][r] !== valid[r])
                 fail($sformatf("%s: ret%0d_req_valid %b, expected %b", step, lane, lane_req_valid[lane], valid));
-            else if (valid[r] && entry != id[r])
-                fail($sformatf("%s: ret%0d request %0d names entry %0d, expected %0d", step, lane, r, entry, id[r]));
-            else if (valid[r] && (int'(lane_req_bank[lane][3*r +: 3]) != (entry_word[lane][entry] + entry_frag[lane][entry] + entry_slot[lane][entry]) % 8
-                                  || lane_req_half[lane][r] !== 1'(entry_word[lane][entry] / 8)))
+            else if (valid[r] && entry != n % DEPTH)
+                fail($sformatf("%s: ret%0d request %0d names entry %0d, expected %0d", step, lane, r, entry, n % DEPTH));
+            else if (valid[r] && (int'(lane_req_bank[lane][3*r +: 3]) != (word_index[lane][n] + word_frag[lane][n] + word_slot[lane][n]) % 8
+                                  || lane_req_half[lane][r] !== 1'(word_index[lane][n] / 8)))
                 fail($sformatf("%s: ret%0d request %0d has bank %0d half %b for word %0d", step, lane, r,
-                               lane_req_bank[lane][3*r +: 3], lane_req_half[lane][r], entry_word[lane][entry]));
-            if (valid[r] != lane_req_valid[lane][r] || (valid[r] && entry != id[r]))
+                               lane_req_bank[lane][3*r +: 3], lane_req_half[lane][r], word_index[lane][n]));
+            if (valid[r] != lane_req_valid[lane][r] || (valid[r] && entry != n % DEPTH))
                 break;
         end
     endtask
@@ -273,12 +301,14 @@ module dqe_channel_request_tb;
                 if (write_expected[lane].size() == 0) begin
                     fail($sformatf("ret%0d_wr_valid with no grant", lane));
                 end else begin
-                    int entry;
-                    entry = write_expected[lane].pop_front();
-                    if (wr_drop[lane] || wr_addr[lane] != {5'(entry_slot[lane][entry]), 3'(entry_frag[lane][entry])}
-                            || wr_data[lane] != memory_word(lane, entry_page[lane][entry],
-                                                            16 * entry_frag[lane][entry] + entry_word[lane][entry]))
-                        fail($sformatf("ret%0d_wr of entry %0d: drop %b addr %h data %h", lane, entry,
+                    int          n;
+                    logic [63:0] data;
+                    n    = write_expected[lane].pop_front();
+                    data = memory_word(lane, word_page[lane][n], 16 * word_frag[lane][n] + word_index[lane][n])
+                         ^ word_flip(word_page[lane][n], word_index[lane][n]);
+                    if (wr_drop[lane] || wr_addr[lane] != {5'(word_slot[lane][n]), 3'(word_frag[lane][n])}
+                            || wr_data[lane] != data)
+                        fail($sformatf("ret%0d_wr of entry %0d: drop %b addr %h data %h", lane, n % DEPTH,
                                        wr_drop[lane], wr_addr[lane], wr_data[lane]));
                 end
             end
@@ -293,6 +323,25 @@ module dqe_channel_request_tb;
         repeat (count)
             @(posedge core_clk);
     endtask
+
+    // The sixteen words of one fragment on each lane, in the model
+    function automatic void add_words(input int slot, input logic [33:0] page, input int frag0, input int frag1);
+        for (int lane = 0; lane < 2; lane++) begin
+            if (stored[lane] + 16 > WORDS) begin
+                fail("the lane-buffer model is full");
+                return;
+            end
+            for (int word = 0; word < 16; word++) begin
+                int n = stored[lane] + word;
+                word_written[lane][n] = 1'b0;
+                word_slot[lane][n]    = slot;
+                word_frag[lane][n]    = lane ? frag1 : frag0;
+                word_index[lane][n]   = word;
+                word_page[lane][n]    = page;
+            end
+            stored[lane] += 16;
+        end
+    endfunction
 
     // One fragment on each lane, taken into the model as its words are sent
     task automatic request_fragment(input int slot, input logic [33:0] page, input int frag0, input int frag1);
@@ -310,17 +359,7 @@ module dqe_channel_request_tb;
         req_valid = 1'b0;
         if (guard >= 1000)
             fail("req_ready stays low");
-        for (int lane = 0; lane < 2; lane++)
-            for (int word = 0; word < 16; word++) begin
-                int entry = (stored[lane] + word) % DEPTH;
-                entry_written[lane][entry] = 1'b0;
-                entry_slot[lane][entry]    = slot;
-                entry_frag[lane][entry]    = lane ? frag1 : frag0;
-                entry_word[lane][entry]    = word;
-                entry_page[lane][entry]    = page;
-            end
-        stored[0] += 16;
-        stored[1] += 16;
+        add_words(slot, page, frag0, frag1);
         core_cycles(120);
     endtask
 
@@ -336,16 +375,18 @@ module dqe_channel_request_tb;
 
     task automatic grant(input int lane, input int request);
         int entry;
+        int word;
         @(negedge core_clk);
         entry = int'(lane_req_id[lane][6*request +: 6]);
+        word  = word_of_entry(lane, entry);
         grant_next[lane]    = 1'b1;
         grant_next_id[lane] = 6'(entry);
         @(negedge core_clk);
         grant_next[lane] = 1'b0;
-        entry_written[lane][entry] = 1'b1;
-        write_expected[lane].push_back(entry);
-        while (oldest[lane] < stored[lane] && entry_written[lane][oldest[lane] % DEPTH])
-            oldest[lane]++;
+        if (word < 0)
+            fail($sformatf("ret%0d request %0d names entry %0d, which holds no unwritten word", lane, request, entry));
+        else
+            mark_written(lane, word);
         core_cycles(6);
     endtask
 
@@ -374,10 +415,155 @@ module dqe_channel_request_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Streaming lanes
+    // -------------------------------------------------------------------------
+
+    // Every word of the streaming rounds is uncorrectable, so stat_ded marks
+    // the cycle in which it enters its lane buffer. It joins the request
+    // window two cycles later and can be at the request pins in the third
+    // (Yarrow-DQE Specification, Section 3.3). The bench plays the top's
+    // grants in about 60% of cycles, each naming the youngest entry requested
+    // in the cycle and none named on the grant port in that cycle or the one
+    // before, so that the oldest word of a window waits longest.
+    localparam int ENTRY_DELAY  = 3;
+    localparam int FAULTS_SHOWN = 12;
+
+    bit         streaming;
+    int         stream_round;
+    int         stream_cycle;
+    int         stream_grants;
+    int         grant_permille = 600;
+    int         window_faults;
+    int         visible       [2];
+    int         entered_at    [2][$];
+    logic [1:0] last_grant    = '0;
+    logic [5:0] last_grant_id [2];
+    tb_random   grant_random;
+
+    function automatic string entry_list(input logic [REQUESTS-1:0] valid, input logic [29:0] id);
+        string text = "";
+        for (int r = 0; r < REQUESTS; r++)
+            if (valid[r] === 1'b1)
+                text = {text, (text == "") ? "" : " ", $sformatf("%0d", id[6*r +: 6])};
+        return {"[", text, "]"};
+    endfunction
+
+    function automatic void check_window(input int lane);
+        logic [REQUESTS-1:0] valid;
+        int                  word [REQUESTS];
+        logic [29:0]         id = '0;
+        expected_requests(lane, visible[lane], valid, word);
+        for (int r = 0; r < REQUESTS; r++)
+            id[6*r +: 6] = valid[r] ? 6'(word[r] % DEPTH) : 6'd0;
+        if (lane_req_valid[lane] !== valid || (lane_req_id[lane] & {{6{valid[4]}}, {6{valid[3]}}, {6{valid[2]}},
+                                                                   {6{valid[1]}}, {6{valid[0]}}}) !== id) begin
+            window_faults++;
+            if (window_faults <= FAULTS_SHOWN)
+                fail($sformatf("stream round %0d, cycle %0d: ret%0d requests entries %s, expected %s from entry %0d, the oldest unwritten",
+                               stream_round, stream_cycle, lane, entry_list(lane_req_valid[lane], lane_req_id[lane]),
+                               entry_list(valid, id), oldest[lane] % DEPTH));
+        end
+    endfunction
+
+    // Checks of cycle c, on its falling edge. Words reported on stat_ded up to
+    // cycle c-3 are in the window, and grants seen on the port up to cycle
+    // c-1 are written.
+    always @(negedge core_clk) begin
+        int         word;
+        logic [5:0] entry;
+        if (streaming) begin
+            stream_cycle++;
+            for (int lane = 0; lane < 2; lane++) begin
+                while (entered_at[lane].size() > 0 && entered_at[lane][0] <= stream_cycle - ENTRY_DELAY) begin
+                    void'(entered_at[lane].pop_front());
+                    visible[lane]++;
+                end
+                check_window(lane);
+
+                if (wr_valid[lane] !== last_grant[lane])
+                    fail($sformatf("stream round %0d, cycle %0d: ret%0d_wr_valid %b with grant_valid %b in the cycle before",
+                                   stream_round, stream_cycle, lane, wr_valid[lane], last_grant[lane]));
+
+                if (stat_ded[lane] === 1'b1) begin
+                    word = visible[lane] + entered_at[lane].size();
+                    if (word >= stored[lane])
+                        fail($sformatf("stream round %0d: stat_ded[%0d] with every word of the lane reported", stream_round, lane));
+                    else if (stat_ded_slot[lane] !== 5'(word_slot[lane][word]))
+                        fail($sformatf("stream round %0d: stat_ded_slot%0d %0d for a word of slot %0d", stream_round, lane,
+                                       stat_ded_slot[lane], word_slot[lane][word]));
+                    entered_at[lane].push_back(stream_cycle);
+                end
+
+                if (grant_valid[lane] === 1'b1) begin
+                    word = word_of_entry(lane, int'(grant_id[lane]));
+                    if (word >= 0)
+                        mark_written(lane, word);
+                    stream_grants++;
+                end
+
+                grant_next[lane] = 1'b0;
+                if (grant_random.chance(grant_permille))
+                    for (int r = REQUESTS - 1; r >= 0; r--) begin
+                        entry = lane_req_id[lane][6*r +: 6];
+                        if (lane_req_valid[lane][r] === 1'b1 && !(grant_valid[lane] && grant_id[lane] == entry)
+                                && !(last_grant[lane] && last_grant_id[lane] == entry) && word_of_entry(lane, int'(entry)) >= 0) begin
+                            grant_next[lane]    = 1'b1;
+                            grant_next_id[lane] = entry;
+                            break;
+                        end
+                    end
+                last_grant[lane]    = grant_valid[lane];
+                last_grant_id[lane] = grant_id[lane];
+            end
+        end
+    end
+
+    // Requests back to back, so that the lanes return their fragments back to
+    // back, and then every word written
+    task automatic stream_requests(input int round, input int count);
+        int guard = 0;
+        stream_round = round;
+        for (int i = 0; i < count; i++) begin
+            int          slot  = (11 * round + 3 * i) % 32;
+            int          frag0 = (round + 3 * i) % 8;
+            int          frag1 = (5 * round + i + 2) % 8;
+            logic [33:0] page  = {1'b1, 33'(round * 4099 + i * 61 + 17)};
+            @(negedge core_clk);
+            req_valid = 1'b1;
+            req_slot  = 5'(slot);
+            req_page  = page;
+            req_frag  = '{3'(frag0), 3'(frag1)};
+            do begin
+                @(posedge core_clk);
+                guard++;
+            end while (req_ready !== 1'b1 && guard < 1000);
+            add_words(slot, page, frag0, frag1);
+        end
+        @(negedge core_clk);
+        req_valid = 1'b0;
+        if (guard >= 1000)
+            fail($sformatf("stream round %0d: req_ready stays low", round));
+
+        guard = 0;
+        while ((oldest[0] < stored[0] || oldest[1] < stored[1]) && guard < 4000) begin
+            @(posedge core_clk);
+            guard++;
+        end
+        if (guard >= 4000)
+            fail($sformatf("stream round %0d: %0d and %0d words still unwritten", round,
+                           stored[0] - oldest[0], stored[1] - oldest[1]));
+        core_cycles(20);
+        for (int lane = 0; lane < 2; lane++)
+            if (write_expected[lane].size() != 0)
+                fail($sformatf("stream round %0d: lane %0d has granted words that never left", round, lane));
+    endtask
+
+    // -------------------------------------------------------------------------
     // Run
     // -------------------------------------------------------------------------
 
     initial begin
+        read_plusargs();
         void'($urandom(7));
         #20;
         phy_rst_n = 1'b1;
@@ -396,6 +582,19 @@ module dqe_channel_request_tb;
                 if (lane_req_valid[lane] !== '0 || write_expected[lane].size() != 0)
                     fail($sformatf("round %0d: lane %0d not drained", round, lane));
         end
+
+        // Both lanes streaming, with the window checked in every cycle
+        grant_random = new(seed_value, 700);
+        foreach (visible[lane])
+            visible[lane] = stored[lane];
+        streaming = 1'b1;
+        for (int round = 0; round < 8; round++)
+            stream_requests(round, 3 + round % 2);
+        streaming = 1'b0;
+        if (window_faults > FAULTS_SHOWN)
+            fail($sformatf("%0d lane-cycles in all with requests other than the window's", window_faults));
+        $display("[%0.3f ns] %0d streaming cycles, %0d grants, %0d lane-cycles with requests other than the window's",
+                 $realtime, stream_cycle, stream_grants, window_faults);
 
         if (error_count == 0)
             $display("BENCH PASS");
