@@ -559,6 +559,74 @@ module dqe_channel_request_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Core reset between clock edges
+    // -------------------------------------------------------------------------
+
+    // req_ready must be low at every edge that sees core_rst_n low, and at the
+    // edge after a pulse that no edge sees
+    bit reset_watch;
+    bit reset_fell;
+    int reset_round;
+
+    always @(negedge core_rst_n)
+        reset_fell = 1'b1;
+
+    always @(posedge core_clk) begin
+        if (reset_watch && core_rst_n !== 1'b1 && req_ready !== 1'b0)
+            fail($sformatf("reset round %0d: req_ready high at a core_clk edge with core_rst_n low", reset_round));
+        else if (reset_watch && reset_fell && req_ready !== 1'b0)
+            fail($sformatf("reset round %0d: req_ready high at the first core_clk edge after a core_rst_n pulse", reset_round));
+        reset_fell = 1'b0;
+    end
+
+    // Requests offered in every cycle while core_rst_n falls between two
+    // edges, as a pulse in even rounds and for a few cycles in odd ones
+    task automatic reset_with_requests(input int rounds);
+        tb_random draw = new(seed_value, 710);
+        int       guard;
+        real      width;
+        reset_watch = 1'b1;
+        for (int round = 0; round < rounds; round++) begin
+            reset_round = round;
+            guard = 0;
+            while (req_ready !== 1'b1 && guard < 2000) begin
+                @(posedge core_clk);
+                guard++;
+            end
+            @(negedge core_clk);
+            req_valid = 1'b1;
+            req_slot  = 5'(round);
+            req_page  = 34'(round * 313 + 9);
+            req_frag  = '{3'(round % 8), 3'((round + 4) % 8)};
+            core_cycles(draw.range(1, 3));
+
+            width = draw.real_range(0.1, 0.8);
+            #(draw.real_range(0.03, core_period - 0.05 - width));
+            core_rst_n = 1'b0;
+            if (round % 2 == 0)
+                #(width);
+            else begin
+                core_cycles(draw.range(1, 4));
+                #(draw.real_range(0.03, core_period - 0.09));
+            end
+            core_rst_n = 1'b1;
+
+            // One request after the drain, then quiet
+            guard = 0;
+            do begin
+                @(posedge core_clk);
+                guard++;
+            end while (req_ready !== 1'b1 && guard < 2000);
+            if (guard >= 2000)
+                fail($sformatf("reset round %0d: req_ready stays low", round));
+            @(negedge core_clk);
+            req_valid = 1'b0;
+            core_cycles(draw.range(5, 30));
+        end
+        reset_watch = 1'b0;
+    endtask
+
+    // -------------------------------------------------------------------------
     // Run
     // -------------------------------------------------------------------------
 
@@ -595,6 +663,9 @@ module dqe_channel_request_tb;
             fail($sformatf("%0d lane-cycles in all with requests other than the window's", window_faults));
         $display("[%0.3f ns] %0d streaming cycles, %0d grants, %0d lane-cycles with requests other than the window's",
                  $realtime, stream_cycle, stream_grants, window_faults);
+
+        // The lane-buffer model ends here, since a core reset clears the lanes
+        reset_with_requests(12);
 
         if (error_count == 0)
             $display("BENCH PASS");
