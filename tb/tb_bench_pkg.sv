@@ -185,6 +185,7 @@ package tb_bench_pkg;
         realtime     last_error_at;
         realtime     started_at;
         string       after_reset = "";
+        realtime     pulse_at;
 
         function int pc_of(input int fragment);
             return (offset + fragment) % 8;
@@ -312,6 +313,8 @@ package tb_bench_pkg;
         int           accepted;
         realtime      channel_reset_at[4];
         int           late_drops;
+        realtime      core_reset_at;
+        tb_page       pulse_credits[$];
 
         // Register-visible counts since reset or clear
         realtime      credit_times[$];
@@ -411,6 +414,34 @@ package tb_bench_pkg;
                 pending[record.pc_of(fragment)].push_back(record);
         endfunction
 
+        // The credit just accepted was taken at the first edge after a core
+        // reset pulse that no edge saw
+        function void mark_pulse_credit();
+            tb_page record = pages[pages.size() - 1];
+            record.pulse_at = core_reset_at;
+            pulse_credits.push_back(record);
+            if (verbose)
+                tb_note($sformatf("page %0d (queue %0d, page %h): credit taken at the first edge after the core_rst_n pulse at %0.3f ns",
+                                  record.number, record.queue, record.pointer, core_reset_at));
+        endfunction
+
+        // The last credit accepted, whose page will never leave, so that the
+        // pages after it are checked as usual
+        function void forget_page(input tb_page record);
+            offset[record.queue] = record.offset;
+            foreach (pages[i])
+                if (pages[i] == record) begin
+                    pages.delete(i);
+                    break;
+                end
+            foreach (pending[pc])
+                foreach (pending[pc][i])
+                    if (pending[pc][i] == record) begin
+                        pending[pc].delete(i);
+                        break;
+                    end
+        endfunction
+
         // Whether every fragment of every page in flight is back at the pins
         function bit all_returned();
             foreach (pages[i])
@@ -441,6 +472,7 @@ package tb_bench_pkg;
         // Commands that the partition already had under way may still leave
         // for a short time after the core reset, so they are kept aside
         function void core_reset();
+            core_reset_at = $realtime;
             for (int pc = 0; pc < 8; pc++) begin
                 stale[pc] = pending[pc];
                 pending[pc].delete();

@@ -22,6 +22,7 @@ module tb_credit_source (
     bit      ready_held;
     realtime ready_rise;
     int      taken_since_rise;
+    bit      reset_fell;
 
     initial begin
         crd_valid    = 1'b0;
@@ -35,6 +36,10 @@ module tb_credit_source (
     // -------------------------------------------------------------------------
     // Transfers and the reset rule
     // -------------------------------------------------------------------------
+
+    // A core reset pulse can fall between two edges, so that no edge sees it
+    always @(negedge core_rst_n)
+        reset_fell = 1;
 
     always @(posedge core_clk) begin
         if (book != null) begin
@@ -50,10 +55,13 @@ module tb_credit_source (
                 check_ready_held();
                 if (crd_valid && crd_ready === 1'b1) begin
                     book.accept(crd_queue, crd_page);
+                    if (reset_fell)
+                        book.mark_pulse_credit();
                     taken = 1;
                 end
             end
         end
+        reset_fell = 0;
     end
 
     // -------------------------------------------------------------------------

@@ -26,6 +26,7 @@ module tb_egress_sink (
     logic         held_start;
     logic         held_end;
     logic         held_error;
+    bit           reset_fell;
 
     initial begin
         egr_ready     = 1'b0;
@@ -59,10 +60,15 @@ module tb_egress_sink (
     // Beat checks
     // -------------------------------------------------------------------------
 
+    // The edge after a core reset pulse that no edge saw is taken as a reset
+    // edge, since the pages on egress were dropped
+    always @(negedge core_rst_n)
+        reset_fell = 1;
+
     always @(posedge core_clk) begin
         if (book != null) begin
             book.core_cycle++;
-            if (core_rst_n !== 1'b1) begin
+            if (core_rst_n !== 1'b1 || reset_fell) begin
                 book.egress_reset();
                 held_valid = 1'b0;
             end else begin
@@ -83,6 +89,7 @@ module tb_egress_sink (
                 held_error = egr_error;
             end
         end
+        reset_fell = 0;
     end
 
     function automatic void check_hold();

@@ -299,6 +299,10 @@ module yarrow_dqe_tb;
 
     bit     register_busy;
     longint reset_cycles;
+    int     core_falls;
+
+    always @(negedge core_rst_n)
+        core_falls++;
 
     initial begin
         reg_req       = 1'b0;
@@ -323,10 +327,13 @@ module yarrow_dqe_tb;
 
     // One access. reg_ack must come two to four cycles after the start, and an
     // access under way when the core reset is asserted starts again after it.
+    // A reset pulse between two edges counts as a reset seen at the edge
+    // before, so the access is lost and starts again from the next edge.
     task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                                    output logic [31:0] read_data, output realtime ack_time);
         int cycles   = -1;
         bit finished = 0;
+        int falls    = core_falls;
 
         while (register_busy)
             @(negedge core_clk);
@@ -341,9 +348,16 @@ module yarrow_dqe_tb;
 
         while (!finished) begin
             @(posedge core_clk);
-            if (core_rst_n !== 1'b1)
+            if (core_rst_n !== 1'b1) begin
                 cycles = -1;
-            else begin
+                falls  = core_falls;
+            end else if (falls != core_falls) begin
+                cycles = 0;
+                falls  = core_falls;
+                if (reg_ack !== 1'b0)
+                    tb_fail($sformatf("reg_ack at the first core_clk edge after a core_rst_n pulse, for the access to %h that the pulse cut",
+                                      address));
+            end else begin
                 cycles++;
                 if (reg_ack === 1'b1) begin
                     if (cycles < 2)
@@ -708,6 +722,7 @@ module yarrow_dqe_tb;
             "core_reset": begin
                 run_core_reset();
                 error_core_reset();
+                core_reset_pulses(12);
             end
             "channel_reset": begin
                 run_channel_reset();
@@ -1771,6 +1786,97 @@ module yarrow_dqe_tb;
                 tb_fail($sformatf("%s: no page was damaged by dropped fragments", name));
             expect_first_page(name, round == 1, first_clean, first_damaged);
         end
+    endtask
+
+    // Core reset pulses that fall between two edges of core_clk, so that no
+    // edge sees them, with credits offered in every cycle. The block is idle
+    // or busy with traffic, and every third round also has a register write
+    // in progress. A credit taken at the edge after a pulse must still become
+    // a page, and the write must not be acknowledged there.
+    task automatic core_reset_pulses(input int rounds);
+        localparam int WRITE_QUEUE = 57;
+        tb_page  record;
+        realtime edge_time;
+        real     width;
+        real     start;
+        int      kind;
+        int      taken;
+        int      waited;
+
+        configure_lanes(60.0, 120.0, 0, 2, 12, 16);
+        book.ready_mode = READY_HIGH;
+        wait_drained();
+        for (int round = 0; round < rounds; round++) begin
+            kind = round % 3;
+            book.pulse_credits.delete();
+
+            // Traffic paced by gaps, then credits in every cycle
+            if (kind == 1) begin
+                taken = book.accepted;
+                for (int i = 0; i < 24; i++)
+                    book.add_credit(6'(test_random.range(0, 47)), 34'(test_random.next()), 20);
+                while (book.accepted < taken + 8 + round % 5)
+                    @(posedge core_clk);
+                foreach (book.plan_gap[i])
+                    book.plan_gap[i] = 0;
+                repeat (test_random.range(1, 6))
+                    @(posedge core_clk);
+            end else begin
+                wait_drained();
+                if (kind == 2) begin
+                    book.queue_locked[WRITE_QUEUE] = 1;
+                    fork
+                        register_write(REG_OFFSET + 12'(WRITE_QUEUE), 32'(1 + round % 7));
+                    join_none
+                    @(posedge reg_req);
+                    repeat ((round / 3) % 2)
+                        @(posedge core_clk);
+                end
+                @(posedge core_clk);
+            end
+            edge_time = $realtime;
+            #0.01;
+            if (kind != 1)
+                for (int i = 0; i < 6; i++)
+                    book.add_credit(6'(test_random.range(0, 47)), 34'(test_random.next()), 0);
+
+            width = test_random.real_range(0.1, 0.8);
+            start = test_random.real_range(0.03, core_period - 0.05 - width);
+            #(edge_time + start - $realtime);
+            core_rst_n = 1'b0;
+            #(width);
+            core_rst_n = 1'b1;
+
+            // The credit offered at the next edge stays offered until taken,
+            // and no other follows
+            @(posedge core_clk);
+            #0.1;
+            while (book.plan_queue.size() > 1) begin
+                void'(book.plan_queue.pop_back());
+                void'(book.plan_page.pop_back());
+                void'(book.plan_gap.pop_back());
+            end
+
+            for (waited = 0; waited < 2000 && !book.drained(); waited++)
+                @(posedge core_clk);
+            foreach (book.pulse_credits[i]) begin
+                record = book.pulse_credits[i];
+                if (record.started_at == 0) begin
+                    tb_fail($sformatf("pulse round %0d: the credit of page %h (queue %0d), taken at the first core_clk edge after the core_rst_n pulse at %0.3f ns, never became a page",
+                                      round, record.pointer, record.queue, record.pulse_at));
+                    book.forget_page(record);
+                end
+            end
+            if (kind == 2) begin
+                while (register_busy)
+                    @(negedge core_clk);
+                book.queue_locked[WRITE_QUEUE] = 0;
+                register_expect(REG_OFFSET + 12'(WRITE_QUEUE), book.offset[WRITE_QUEUE],
+                                $sformatf("OFFSET[%0d] after a write cut by a core_rst_n pulse", WRITE_QUEUE));
+            end
+        end
+        wait_drained();
+        tb_note($sformatf("%0d core_rst_n pulses between clock edges", rounds));
     endtask
 
     // Identity, status, counters and their clearing, offsets and unmapped
