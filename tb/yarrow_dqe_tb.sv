@@ -731,6 +731,7 @@ module yarrow_dqe_tb;
             "ecc": begin
                 run_ecc();
                 error_pages();
+                capture_rearm(16);
             end
             "registers":      run_registers();
             "refresh":        run_refresh();
@@ -1877,6 +1878,78 @@ module yarrow_dqe_tb;
         end
         wait_drained();
         tb_note($sformatf("%0d core_rst_n pulses between clock edges", rounds));
+    endtask
+
+    // A capture read back to back as it is taken, each of a page of another
+    // queue than the capture before it. Every read that shows the capture
+    // valid must show the new PC, queue and slot, and the page pointer
+    // registers must then show its page.
+    task automatic capture_rearm(input int rounds);
+        logic [33:0] page;
+        logic [31:0] value;
+        logic [31:0] expected;
+        tb_capture   capture;
+        int          pc;
+        int          queue_id;
+        int          shown;
+        int          first_shown = 0;
+
+        configure_lanes(20.0, 20.0, 0, 2, 12, 16);
+        book.ready_mode = READY_HIGH;
+        wait_drained();
+
+        // The capture that each round replaces
+        page = 34'(test_random.next());
+        inject_double(test_random.range(0, 7), page, test_random.range(0, 15), 0);
+        book.add_credit(6'd42, page, 0);
+        wait_drained();
+        check_capture(shown);
+
+        for (int round = 0; round < rounds; round++) begin
+            queue_id = (round % 2) ? 42 : 54;
+            pc       = (round % 2) ? test_random.range(0, 7) : 1;
+            register_write(REG_DED_CAPTURE, 32'h0);
+            page = 34'(test_random.next());
+            inject_double(pc, page, test_random.range(0, 15), round % 3);
+            book.add_credit(6'(queue_id), page, 0);
+            repeat (round % 5)
+                @(posedge core_clk);
+
+            shown = 0;
+            for (int reads = 0; reads < 200 && shown < 3; reads++) begin
+                register_read(REG_DED_CAPTURE, value);
+                if (value[31] !== 1'b1) begin
+                    if (value !== 32'h0)
+                        tb_fail($sformatf("capture round %0d: DED_CAPTURE reads %h while re-armed", round, value));
+                    continue;
+                end
+                shown++;
+                if (!book.capture_valid) begin
+                    tb_fail($sformatf("capture round %0d: DED_CAPTURE reads %h before the double-bit word reached the pins", round, value));
+                    continue;
+                end
+                capture         = book.capture_choices[0];
+                expected        = '0;
+                expected[31]    = 1'b1;
+                expected[26:24] = capture.pc;
+                expected[21:16] = capture.queue_id;
+                expected[4:0]   = capture.slot;
+                if (value !== expected)
+                    tb_fail($sformatf("capture round %0d: DED_CAPTURE reads %h in read %0d since the re-arm, the %0s to show the capture, expected %h (PC%0d, queue %0d, slot %0d)",
+                                      round, value, reads + 1, (shown == 1) ? "first" : "next", expected, capture.pc,
+                                      capture.queue_id, capture.slot));
+                else if (shown == 1)
+                    first_shown++;
+            end
+            if (shown == 0)
+                tb_fail($sformatf("capture round %0d: DED_CAPTURE never showed the capture", round));
+            else begin
+                register_expect(REG_DED_PAGE_LO, page[31:0], "DED_PAGE_LO after the capture");
+                register_expect(REG_DED_PAGE_HI, {30'b0, page[33:32]}, "DED_PAGE_HI after the capture");
+            end
+            wait_drained();
+        end
+        tb_note($sformatf("%0d captures read back to back, %0d right in the first read to show them", rounds, first_shown));
     endtask
 
     // Identity, status, counters and their clearing, offsets and unmapped
