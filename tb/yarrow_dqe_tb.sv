@@ -755,41 +755,47 @@ module yarrow_dqe_tb;
         finish_run();
     end
 
-    // Sustained workload with back-to-back credits, egr_ready high and
-    // refresh-busy periods on every PC inside the measured window
+    // Sustained workload with credits offered in every cycle, egr_ready high
+    // and refresh-busy periods on every PC throughout, each PC's starting
+    // 1.042 us after its last, at phases that put periods of several PCs of
+    // one channel and of other channels one after another
     task automatic run_workload();
-        localparam int WARM_UP  = 96;
-        localparam int MEASURED = 192;
+        localparam int  PAGES          = 500;
+        localparam int  FIRST          = 80;
+        localparam int  LAST           = 492;
+        localparam real REFRESH_EVERY  = 1042.0;
+        localparam real REFRESH_LENGTH = 348.0;
+        real     refresh_phase [8] = '{864.0, 12.0, 144.0, 694.0, 883.0, 376.0, 979.0, 639.0};
         realtime window_start;
         real     page_cycles;
 
-        configure_lanes(140.0, 180.0, 20, 2, 12, 16);
+        configure_lanes(20.0, 20.0, 0, 2, 12, 64);
         book.ready_mode = READY_HIGH;
-        add_pages(WARM_UP + MEASURED + 32, 0, 63, 0);
+        add_pages(PAGES, 0, 63, 0);
+        for (int pc = 0; pc < 8; pc++)
+            for (realtime at = refresh_phase[pc]; at < 20_000.0; at += REFRESH_EVERY)
+                book.lane[pc].add_refresh(at, at + REFRESH_LENGTH);
         start_up();
 
-        wait_pages_left(WARM_UP);
+        wait_pages_left(FIRST);
         window_start = $realtime;
         book.latency_from = window_start;
         for (int pc = 0; pc < 8; pc++)
             book.lane[pc].max_latency = 0.0;
-        for (int pc = 0; pc < 8; pc++) begin
-            realtime from = window_start + 100.0 + 430.0 * pc + test_random.real_range(0.0, 40.0);
-            book.lane[pc].add_refresh(from, from + test_random.real_range(300.0, 350.0));
-        end
 
-        while (book.start_cycle.size() <= WARM_UP + MEASURED)
+        while (book.start_cycle.size() <= LAST)
             @(posedge core_clk);
-        page_cycles = real'(book.start_cycle[WARM_UP + MEASURED] - book.start_cycle[WARM_UP]) / real'(MEASURED);
+        page_cycles = real'(book.start_cycle[LAST] - book.start_cycle[FIRST]) / real'(LAST - FIRST);
         $display("FIGURE page_cycles %0.2f", page_cycles);
-        tb_note($sformatf("%0d pages measured, longest read latency of a command in the window %0.1f ns", MEASURED, max_latency()));
+        tb_note($sformatf("pages %0d to %0d measured, longest read latency of a command in the window %0.1f ns",
+                          FIRST, LAST, max_latency()));
         for (int pc = 0; pc < 8; pc++)
             if (book.lane[pc].refresh_periods == 0)
                 tb_fail($sformatf("PC%0d had no refresh-busy period", pc));
         if (max_latency() > 400.0)
             tb_fail($sformatf("the controller model answered in %0.1f ns, outside the operating condition", max_latency()));
         if (page_cycles > 32.0)
-            tb_fail($sformatf("%0.2f core cycles per page, more than 32", page_cycles));
+            tb_fail($sformatf("%0.2f core cycles per page over pages %0d to %0d, more than 32", page_cycles, FIRST, LAST));
     endtask
 
     // Random traffic with credit, refresh and egress stalls, and register
