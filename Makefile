@@ -59,8 +59,9 @@ clean:
 
 # The request-window test must also fail when told that the window is a
 # cycle shorter than the specification's, the drain-race test on a copy of
-# the RTL without the DR-19 rule, and the partition's request bench on a
-# copy with the sign-off's mutant 24.
+# the RTL without the DR-19 rule, the partition's request bench on a copy
+# with the sign-off's mutant 24, and the top's workload run on a copy with
+# request queues of 8 entries.
 unit:
 	bash tests/unit/run_req_queue.sh
 	sh tests/unit/run_reset_window.sh
@@ -96,6 +97,21 @@ unit:
 	    echo "the request bench rejects lane 0 ranking offset 5 as a candidate"; \
 	else \
 	    tail -5 $(BUILD)/unit/channel_request_offset5/run.log; exit 1; \
+	fi
+	@rm -rf $(BUILD)/unit/workload_depth8 && mkdir -p $(BUILD)/unit/workload_depth8 && \
+	    cp -r rtl $(BUILD)/unit/workload_depth8/ && \
+	    sed -i -f tests/cases/req_queue_depth8.sed $(BUILD)/unit/workload_depth8/rtl/channel/dqe_channel.sv && \
+	    grep -q "REQ_QUEUE_DEPTH = 8$$" $(BUILD)/unit/workload_depth8/rtl/channel/dqe_channel.sv || \
+	    { echo "the copy with request queues of 8 entries was not made"; exit 1; }
+	@if BUILD_DIR=$(BUILD)/unit/workload_depth8/build RTL_DIR=$(BUILD)/unit/workload_depth8/rtl \
+	        sh tests/unit/run_top_bench.sh +test=workload > $(BUILD)/unit/workload_depth8/run.log 2>&1; then \
+	    echo "the workload run passed request queues of 8 entries"; exit 1; \
+	elif grep -q "^BENCH FAIL at .*: [0-9.]* core cycles per page over pages 80 to 492, more than 32" \
+	        $(BUILD)/unit/workload_depth8/run.log; then \
+	    grep "^FIGURE page_cycles" $(BUILD)/unit/workload_depth8/run.log; \
+	    echo "the workload run rejects request queues of 8 entries"; \
+	else \
+	    tail -5 $(BUILD)/unit/workload_depth8/run.log; exit 1; \
 	fi
 
 # ------------------------------------------------------------------------------
