@@ -65,12 +65,12 @@ clean:
 unit:
 	bash tests/unit/run_req_queue.sh
 	sh tests/unit/run_reset_window.sh
-	@if sh tests/unit/run_reset_window.sh +window_cycles=3 > $(BUILD)/unit/window_3.log 2>&1; then \
-	    echo "the request-window test passed a window of 3 cycles"; exit 1; \
-	elif grep -q "^FAIL requests taken up to edge 4, limit 3" $(BUILD)/unit/window_3.log; then \
-	    echo "the request-window test rejects a window of 3 cycles"; \
+	@if sh tests/unit/run_reset_window.sh +window_cycles=5 > $(BUILD)/unit/window_5.log 2>&1; then \
+	    echo "the request-window test passed a window of 5 cycles"; exit 1; \
+	elif grep -q "^FAIL requests taken up to edge [0-9]*, limit 5" $(BUILD)/unit/window_5.log; then \
+	    echo "the request-window test rejects a window of 5 cycles"; \
 	else \
-	    tail -5 $(BUILD)/unit/window_3.log; exit 1; \
+	    tail -5 $(BUILD)/unit/window_5.log; exit 1; \
 	fi
 	BUILD_DIR=$(BUILD)/unit/drain_race sh tests/unit/run_drain_race.sh
 	@rm -rf $(BUILD)/unit/drain_race_unfixed && mkdir -p $(BUILD)/unit/drain_race_unfixed && \

@@ -23,7 +23,7 @@ module chan_reset_window_tb;
     // -------------------------------------------------------------------------
 
     localparam real CORE_PERIOD = 0.941;
-    localparam real LINK_PERIOD = 1.25;
+    localparam real LINK_HALF   = 0.625;
 
     logic core_clk  = 1'b0;
     logic phy_clk   = 1'b0;
@@ -31,31 +31,51 @@ module chan_reset_window_tb;
     logic rd_clk1   = 1'b0;
     bit   clocks_on = 1'b1;
 
+    // Each 800 MHz clock is moved later in every trial by stretching one low
+    // phase. The request window ends at the first of the three far domains
+    // to stop its crossing, so fixed phases would seldom reach its end.
+    real phy_stretch = 0.0;
+    real rd_stretch [2] = '{0.0, 0.0};
+
     initial begin
         while (clocks_on) begin
             #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
         end
     end
 
-    // The 800 MHz clocks start at odd phases and drift against core_clk
     initial begin
         #0.137;
         while (clocks_on) begin
-            #(LINK_PERIOD / 2.0) phy_clk = ~phy_clk;
+            #(LINK_HALF) phy_clk = 1'b1;
+            #(LINK_HALF) phy_clk = 1'b0;
+            if (phy_stretch > 0.0) begin
+                #(phy_stretch);
+                phy_stretch = 0.0;
+            end
         end
     end
 
     initial begin
         #0.411;
         while (clocks_on) begin
-            #(LINK_PERIOD / 2.0) rd_clk0 = ~rd_clk0;
+            #(LINK_HALF) rd_clk0 = 1'b1;
+            #(LINK_HALF) rd_clk0 = 1'b0;
+            if (rd_stretch[0] > 0.0) begin
+                #(rd_stretch[0]);
+                rd_stretch[0] = 0.0;
+            end
         end
     end
 
     initial begin
         #0.893;
         while (clocks_on) begin
-            #(LINK_PERIOD / 2.0) rd_clk1 = ~rd_clk1;
+            #(LINK_HALF) rd_clk1 = 1'b1;
+            #(LINK_HALF) rd_clk1 = 1'b0;
+            if (rd_stretch[1] > 0.0) begin
+                #(rd_stretch[1]);
+                rd_stretch[1] = 0.0;
+            end
         end
     end
 
@@ -192,8 +212,8 @@ module chan_reset_window_tb;
     // -------------------------------------------------------------------------
 
     int unsigned seed = 1;
-    int          trials = 400;
-    int          window_limit = 4;
+    int          trials = 1000;
+    int          window_limit = 6;
     int          widest = 0;
     int          histogram [16];
 
@@ -210,10 +230,13 @@ module chan_reset_window_tb;
         wait_ready("start-up");
 
         for (int trial = 0; trial < trials; trial++) begin
-            // Requests from one cycle before the fall, at a drawn point of a
-            // core cycle
-            accepted    = 0;
-            dropped     = '{0, 0};
+            // New phases of the far domains, then requests from one cycle
+            // before the fall, at a drawn point of a core cycle
+            accepted      = 0;
+            dropped       = '{0, 0};
+            phy_stretch   = real'($urandom_range(1, 1249)) / 1000.0;
+            rd_stretch[0] = real'($urandom_range(1, 1249)) / 1000.0;
+            rd_stretch[1] = real'($urandom_range(1, 1249)) / 1000.0;
             core_cycles($urandom_range(3, 11));
             @(negedge core_clk);
             req_valid = 1'b1;
