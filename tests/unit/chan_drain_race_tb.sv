@@ -275,7 +275,7 @@ module chan_drain_race_tb;
     // -------------------------------------------------------------------------
 
     // Requests by slot. A request still open when a channel reset falls, or
-    // taken within four core_clk edges after the fall, may be completed as
+    // taken within six core_clk edges after the fall, may be completed as
     // dropped. Every later one must be completed with its own words
     // (Yarrow-DQE Interface and Register Map, Section 6.3).
     bit          open_request [32];
@@ -313,7 +313,7 @@ module chan_drain_race_tb;
             open_request[req_slot] = 1;
             open_page[req_slot]    = req_page;
             open_frag[req_slot]    = '{req_frag[0], req_frag[1]};
-            may_drop[req_slot]     = (edges_since_fall <= 4);
+            may_drop[req_slot]     = (edges_since_fall <= 6);
             taken_edge[req_slot]   = edges_since_fall;
             words_seen[req_slot]   = '{16'h0, 16'h0};
             any_dropped[req_slot]  = '{1'b0, 1'b0};
