@@ -58,9 +58,10 @@ clean:
 # ------------------------------------------------------------------------------
 
 # The request-window test must also fail when told that the window is a
-# cycle shorter than the specification's, the drain-race test on a copy of
-# the RTL without the DR-19 rule, the partition's request bench on a copy
-# with the sign-off's mutant 24, and the top's workload run on a copy with
+# cycle shorter than the specification's, the reset-edge test when each of
+# its edge limits is an edge tighter, the drain-race test on a copy of the
+# RTL without the DR-19 rule, the partition's request bench on a copy with
+# the sign-off's mutant 24, and the top's workload run on a copy with
 # request queues of 8 entries.
 unit:
 	bash tests/unit/run_req_queue.sh
@@ -71,6 +72,23 @@ unit:
 	    echo "the request-window test rejects a window of 5 cycles"; \
 	else \
 	    tail -5 $(BUILD)/unit/window_5.log; exit 1; \
+	fi
+	BUILD_DIR=$(BUILD)/unit/reset_edges sh tests/unit/run_reset_edges.sh
+	@if BUILD_DIR=$(BUILD)/unit/reset_edges sh tests/unit/run_reset_edges.sh \
+	        +command_edges=2 +cmd_clk_stop=0 +cmd_clk_start=3 +credit_edge=3 \
+	        > $(BUILD)/unit/reset_edges_tight.log 2>&1; then \
+	    echo "the reset-edge test passed limits an edge tighter than the RTL's"; exit 1; \
+	elif grep -q "^FAIL commands leave up to phy_clk edge [0-9]* after core_rst_n falls, limit 2" \
+	        $(BUILD)/unit/reset_edges_tight.log && \
+	    grep -q "^FAIL cmd_clk rises up to phy_clk edge [0-9]* after phy_rst_n falls, limit 0" \
+	        $(BUILD)/unit/reset_edges_tight.log && \
+	    grep -q "^FAIL cmd_clk runs again from phy_clk edges [0-9]* to [0-9]* after phy_rst_n rises, expected 3" \
+	        $(BUILD)/unit/reset_edges_tight.log && \
+	    grep -q "^FAIL credits counted from rd_clk edge [0-9]* after phy_rst_n rises, limit 3" \
+	        $(BUILD)/unit/reset_edges_tight.log; then \
+	    echo "the reset-edge test rejects limits an edge tighter than the RTL's"; \
+	else \
+	    tail -5 $(BUILD)/unit/reset_edges_tight.log; exit 1; \
 	fi
 	BUILD_DIR=$(BUILD)/unit/drain_race sh tests/unit/run_drain_race.sh
 	@rm -rf $(BUILD)/unit/drain_race_unfixed && mkdir -p $(BUILD)/unit/drain_race_unfixed && \

@@ -164,7 +164,7 @@ Open:
 |---|---|
 | `rtl/` | SystemVerilog RTL: `common/` wrappers, `channel/` the partition, `top/` the top level |
 | `tb/` | Self-checking top-level testbench (it also tests the partitions where they stand), and a bench of the lone partition's write requests |
-| `tests/` | Unit tests of the request queue, the request window after a channel reset and the DR-19 drain race (`unit/`), and the project's own test inputs (`cases/`) |
+| `tests/` | Unit tests of the request queue, the request window after a channel reset, the link edges around core and channel resets and the DR-19 drain race (`unit/`), and the project's own test inputs (`cases/`) |
 | `model/` | Cycle-approximate reference model (`dqe_model.py`) and the Murphi models (`murphi/`) |
 | `constraints/` | SDC by level and mode (`func`, `scan`) |
 | `flow/` | Flow settings and layout scripts of both levels |
