@@ -59,10 +59,11 @@ clean:
 
 # The request-window test must also fail when told that the window is a
 # cycle shorter than the specification's, the reset-edge test when each of
-# its edge limits is an edge tighter, the drain-race test on a copy of the
-# RTL without the DR-19 rule, the partition's request bench on a copy with
-# the sign-off's mutant 24, and the top's workload run on a copy with
-# request queues of 8 entries.
+# its edge limits is an edge tighter and on a copy of the RTL whose rd resets
+# skip the registered stage, the drain-race test on a copy of the RTL without
+# the DR-19 rule, the partition's request bench on a copy with the sign-off's
+# mutant 24, and the top's workload run on a copy with request queues of 8
+# entries.
 unit:
 	bash tests/unit/run_req_queue.sh
 	sh tests/unit/run_reset_window.sh
@@ -89,6 +90,18 @@ unit:
 	    echo "the reset-edge test rejects limits an edge tighter than the RTL's"; \
 	else \
 	    tail -5 $(BUILD)/unit/reset_edges_tight.log; exit 1; \
+	fi
+	@rm -rf $(BUILD)/unit/rd_reset_unregistered && mkdir -p $(BUILD)/unit/rd_reset_unregistered && \
+	    cp -r rtl $(BUILD)/unit/rd_reset_unregistered/ && \
+	    patch -s -p1 -d $(BUILD)/unit/rd_reset_unregistered < tests/cases/rd_reset_unregistered.patch
+	@if BUILD_DIR=$(BUILD)/unit/rd_reset_unregistered/build RTL_DIR=$(BUILD)/unit/rd_reset_unregistered/rtl \
+	        sh tests/unit/run_reset_edges.sh > $(BUILD)/unit/rd_reset_unregistered/run.log 2>&1; then \
+	    echo "the reset-edge test passed rd resets without the registered stage"; exit 1; \
+	elif grep -q "^FAIL fragment dropped with its last word [0-9]* rd_clk edges before the fall, limit 0" \
+	        $(BUILD)/unit/rd_reset_unregistered/run.log; then \
+	    echo "the reset-edge test rejects rd resets without the registered stage"; \
+	else \
+	    tail -5 $(BUILD)/unit/rd_reset_unregistered/run.log; exit 1; \
 	fi
 	BUILD_DIR=$(BUILD)/unit/drain_race sh tests/unit/run_drain_race.sh
 	@rm -rf $(BUILD)/unit/drain_race_unfixed && mkdir -p $(BUILD)/unit/drain_race_unfixed && \
