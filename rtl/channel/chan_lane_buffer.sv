@@ -48,16 +48,23 @@ module chan_lane_buffer (
     localparam int LANE_BUFFER_DEPTH = 40;
     localparam int WINDOW            = 8;
     localparam int REQUESTS          = 5;
+    localparam int PLACES            = REQUESTS + 1;
     localparam int INDEX_WIDTH       = $clog2(LANE_BUFFER_DEPTH);
-    localparam int COUNT_WIDTH       = $clog2(LANE_BUFFER_DEPTH + 1);
-
-    localparam logic [COUNT_WIDTH-1:0] FULL_COUNT = COUNT_WIDTH'(LANE_BUFFER_DEPTH);
 
     function automatic logic [INDEX_WIDTH-1:0] wrap_index(input logic [INDEX_WIDTH:0] sum);
         if (sum >= (INDEX_WIDTH + 1)'(LANE_BUFFER_DEPTH)) begin
             return INDEX_WIDTH'(sum - (INDEX_WIDTH + 1)'(LANE_BUFFER_DEPTH));
         end
         return INDEX_WIDTH'(sum);
+    endfunction
+
+    // Entries from one index forward to another, modulo the depth
+    function automatic logic [INDEX_WIDTH-1:0] distance(input logic [INDEX_WIDTH-1:0] from,
+                                                        input logic [INDEX_WIDTH-1:0] to);
+        if (to >= from) begin
+            return to - from;
+        end
+        return INDEX_WIDTH'({1'b0, to} + (INDEX_WIDTH + 1)'(LANE_BUFFER_DEPTH) - {1'b0, from});
     endfunction
 
     // -------------------------------------------------------------------------
@@ -123,9 +130,7 @@ module chan_lane_buffer (
     logic [LANE_BUFFER_DEPTH-1:0]       entry_half;
     logic [LANE_BUFFER_DEPTH-1:0]       entry_drop;
 
-    logic [LANE_BUFFER_DEPTH-1:0] written;
-    logic [INDEX_WIDTH-1:0]       tail;
-    logic [COUNT_WIDTH-1:0]       count;
+    logic [INDEX_WIDTH-1:0] tail;
 
     logic                   write_in;
     logic [63:0]            write_data;
@@ -136,7 +141,6 @@ module chan_lane_buffer (
     logic [2:0]             write_bank;
     logic [INDEX_WIDTH-1:0] grant_index;
 
-    assign buffer_room = (count < FULL_COUNT);
     assign write_in    = word_valid | inject;
     assign write_data  = word_valid ? word_data : '0;
     assign write_slot  = word_valid ? word_slot : head_tag[7:3];
@@ -186,168 +190,191 @@ module chan_lane_buffer (
     end
 
     always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            tail <= '0;
+        end else if (write_in) begin
+            tail <= wrap_index({1'b0, tail} + 1'b1);
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Request list
+    // -------------------------------------------------------------------------
+
+    // The six oldest unwritten entries are held in age order with their bank
+    // and half, so that the requests start from flops and this cycle's grant,
+    // which arrives late, only compares and shifts. Every entry older than
+    // place 0 is written, so the buffer's head is place 0.
+    logic [PLACES-1:0][INDEX_WIDTH-1:0] list_index;
+    logic [PLACES-1:0][2:0]             list_bank;
+    logic [PLACES-1:0]                  list_half;
+    logic [PLACES-1:0]                  list_valid;
+    logic [INDEX_WIDTH-1:0]             first_unlisted;
+    logic                               unlisted;
+    logic                               list_full;
+
+    // Entries from first_unlisted up to the tail wait for room in the list.
+    // The buffer is full when its head, place 0, is the tail's entry.
+    assign unlisted    = (first_unlisted != tail);
+    assign list_full   = list_valid[PLACES-1];
+    assign buffer_room = ~(list_valid[0] & (list_index[0] == tail));
+
+    // Grant of this cycle
+    logic [PLACES-1:0] granted_place;
+    logic [PLACES-1:0] shift;
+    logic              removed;
+
+    always_comb begin
+        logic taken;
+        taken = 1'b0;
+        for (int place = 0; place < PLACES; place++) begin
+            granted_place[place] = ret_grant_valid & list_valid[place]
+                                 & (6'(list_index[place]) == ret_grant_id);
+            taken                = taken | granted_place[place];
+            shift[place]         = taken;
+        end
+    end
+
+    assign removed = shift[PLACES-1];
+
+    // Entry that joins at the end: the first unlisted one, else the word
+    // written in this cycle, whose index is then the tail
+    logic       join_ready;
+    logic       join_list;
+    logic [2:0] stored_bank;
+    logic       stored_half;
+    logic [2:0] join_bank;
+    logic       join_half;
+
+    always_comb begin
+        stored_bank = '0;
+        stored_half = 1'b0;
         for (int entry = 0; entry < LANE_BUFFER_DEPTH; entry++) begin
-            if (write_in && (tail == INDEX_WIDTH'(entry))) begin
-                written[entry] <= 1'b0;
-            end
-            if (ret_grant_valid && (grant_index == INDEX_WIDTH'(entry))) begin
-                written[entry] <= 1'b1;
+            if (first_unlisted == INDEX_WIDTH'(entry)) begin
+                stored_bank = entry_bank[entry];
+                stored_half = entry_half[entry];
             end
         end
     end
 
-    // -------------------------------------------------------------------------
-    // Request window
-    // -------------------------------------------------------------------------
+    assign join_ready = unlisted | write_in;
+    assign join_list  = join_ready & (removed | ~list_full);
+    assign join_bank  = unlisted ? stored_bank : write_bank;
+    assign join_half  = unlisted ? stored_half : write_word[3];
 
-    // The eight entries from the head are gathered into registers a cycle
-    // ahead, so that the request choice starts from flops. A stored word
-    // joins the window one cycle later, which saves a bypass.
-    logic [WINDOW-1:0][INDEX_WIDTH-1:0] window_index;
-    logic [WINDOW-1:0][INDEX_WIDTH-1:0] window_index_next;
-    logic [WINDOW+1:0][INDEX_WIDTH-1:0] window_ahead;
-    logic [WINDOW-1:0]                  window_live;
-    logic [WINDOW-1:0]                  window_written;
-    logic [WINDOW-1:0][2:0]             window_bank;
-    logic [WINDOW-1:0]                  window_half;
-    logic [WINDOW-1:0]                  candidate;
-    logic [1:0]                         retire;
+    // Next list, formed both with and without a removal at or before each
+    // place, so that the grant only selects
+    logic [PLACES-1:0]                  valid_before;
+    logic [PLACES-1:0]                  valid_after;
+    logic [PLACES-1:0]                  land_kept;
+    logic [PLACES-1:0]                  land_shifted;
+    logic [PLACES-1:0][INDEX_WIDTH-1:0] index_kept;
+    logic [PLACES-1:0][INDEX_WIDTH-1:0] index_shifted;
+    logic [PLACES-1:0][2:0]             bank_kept;
+    logic [PLACES-1:0][2:0]             bank_shifted;
+    logic [PLACES-1:0]                  half_kept;
+    logic [PLACES-1:0]                  half_shifted;
+    logic [PLACES-1:0]                  valid_kept;
+    logic [PLACES-1:0]                  valid_shifted;
 
-    // Written entries leave the head at up to two a cycle, which is more than
-    // the one a cycle that can be written, so a backlog clears.
-    always_comb begin
-        retire = '0;
-        if (window_live[0] && window_written[0]) begin
-            retire = (window_live[1] && window_written[1]) ? 2'd2 : 2'd1;
-        end
-    end
-
-    always_comb begin
-        for (int offset = 0; offset < WINDOW; offset++) begin
-            candidate[offset] = window_live[offset] & ~window_written[offset];
-        end
-    end
+    // The joining entry lands on the first free place
+    assign valid_before = {list_valid[PLACES-2:0], 1'b1};
+    assign valid_after  = {1'b0, list_valid[PLACES-1:1]};
+    assign land_kept    = valid_before & ~list_valid;
+    assign land_shifted = list_valid & ~valid_after;
 
     always_comb begin
-        for (int offset = 0; offset < WINDOW; offset++) begin
-            window_ahead[offset] = window_index[offset];
-        end
-        window_ahead[WINDOW]     = wrap_index({1'b0, window_index[WINDOW-1]} + 1'b1);
-        window_ahead[WINDOW + 1] = wrap_index({1'b0, window_index[WINDOW-1]} + (INDEX_WIDTH + 1)'(2));
-        for (int offset = 0; offset < WINDOW; offset++) begin
-            window_index_next[offset] = window_ahead[offset + int'(retire)];
-        end
-    end
+        index_kept = list_index;
+        bank_kept  = list_bank;
+        half_kept  = list_half;
+        valid_kept = list_valid;
 
-    always_ff @(posedge clk) begin
-        for (int offset = 0; offset < WINDOW; offset++) begin
-            if (!rst_n) begin
-                window_index[offset] <= INDEX_WIDTH'(offset);
-            end else begin
-                window_index[offset] <= window_index_next[offset];
+        for (int place = 0; place < PLACES - 1; place++) begin
+            index_shifted[place] = list_index[place + 1];
+            bank_shifted[place]  = list_bank[place + 1];
+            half_shifted[place]  = list_half[place + 1];
+            valid_shifted[place] = list_valid[place + 1];
+        end
+        index_shifted[PLACES-1] = list_index[PLACES-1];
+        bank_shifted[PLACES-1]  = list_bank[PLACES-1];
+        half_shifted[PLACES-1]  = list_half[PLACES-1];
+        valid_shifted[PLACES-1] = 1'b0;
+
+        for (int place = 0; place < PLACES; place++) begin
+            if (land_kept[place] && join_ready) begin
+                index_kept[place] = first_unlisted;
+                bank_kept[place]  = join_bank;
+                half_kept[place]  = join_half;
+                valid_kept[place] = 1'b1;
             end
-        end
-    end
-
-    // Reads decode the whole index as well, and give zero past the last entry
-    logic [WINDOW-1:0]      ahead_written;
-    logic [WINDOW-1:0][2:0] ahead_bank;
-    logic [WINDOW-1:0]      ahead_half;
-
-    always_comb begin
-        for (int offset = 0; offset < WINDOW; offset++) begin
-            ahead_written[offset] = 1'b0;
-            ahead_bank[offset]    = '0;
-            ahead_half[offset]    = 1'b0;
-            for (int entry = 0; entry < LANE_BUFFER_DEPTH; entry++) begin
-                if (window_index_next[offset] == INDEX_WIDTH'(entry)) begin
-                    ahead_written[offset] = written[entry];
-                    ahead_bank[offset]    = entry_bank[entry];
-                    ahead_half[offset]    = entry_half[entry];
-                end
+            if (land_shifted[place] && join_ready) begin
+                index_shifted[place] = first_unlisted;
+                bank_shifted[place]  = join_bank;
+                half_shifted[place]  = join_half;
+                valid_shifted[place] = 1'b1;
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        for (int offset = 0; offset < WINDOW; offset++) begin
-            window_written[offset] <= ahead_written[offset]
-                                    | (ret_grant_valid & (grant_index == window_index_next[offset]));
-            window_bank[offset]    <= ahead_bank[offset];
-            window_half[offset]    <= ahead_half[offset];
+        for (int place = 0; place < PLACES; place++) begin
+            list_index[place] <= shift[place] ? index_shifted[place] : index_kept[place];
+            list_bank[place]  <= shift[place] ? bank_shifted[place] : bank_kept[place];
+            list_half[place]  <= shift[place] ? half_shifted[place] : half_kept[place];
         end
     end
 
-    // Six oldest candidates
-    logic [WINDOW:0][REQUESTS+1:0]      older;
-    logic [REQUESTS:0][WINDOW-1:0]      select;
-    logic [REQUESTS:0]                  choice_valid;
-    logic [REQUESTS:0][INDEX_WIDTH-1:0] choice_index;
-    logic [REQUESTS:0][2:0]             choice_bank;
-    logic [REQUESTS:0]                  choice_half;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            list_valid     <= '0;
+            first_unlisted <= '0;
+        end else begin
+            for (int place = 0; place < PLACES; place++) begin
+                list_valid[place] <= shift[place] ? valid_shifted[place] : valid_kept[place];
+            end
+            if (join_list) begin
+                first_unlisted <= wrap_index({1'b0, first_unlisted} + 1'b1);
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Requests
+    // -------------------------------------------------------------------------
+
+    // A request lies within the eight entries from the oldest unwritten one,
+    // which is place 0, or place 1 once this cycle's grant takes place 0.
+    // Both are worked out from flops.
+    logic [PLACES-1:0] near_first;
+    logic [PLACES-1:0] near_second;
 
     always_comb begin
-        older[0] = '0;
-        older[0][0] = 1'b1;
-        for (int offset = 0; offset < WINDOW; offset++) begin
-            older[offset + 1][0] = 1'b1;
-            for (int ahead = 1; ahead <= REQUESTS + 1; ahead++) begin
-                older[offset + 1][ahead] = older[offset][ahead] | (candidate[offset] & older[offset][ahead - 1]);
-            end
-        end
-        for (int choice = 0; choice <= REQUESTS; choice++) begin
-            for (int offset = 0; offset < WINDOW; offset++) begin
-                select[choice][offset] = candidate[offset] & older[offset][choice] & ~older[offset][choice + 1];
-            end
+        for (int place = 0; place < PLACES; place++) begin
+            near_first[place]  = list_valid[place]
+                               & (distance(list_index[0], list_index[place]) < INDEX_WIDTH'(WINDOW));
+            near_second[place] = list_valid[place]
+                               & (distance(list_index[1], list_index[place]) < INDEX_WIDTH'(WINDOW));
         end
     end
 
-    always_comb begin
-        for (int choice = 0; choice <= REQUESTS; choice++) begin
-            choice_valid[choice] = |select[choice];
-            choice_index[choice] = '0;
-            choice_bank[choice]  = '0;
-            choice_half[choice]  = 1'b0;
-            for (int offset = 0; offset < WINDOW; offset++) begin
-                if (select[choice][offset]) begin
-                    choice_index[choice] = choice_index[choice] | window_index[offset];
-                    choice_bank[choice]  = choice_bank[choice] | window_bank[offset];
-                    choice_half[choice]  = choice_half[choice] | window_half[offset];
-                end
-            end
-        end
-    end
-
-    // This cycle's grant arrives late and is written only at the end of the
-    // cycle, so it is taken out of the six candidates last.
-    logic [REQUESTS:0]        granted_choice;
-    logic [REQUESTS-1:0]      shift;
+    // The first five places left after this cycle's removal
     logic [REQUESTS-1:0]      request_valid;
     logic [REQUESTS-1:0][2:0] request_bank;
     logic [REQUESTS-1:0]      request_half;
     logic [REQUESTS-1:0][5:0] request_id;
 
     always_comb begin
-        for (int choice = 0; choice <= REQUESTS; choice++) begin
-            granted_choice[choice] = ret_grant_valid & (6'(choice_index[choice]) == ret_grant_id);
-        end
-        for (int request = 0; request < REQUESTS; request++) begin
-            shift[request] = 1'b0;
-            for (int choice = 0; choice <= request; choice++) begin
-                shift[request] = shift[request] | granted_choice[choice];
-            end
-        end
         for (int request = 0; request < REQUESTS; request++) begin
             if (shift[request]) begin
-                request_valid[request] = choice_valid[request + 1];
-                request_bank[request]  = choice_bank[request + 1];
-                request_half[request]  = choice_half[request + 1];
-                request_id[request]    = 6'(choice_index[request + 1]);
+                request_valid[request] = granted_place[0] ? near_second[request + 1] : near_first[request + 1];
+                request_bank[request]  = list_bank[request + 1];
+                request_half[request]  = list_half[request + 1];
+                request_id[request]    = 6'(list_index[request + 1]);
             end else begin
-                request_valid[request] = choice_valid[request];
-                request_bank[request]  = choice_bank[request];
-                request_half[request]  = choice_half[request];
-                request_id[request]    = 6'(choice_index[request]);
+                request_valid[request] = near_first[request];
+                request_bank[request]  = list_bank[request];
+                request_half[request]  = list_half[request];
+                request_id[request]    = 6'(list_index[request]);
             end
         end
     end
@@ -364,30 +391,6 @@ module chan_lane_buffer (
         ret_req_bank <= request_bank;
         ret_req_half <= request_half;
         ret_req_id   <= request_id;
-    end
-
-    // -------------------------------------------------------------------------
-    // Tail and count
-    // -------------------------------------------------------------------------
-
-    logic [COUNT_WIDTH-1:0] count_kept;
-
-    assign count_kept = count - COUNT_WIDTH'(retire);
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            tail        <= '0;
-            count       <= '0;
-            window_live <= '0;
-        end else begin
-            count <= count_kept + COUNT_WIDTH'(write_in);
-            for (int offset = 0; offset < WINDOW; offset++) begin
-                window_live[offset] <= (count_kept > COUNT_WIDTH'(offset));
-            end
-            if (write_in) begin
-                tail <= wrap_index({1'b0, tail} + 1'b1);
-            end
-        end
     end
 
     // -------------------------------------------------------------------------
@@ -438,14 +441,6 @@ module chan_lane_buffer (
     // Checks
     // -------------------------------------------------------------------------
 
-    logic [INDEX_WIDTH:0] grant_offset;
-    logic                 grant_live;
-
-    assign grant_offset = (grant_index >= window_index[0])
-                        ? {1'b0, grant_index - window_index[0]}
-                        : {1'b0, grant_index} + (INDEX_WIDTH + 1)'(LANE_BUFFER_DEPTH) - {1'b0, window_index[0]};
-    assign grant_live   = (grant_offset < (INDEX_WIDTH + 1)'(count));
-
     // Return lanes have no back-pressure, so a full buffer loses a word
     assert property (@(posedge clk) disable iff (!rst_n) !(write_in && !buffer_room))
         else $error("lane buffer overflow");
@@ -456,9 +451,21 @@ module chan_lane_buffer (
     assert property (@(posedge clk) disable iff (!rst_n) !(arrive && tag_empty))
         else $error("word returned with no fragment outstanding");
 
-    assert property (@(posedge clk) disable iff (!rst_n)
-                     ret_grant_valid |-> (ret_grant_id < 6'(LANE_BUFFER_DEPTH)) && grant_live && !written[grant_index])
-        else $error("grant names an entry that is empty or already written");
+    assert property (@(posedge clk) disable iff (!rst_n) ret_grant_valid |-> removed)
+        else $error("grant names an entry that is not listed");
+
+    assert property (@(posedge clk) disable iff (!rst_n) (list_valid & (list_valid + 1'b1)) == '0)
+        else $error("request list not packed from place 0");
+
+    assert property (@(posedge clk) disable iff (!rst_n) unlisted |-> list_full)
+        else $error("entry left out of a request list with room");
+
+    for (genvar place = 1; place < PLACES; place++) begin : g_list_order
+        assert property (@(posedge clk) disable iff (!rst_n)
+                         list_valid[place] |-> distance(list_index[0], list_index[place - 1])
+                                             < distance(list_index[0], list_index[place]))
+            else $error("request list out of age order");
+    end
 
     assert property (@(posedge clk) disable iff (!rst_n)
                      ret_grant_valid |-> ($past(ret_req_valid[0]) && $past(ret_req_id[5:0])   == ret_grant_id)
