@@ -61,9 +61,9 @@ clean:
 # cycle shorter than the specification's, the reset-edge test when each of
 # its edge limits is an edge tighter and on a copy of the RTL whose rd resets
 # skip the registered stage, the drain-race test on a copy of the RTL without
-# the DR-19 rule, the partition's request bench on a copy with the sign-off's
-# mutant 24, and the top's workload run on a copy with request queues of 8
-# entries.
+# the DR-19 rule, the partition's request bench on a copy whose lane 0 leaves
+# list place 1 out of its requests, and the top's workload run on a copy with
+# request queues of 8 entries.
 unit:
 	bash tests/unit/run_req_queue.sh
 	sh tests/unit/run_reset_window.sh
@@ -117,17 +117,17 @@ unit:
 	    tail -5 $(BUILD)/unit/drain_race_unfixed/run.log; exit 1; \
 	fi
 	BUILD_DIR=$(BUILD)/unit/channel_request sh tests/unit/run_channel_request.sh
-	@rm -rf $(BUILD)/unit/channel_request_offset5 && mkdir -p $(BUILD)/unit/channel_request_offset5 && \
-	    cp -r rtl $(BUILD)/unit/channel_request_offset5/ && \
-	    patch -s -p1 -d $(BUILD)/unit/channel_request_offset5 < tests/cases/lane_request_offset5.patch
-	@if BUILD_DIR=$(BUILD)/unit/channel_request_offset5/build RTL_DIR=$(BUILD)/unit/channel_request_offset5/rtl \
-	        sh tests/unit/run_channel_request.sh > $(BUILD)/unit/channel_request_offset5/run.log 2>&1; then \
-	    echo "the request bench passed lane 0 ranking offset 5 as a candidate"; exit 1; \
+	@rm -rf $(BUILD)/unit/channel_request_place1 && mkdir -p $(BUILD)/unit/channel_request_place1 && \
+	    cp -r rtl $(BUILD)/unit/channel_request_place1/ && \
+	    patch -s -p1 -d $(BUILD)/unit/channel_request_place1 < tests/cases/lane_request_place1.patch
+	@if BUILD_DIR=$(BUILD)/unit/channel_request_place1/build RTL_DIR=$(BUILD)/unit/channel_request_place1/rtl \
+	        sh tests/unit/run_channel_request.sh > $(BUILD)/unit/channel_request_place1/run.log 2>&1; then \
+	    echo "the request bench passed lane 0 leaving list place 1 out"; exit 1; \
 	elif grep -q "^BENCH FAIL at .*: ret0_req_valid [01]* is not packed from request 0" \
-	        $(BUILD)/unit/channel_request_offset5/run.log; then \
-	    echo "the request bench rejects lane 0 ranking offset 5 as a candidate"; \
+	        $(BUILD)/unit/channel_request_place1/run.log; then \
+	    echo "the request bench rejects lane 0 leaving list place 1 out"; \
 	else \
-	    tail -5 $(BUILD)/unit/channel_request_offset5/run.log; exit 1; \
+	    tail -5 $(BUILD)/unit/channel_request_place1/run.log; exit 1; \
 	fi
 	@rm -rf $(BUILD)/unit/workload_depth8 && mkdir -p $(BUILD)/unit/workload_depth8 && \
 	    cp -r rtl $(BUILD)/unit/workload_depth8/ && \
