@@ -319,14 +319,18 @@ module dqe_regs (
     // -------------------------------------------------------------------------
 
     // Capture fields read as zero while no capture is held, which is also
-    // what a write to DED_CAPTURE leaves.
+    // what a write to DED_CAPTURE leaves. A new capture reads as held only
+    // once its queue and page are filled, a cycle after its PC and slot, so
+    // that no read mixes two captures.
     logic [31:0] status;
+    logic        capture_shown;
     logic [31:0] capture_word;
     logic [33:0] capture_pointer;
 
-    assign capture_word    = {capture_valid, 4'd0, capture_pc, 2'd0, capture_queue, 11'd0, capture_slot}
-                           & {32{capture_valid}};
-    assign capture_pointer = capture_page & {34{capture_valid}};
+    assign capture_shown   = capture_valid & ~capture_fill;
+    assign capture_word    = {capture_shown, 4'd0, capture_pc, 2'd0, capture_queue, 11'd0, capture_slot}
+                           & {32{capture_shown}};
+    assign capture_pointer = capture_page & {34{capture_shown}};
 
     assign status = {22'd0,
                      pages_idle,
