@@ -171,6 +171,7 @@ module chan_reset_ctrl (
     // -------------------------------------------------------------------------
 
     // Room for one more after this cycle's transfer
+    logic       ready;
     logic       room_after;
     logic       ready_next;
 
@@ -180,12 +181,17 @@ module chan_reset_ctrl (
 
     always_ff @(posedge core_clk) begin
         if (!core_reset_n) begin
-            req_ready  <= 1'b0;
+            ready      <= 1'b0;
             stat_ready <= 1'b0;
         end else begin
-            req_ready  <= ready_next;
+            ready      <= ready_next;
             stat_ready <= drained & channel_running & ~(|drop_active);
         end
     end
+
+    // The register resets synchronously, so it still shows its old value at
+    // the first edge of a core reset, and at the edge after a pulse that no
+    // edge sees. The pin and the synchronized reset gate it for those edges.
+    assign req_ready = ready & core_rst_n & core_reset_n;
 
 endmodule

@@ -41,7 +41,9 @@ module dqe_credit_intake (
     // The reset pin gates the port directly, so that no credit is taken in
     // the cycle in which reset is asserted. Inside, the synchronized reset
     // clears that cycle's credit, which keeps the pin off every flop input.
-    assign crd_ready = ready & pin_rst_n;
+    // It gates the port too, since it stays low at the edge after a pulse
+    // that no edge sees, where its synchronous reset would drop the credit.
+    assign crd_ready = ready & pin_rst_n & rst_n;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -107,8 +107,10 @@ module dqe_regs (
         end
     end
 
-    // The reset pin gates the port directly
-    assign reg_ack = ack & pin_rst_n;
+    // The reset pin gates the port directly. The synchronized reset gates it
+    // too, since it stays low at the edge after a pulse that no edge sees,
+    // where its synchronous reset would lose the access.
+    assign reg_ack = ack & pin_rst_n & rst_n;
 
     // -------------------------------------------------------------------------
     // Writes
