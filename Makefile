@@ -59,11 +59,12 @@ clean:
 
 # The request-window test must also fail when told that the window is a
 # cycle shorter than the specification's, the reset-edge test when each of
-# its edge limits is an edge tighter and on a copy of the RTL whose rd resets
-# skip the registered stage, the drain-race test on a copy of the RTL without
-# the DR-19 rule, the partition's request bench on a copy whose lane 0 leaves
-# list place 1 out of its requests, and the top's workload run on a copy with
-# request queues of 8 entries.
+# its edge limits is an edge tighter, on a copy of the RTL whose rd resets
+# skip the registered stage and on one whose command issue takes it, the
+# drain-race test on a copy of the RTL without the DR-19 rule, the
+# partition's request bench on a copy whose lane 0 leaves list place 1 out of
+# its requests, and the top's workload run on a copy with request queues of 8
+# entries.
 unit:
 	bash tests/unit/run_req_queue.sh
 	sh tests/unit/run_reset_window.sh
@@ -76,14 +77,12 @@ unit:
 	fi
 	BUILD_DIR=$(BUILD)/unit/reset_edges sh tests/unit/run_reset_edges.sh
 	@if BUILD_DIR=$(BUILD)/unit/reset_edges sh tests/unit/run_reset_edges.sh \
-	        +command_edges=2 +cmd_clk_stop=0 +cmd_clk_start=3 +credit_edge=3 \
+	        +command_edges=2 +cmd_clk_start=2 +credit_edge=3 \
 	        > $(BUILD)/unit/reset_edges_tight.log 2>&1; then \
 	    echo "the reset-edge test passed limits an edge tighter than the RTL's"; exit 1; \
 	elif grep -q "^FAIL commands leave up to phy_clk edge [0-9]* after core_rst_n falls, limit 2" \
 	        $(BUILD)/unit/reset_edges_tight.log && \
-	    grep -q "^FAIL cmd_clk rises up to phy_clk edge [0-9]* after phy_rst_n falls, limit 0" \
-	        $(BUILD)/unit/reset_edges_tight.log && \
-	    grep -q "^FAIL cmd_clk runs again from phy_clk edges [0-9]* to [0-9]* after phy_rst_n rises, expected 3" \
+	    grep -q "^FAIL cmd_clk runs again from phy_clk edges [0-9]* to [0-9]* after phy_rst_n rises, expected 2" \
 	        $(BUILD)/unit/reset_edges_tight.log && \
 	    grep -q "^FAIL credits counted from rd_clk edge [0-9]* after phy_rst_n rises, limit 3" \
 	        $(BUILD)/unit/reset_edges_tight.log; then \
@@ -102,6 +101,22 @@ unit:
 	    echo "the reset-edge test rejects rd resets without the registered stage"; \
 	else \
 	    tail -5 $(BUILD)/unit/rd_reset_unregistered/run.log; exit 1; \
+	fi
+	@rm -rf $(BUILD)/unit/command_reset_registered && mkdir -p $(BUILD)/unit/command_reset_registered && \
+	    cp -r rtl $(BUILD)/unit/command_reset_registered/ && \
+	    sed -i -f tests/cases/command_reset_registered.sed \
+	        $(BUILD)/unit/command_reset_registered/rtl/channel/chan_reset_ctrl.sv && \
+	    grep -q "REGISTERED_OUTPUT(1'b1)) u_command_reset" \
+	        $(BUILD)/unit/command_reset_registered/rtl/channel/chan_reset_ctrl.sv || \
+	    { echo "the copy with a registered command reset was not made"; exit 1; }
+	@if BUILD_DIR=$(BUILD)/unit/command_reset_registered/build RTL_DIR=$(BUILD)/unit/command_reset_registered/rtl \
+	        sh tests/unit/run_reset_edges.sh > $(BUILD)/unit/command_reset_registered/run.log 2>&1; then \
+	    echo "the reset-edge test passed command issue on the registered stage"; exit 1; \
+	elif grep -q "^FAIL cmd_clk rises up to phy_clk edge [0-9]* after phy_rst_n falls, limit 0" \
+	        $(BUILD)/unit/command_reset_registered/run.log; then \
+	    echo "the reset-edge test rejects command issue on the registered stage"; \
+	else \
+	    tail -5 $(BUILD)/unit/command_reset_registered/run.log; exit 1; \
 	fi
 	BUILD_DIR=$(BUILD)/unit/drain_race sh tests/unit/run_drain_race.sh
 	@rm -rf $(BUILD)/unit/drain_race_unfixed && mkdir -p $(BUILD)/unit/drain_race_unfixed && \

@@ -106,3 +106,10 @@ to     = ["u_reset_ctrl.u_core_reset.*", "u_reset_ctrl.u_phy_reset.*",
 modes  = ["func"]
 stages = 3
 reason = "asserted asynchronously and released through dqe_reset_sync in each domain, whose registered third stage alone resets the domain's logic"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "phy_rst_n"]
+to     = ["u_reset_ctrl.u_core_gate.*", "u_reset_ctrl.u_command_reset.*"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through dqe_reset_sync, to close req_ready and stop command issue from the fall. The issued counts that the read sides synchronize are reset at both ends by the same channel reset"

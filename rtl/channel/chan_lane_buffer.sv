@@ -204,7 +204,8 @@ module chan_lane_buffer (
     // The six oldest unwritten entries are held in age order with their bank
     // and half, so that the requests start from flops and this cycle's grant,
     // which arrives late, only compares and shifts. Every entry older than
-    // place 0 is written, so the buffer's head is place 0.
+    // place 0 is written, so the buffer's head is place 0, or the first
+    // unlisted entry while the list is empty.
     logic [PLACES-1:0][INDEX_WIDTH-1:0] list_index;
     logic [PLACES-1:0][2:0]             list_bank;
     logic [PLACES-1:0]                  list_half;
@@ -237,30 +238,27 @@ module chan_lane_buffer (
 
     assign removed = shift[PLACES-1];
 
-    // Entry that joins at the end: the first unlisted one, else the word
-    // written in this cycle, whose index is then the tail
+    // Entry that joins at the end: the first unlisted one. A word joins in
+    // the cycle after it is stored, as Section 3.3 of the specification
+    // times it, so the write path needs no bypass.
     logic       join_ready;
     logic       join_list;
-    logic [2:0] stored_bank;
-    logic       stored_half;
     logic [2:0] join_bank;
     logic       join_half;
 
     always_comb begin
-        stored_bank = '0;
-        stored_half = 1'b0;
+        join_bank = '0;
+        join_half = 1'b0;
         for (int entry = 0; entry < LANE_BUFFER_DEPTH; entry++) begin
             if (first_unlisted == INDEX_WIDTH'(entry)) begin
-                stored_bank = entry_bank[entry];
-                stored_half = entry_half[entry];
+                join_bank = entry_bank[entry];
+                join_half = entry_half[entry];
             end
         end
     end
 
-    assign join_ready = unlisted | write_in;
+    assign join_ready = unlisted;
     assign join_list  = join_ready & (removed | ~list_full);
-    assign join_bank  = unlisted ? stored_bank : write_bank;
-    assign join_half  = unlisted ? stored_half : write_word[3];
 
     // Next list, formed both with and without a removal at or before each
     // place, so that the grant only selects
@@ -457,7 +455,10 @@ module chan_lane_buffer (
     assert property (@(posedge clk) disable iff (!rst_n) (list_valid & (list_valid + 1'b1)) == '0)
         else $error("request list not packed from place 0");
 
-    assert property (@(posedge clk) disable iff (!rst_n) unlisted |-> list_full)
+    // A stored word waits one cycle to join, so a list with room leaves out
+    // at most the word written in the cycle before
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     unlisted && !list_full |-> wrap_index({1'b0, first_unlisted} + 1'b1) == tail)
         else $error("entry left out of a request list with room");
 
     for (genvar place = 1; place < PLACES; place++) begin : g_list_order

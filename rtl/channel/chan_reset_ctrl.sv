@@ -13,6 +13,7 @@ module chan_reset_ctrl (
     // Synchronized resets
     output logic       core_reset_n,
     output logic       phy_reset_n,
+    output logic       command_reset_n,
     output logic       rd_reset_n0,
     output logic       rd_reset_n1,
 
@@ -56,6 +57,25 @@ module chan_reset_ctrl (
         .clk       (phy_clk),
         .rst_n_in  (phy_rst_n),
         .rst_n_out (phy_reset_n)
+    );
+
+    // Command issue stops at the first phy_clk edge after the fall, as its
+    // second stage clears at once. A command sent one edge later could meet a
+    // controller already out of a short reset, or of one that stopped
+    // phy_clk, and its answer would never match the reset issued count.
+    dqe_reset_sync u_command_reset (
+        .clk       (phy_clk),
+        .rst_n_in  (phy_rst_n),
+        .rst_n_out (command_reset_n)
+    );
+
+    // Closes req_ready from the fall onwards, ahead of the registered stage
+    logic core_gate_n;
+
+    dqe_reset_sync u_core_gate (
+        .clk       (core_clk),
+        .rst_n_in  (core_rst_n),
+        .rst_n_out (core_gate_n)
     );
 
     dqe_reset_sync #(.REGISTERED_OUTPUT(1'b1)) u_rd_reset0 (
@@ -189,9 +209,10 @@ module chan_reset_ctrl (
         end
     end
 
-    // The register resets synchronously, so it still shows its old value at
-    // the first edge of a core reset, and at the edge after a pulse that no
-    // edge sees. The pin and the synchronized reset gate it for those edges.
-    assign req_ready = ready & core_rst_n & core_reset_n;
+    // The register resets synchronously from the registered stage, so it
+    // still shows its old value at the first two edges of a core reset, and
+    // at the edges after a pulse that no edge sees. The pin, the gate's
+    // synchronizer and the registered stage close it for those edges.
+    assign req_ready = ready & core_rst_n & core_gate_n & core_reset_n;
 
 endmodule

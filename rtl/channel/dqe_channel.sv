@@ -88,6 +88,7 @@ module dqe_channel #(
 
     logic       core_reset_n;
     logic       phy_reset_n;
+    logic       command_reset_n;
     logic       rd_reset_n0;
     logic       rd_reset_n1;
     logic       rd_ready0;
@@ -119,6 +120,7 @@ module dqe_channel #(
         .rd_clk1          (rd_clk1),
         .core_reset_n     (core_reset_n),
         .phy_reset_n      (phy_reset_n),
+        .command_reset_n  (command_reset_n),
         .rd_reset_n0      (rd_reset_n0),
         .rd_reset_n1      (rd_reset_n1),
         .rd_ready0        (rd_ready0),
@@ -421,7 +423,7 @@ module dqe_channel #(
 
     chan_cmd_issue u_cmd_issue (
         .clk          (phy_clk),
-        .rst_n        (phy_reset_n),
+        .rst_n        (command_reset_n),
         .scan_en      (scan_en),
         .core_active  (core_active_phy),
         .rd_ready     (rd_ready_phy),

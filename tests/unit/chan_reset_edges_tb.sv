@@ -489,19 +489,18 @@ module chan_reset_edges_tb;
     int          core_trials    = 300;
     int          channel_trials = 400;
 
-    // Channel resets are held past the first phy_clk edge after the fall,
-    // since a command can still leave at that edge, and a controller whose
-    // own reset had already ended would answer it. Shorter holds can be
-    // drawn through the plusargs.
-    int hold_min = 3000;
+    // Channel resets from 0.2 ns, shorter than a phy_clk period, since a
+    // command sent after the fall would meet a controller whose own reset
+    // has already ended
+    int hold_min = 200;
     int hold_max = 11000;
 
     // Limits in edges after or before a reset edge, at the values that this
     // RTL reaches
     int command_limit       = 3;
     int kept_limit          = 0;
-    int cmd_clk_stop_limit  = 1;
-    int cmd_clk_start_limit = 4;
+    int cmd_clk_stop_limit  = 0;
+    int cmd_clk_start_limit = 3;
     int credit_limit        = 4;
 
     int command_widest;
