@@ -441,8 +441,8 @@ outstanding, in order: words already in the lane buffer are written as usual,
 and every missing word is written as zero with ``retM_wr_drop`` set. The top
 marks such a fragment dropped, and egress sends the whole fragment as zeros.
 ``stat_drop`` counts each dropped fragment. A fragment whose last word was
-taken at one of the last two rising edges of ``chN_rd_clkM`` before
-``chN_phy_rst_n`` falls may be kept or dropped. Earlier fragments are kept.
+taken at the last rising edge of ``chN_rd_clkM`` before ``chN_phy_rst_n``
+falls may be kept or dropped. Earlier fragments are kept.
 ``req_ready`` stays low until the channel is out of reset and its crossings
 have restarted, so the scheduler stalls and pages keep their order. Request
 credits restart from zero.

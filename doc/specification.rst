@@ -226,6 +226,16 @@ and the grants are registered. The lane learns of a grant one cycle late and
 the arbiter sees the requests one cycle late, so the arbiter leaves out an
 entry that it granted in either of the two cycles before.
 
+Each lane keeps its six oldest unwritten entries in a registered list, in age
+order, with the bank and half of each. A grant arrives late in the cycle, so
+it only removes its entry from the list by a compare and a shift, and the
+requests are the first five entries left, each within eight entries of the
+oldest one left. The window therefore starts at the oldest unwritten word in
+every cycle, however many younger words were written before it. A stored
+word joins the list in the cycle after it is written, one entry per cycle.
+Entries older than the list's first are all written, so they leave the
+buffer at once.
+
 The request stage keeps the partitions' wires out of the arbiter's cycle.
 Without it, the request paths ran from each partition's top edge up to
 300 um to the arbiter and then through its two passes, and met setup only
@@ -539,7 +549,18 @@ shorter of its two periods (941 ps where core_clk is at one end, 1250 ps
 between two 800 MHz clocks), with set_false_path -hold. Clock groups and full
 false paths are never used, because they remove the bound. The reset inputs
 are bounded at 941 ps in the same way, which also covers the gating of
-crd_ready and reg_ack by core_rst_n.
+crd_ready, reg_ack and req_ready by core_rst_n.
+
+In the partition, each domain's logic takes its reset from a third,
+registered stage of its reset synchronizer, which changes only at a clock
+edge. The second stage clears asynchronously and can fall inside an edge's
+setup window, where a FIFO's pointer and the storage of its entry, both
+enabled from the reset, could resolve apart and leave a stale word behind a
+new pointer. The registered stage gives them one value. The handshake holds
+take a registered stage as well. Two synchronizers of two stages act from
+the fall itself. One stops command issue, so that no command leaves after
+chN_phy_rst_n falls, since a controller already out of a short reset would
+answer it. The other closes req_ready.
 
 6. Resets
 =========
@@ -577,8 +598,11 @@ Channel reset alone         The channel's request queues, credits and return
                             and egress sends them as zeros. The scheduler
                             stalls until the channel is ready, and credits
                             restart from zero.
-Reset pin low               crd_ready and reg_ack are gated by core_rst_n, so
-                            no credit and no register access is accepted.
+Core reset at a port        crd_ready, reg_ack and each partition's req_ready
+                            are gated by core_rst_n and by the synchronized
+                            core reset, so no credit, register access or
+                            request is accepted at an edge at which the logic
+                            behind the port is in reset.
 ==========================  ===================================================
 
 After a core reset the HBM still holds the pages at their old start
@@ -587,15 +611,16 @@ offsets, so software must load OFFSET[q] before a queue's first credit.
 The handshake phases have no reset of their own, because a phase forced at
 one end while the far end runs or steps breaks the handshake. The hold is
 asserted asynchronously at both ends at once, and it must last until each
-end's view of the other shows ZERO. The far end's phase is ZERO from its
-second clock edge after the hold starts, and a two-flop synchronizer shows
-it within three more edges of the near clock. This takes at most
-2 x 1250 + 3 x 941 = 5323 ps at a core_clk end and 2 x 941 + 3 x 1250 =
-5632 ps at an 800 MHz end. The hold is released through a two-stage reset
-synchronizer and 6 more flops, so an end takes its first step at least 8 of
-its own cycles after the hold starts, even when the two resets overlap only
-briefly. That is 7528 ps at core_clk and 10,000 ps at 800 MHz, which leaves
-margins of 2205 ps and 4368 ps.
+end's view of the other shows ZERO. The hold reaches the phases through the
+registered stage of its synchronizer, so the far end's phase is ZERO from its
+third clock edge after the hold starts, and a two-flop synchronizer shows it
+within three more edges of the near clock. This takes at most
+3 x 1250 + 3 x 941 = 6573 ps at a core_clk end and 3 x 941 + 3 x 1250 =
+6573 ps at an 800 MHz end. The hold is released through the three stages of
+its synchronizer and 6 more flops, so an end takes its first step at least 9
+of its own cycles after the hold starts, even when the two resets overlap
+only briefly. That is 8469 ps at core_clk and 11,250 ps at 800 MHz, which
+leaves margins of 1896 ps and 4677 ps.
 
 7. Interfaces and budgets
 =========================
