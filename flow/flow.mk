@@ -282,6 +282,7 @@ channel_setting = $(shell sed -n 's/^export $(1) *= *//p' $(CHANNEL_CONFIG))
 
 CHANNEL_CLOCK_SETTINGS = \
     PORT_REGISTER_OUTPUTS='$(call channel_setting,PORT_REGISTER_OUTPUTS)' \
+    PORT_GATED_REGISTERS='$(call channel_setting,PORT_GATED_REGISTERS)' \
     LANE_CAPTURE_CELLS='$(call channel_setting,LANE_CAPTURE_CELLS)' \
     LANE_CAPTURE_CLOCKS='$(call channel_setting,LANE_CAPTURE_CLOCKS)'
 

@@ -53,7 +53,9 @@ export PIN_LAYER_VERTICAL = M5
 export LANE_PIN_PITCH     = 0.5
 
 # Core-side output registers, held in a band under the top edge
-export PORT_REGISTER_OUTPUTS = req_ready ret0_* ret1_* stat_*
+# req_ready leaves through its reset gate, so its register is named.
+export PORT_REGISTER_OUTPUTS = ret0_* ret1_* stat_*
+export PORT_GATED_REGISTERS  = u_reset_ctrl.ready?_*
 export PORT_REGISTER_BAND    = 6.0
 
 # Capture register of each lane, by instance name, and its clock

@@ -24,6 +24,20 @@ foreach pattern $::env(PORT_REGISTER_OUTPUTS) {
         lappend registers $register
     }
 }
+
+# Outputs behind a reset gate name their register
+foreach pattern $::env(PORT_GATED_REGISTERS) {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            lappend registers $inst
+            incr found
+        }
+    }
+    if {$found != 1} {
+        utl::error FLW 593 "$found registers match $pattern, not one."
+    }
+}
 set registers [lsort -unique $registers]
 
 set band [expr {int($::env(PORT_REGISTER_BAND) * $dbu)}]

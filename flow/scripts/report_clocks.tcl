@@ -111,6 +111,13 @@ foreach pattern $::env(PORT_REGISTER_OUTPUTS) {
         }
     }
 }
+foreach pattern $::env(PORT_GATED_REGISTERS) {
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            dict set port_offsets [$inst getName] 1
+        }
+    }
+}
 set port_offsets [lmap name [dict keys $port_offsets] {
     expr {[mid_arrival [dict get $core [plain $name]] core_clk] - $core_mean}
 }]
