@@ -337,23 +337,86 @@ module chan_lane_buffer (
     end
 
     // -------------------------------------------------------------------------
-    // Requests
+    // Window flags
     // -------------------------------------------------------------------------
 
-    // A request lies within the eight entries from the oldest unwritten one,
-    // which is place 0, or place 1 once this cycle's grant takes place 0.
-    // Both are worked out from flops.
+    // near_first marks the places within eight entries of place 0, and
+    // near_second those within eight of place 1, which starts the window once
+    // this cycle's grant takes place 0. Both are registered, worked out for
+    // the next list from this list's flags and a few distances, so that the
+    // late grant only selects between flops.
     logic [PLACES-1:0] near_first;
     logic [PLACES-1:0] near_second;
+    logic [PLACES-1:0] near_third;
+    logic              join_first;
+    logic              join_second;
+    logic              join_third;
+
+    function automatic logic near(input logic [INDEX_WIDTH-1:0] from, input logic [INDEX_WIDTH-1:0] to);
+        return distance(from, to) < INDEX_WIDTH'(WINDOW);
+    endfunction
+
+    always_comb begin
+        near_third = '0;
+        near_third[2] = 1'b1;
+        for (int place = 3; place < PLACES; place++) begin
+            near_third[place] = near(list_index[2], list_index[place]);
+        end
+    end
+
+    assign join_first  = ~list_valid[0] | near(list_index[0], first_unlisted);
+    assign join_second = ~list_valid[1] | near(list_index[1], first_unlisted);
+    assign join_third  = ~list_valid[2] | near(list_index[2], first_unlisted);
+
+    // Flags of each next place: kept, shifted with place 0 taken, shifted
+    // with a later place taken
+    logic [PLACES-1:0] first_kept;
+    logic [PLACES-1:0] first_shifted_head;
+    logic [PLACES-1:0] first_shifted;
+    logic [PLACES-1:0] second_kept;
+    logic [PLACES-1:0] second_shifted_head;
+    logic [PLACES-1:0] second_shifted;
 
     always_comb begin
         for (int place = 0; place < PLACES; place++) begin
-            near_first[place]  = list_valid[place]
-                               & (distance(list_index[0], list_index[place]) < INDEX_WIDTH'(WINDOW));
-            near_second[place] = list_valid[place]
-                               & (distance(list_index[1], list_index[place]) < INDEX_WIDTH'(WINDOW));
+            first_kept[place]  = list_valid[place] ? near_first[place] : join_first;
+            second_kept[place] = list_valid[place] ? near_second[place] : join_second;
+        end
+        for (int place = 0; place < PLACES - 1; place++) begin
+            first_shifted_head[place]  = list_valid[place + 1] ? near_second[place + 1] : join_second;
+            first_shifted[place]       = list_valid[place + 1] ? near_first[place + 1] : join_first;
+            second_shifted_head[place] = list_valid[place + 1] ? near_third[place + 1] : join_third;
+            second_shifted[place]      = list_valid[place + 1] ? near_second[place + 1] : join_second;
+        end
+        first_shifted_head[PLACES-1]  = join_second;
+        first_shifted[PLACES-1]       = join_first;
+        second_shifted_head[PLACES-1] = join_third;
+        second_shifted[PLACES-1]      = join_second;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            near_first  <= '0;
+            near_second <= '0;
+        end else begin
+            for (int place = 0; place < PLACES; place++) begin
+                if (!shift[place]) begin
+                    near_first[place]  <= valid_kept[place] & first_kept[place];
+                    near_second[place] <= valid_kept[place] & second_kept[place];
+                end else begin
+                    near_first[place]  <= valid_shifted[place]
+                                        & (granted_place[0] ? first_shifted_head[place] : first_shifted[place]);
+                    near_second[place] <= valid_shifted[place]
+                                        & (granted_place[0] | granted_place[1] ? second_shifted_head[place]
+                                                                              : second_shifted[place]);
+                end
+            end
         end
     end
+
+    // -------------------------------------------------------------------------
+    // Requests
+    // -------------------------------------------------------------------------
 
     // The first five places left after this cycle's removal
     logic [REQUESTS-1:0]      request_valid;

@@ -195,7 +195,11 @@ module chan_reset_ctrl (
     logic       room_after;
     logic       ready_next;
 
-    assign accept     = req_valid & req_ready;
+    // The queues and tag FIFOs write from registered values alone, so that a
+    // pointer and its entry see one value at an edge. At the first edges of
+    // a core reset they can take a request that the closed port does not
+    // hand over, and the reset flushes it.
+    assign accept     = req_valid & ready & core_reset_n;
     assign room_after = &(room_two | (room_one & {4{~accept}}));
     assign ready_next = drained & channel_running & ~(|drop_active) & room_after;
 
