@@ -32,7 +32,8 @@ had no part in it and was given only the requirements and the changed
 plan. The reviewer traced the cycles in the RTL and simulated the patched
 design with a watcher of the reports, marks and release decisions. DR-34
 was found by the layout's timing, and the register stage that mends it was
-reviewed again in the same way, which gave DR-35 to DR-37.
+reviewed again in the same way, which gave DR-35 to DR-37. DR-38 to DR-42
+were found by verification of the release 1.3 RTL.
 
 2. Findings
 ===========
@@ -338,6 +339,60 @@ covers it. Bench runs are named as in Yarrow-DQE Specification, Section 12.1.
 |       | specification said that chains keep  |          | polarities, and the specification,   | ECO layout         |
 |       | their lengths, but the ECO adds its  |          | Section 5.2, the rule.               |                    |
 |       | registers to chains 0 to 2.          |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-38 | A lane started its request window at | serious  | Each lane keeps its six oldest       | request bench,     |
+|       | its oldest live entry, written or    |          | unwritten entries in a registered    | streaming rounds   |
+|       | not, and retired written head        |          | list and requests with the first     |                    |
+|       | entries at most two a cycle. While   |          | five (the specification, Section     |                    |
+|       | its oldest word waited and younger   |          | 3.2), so the window starts at the    |                    |
+|       | ones were written, the lane offered  |          | oldest unwritten word in every       |                    |
+|       | fewer than five words, down to none, |          | cycle. The streaming rounds failed   |                    |
+|       | for up to four cycles after that     |          | in 362 lane-cycles on the RTL        |                    |
+|       | word was granted.                    |          | before.                              |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-39 | crd_ready and reg_ack were gated by  | serious  | crd_ready, reg_ack and req_ready are | core_reset_pulses  |
+|       | the core_rst_n pin alone, and the    |          | gated by the pin and by the          | phase of           |
+|       | partition's req_ready came straight  |          | synchronized core reset, req_ready   | core_reset,        |
+|       | from its synchronously reset         |          | by a two-stage synchronizer of its   | request bench      |
+|       | register. A core_rst_n pulse that no |          | own and by the registered reset      | reset rounds       |
+|       | edge sees lost the credit taken at   |          | stage (the specification, Section    |                    |
+|       | the next edge and acknowledged a     |          | 6). Both checks failed on the RTL    |                    |
+|       | register write that was then lost,   |          | before.                              |                    |
+|       | and each partition took and          |          |                                      |                    |
+|       | discarded a request at the first     |          |                                      |                    |
+|       | edge of every core reset.            |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-40 | A DED_CAPTURE read just after a      | minor    | The capture is shown valid only once | capture_rearm      |
+|       | capture showed the previous          |          | all its fields are filled            | phase of ecc       |
+|       | capture's queue, because the queue   |          | (Yarrow-DQE Interface and Register   |                    |
+|       | and page were filled a cycle after   |          | Map, Section 8.2). The phase failed  |                    |
+|       | the valid bit. The read gave         |          | in 6 of its 16 rounds on the RTL     |                    |
+|       | 0x812a0000 for 0x81360000.           |          | before.                              |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-41 | At REQ_QUEUE_DEPTH 8 a PC's request  | serious  | REQ_QUEUE_DEPTH is 12, the least     | workload, depth-8  |
+|       | queue fills 241 ns into a            |          | that holds one 350 ns period (the    | workload check     |
+|       | refresh-busy period, and req_ready   |          | specification, Section 4.4). The     |                    |
+|       | then stalls the scheduler for every  |          | workload run chains the refresh-busy |                    |
+|       | channel. Refresh-busy periods that   |          | periods of several PCs and must fail |                    |
+|       | follow one another on several PCs    |          | on a copy of the RTL with 8 entries. |                    |
+|       | give 35.66 core cycles per page.     |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-42 | The return FIFO's write enable came  | serious  | In the partition, each domain's      | partition crossing |
+|       | from a running flag built with the   |          | logic and each handshake hold take a | check, reset-edge  |
+|       | asynchronously cleared second stage  |          | registered third stage of their      | unit test          |
+|       | of the rd domain's reset             |          | reset synchronizer (the              |                    |
+|       | synchronizer. When chN_phy_rst_n     |          | specification, Section 5.3). On the  |                    |
+|       | fell inside an edge's setup window,  |          | RTL before, the crossing check       |                    |
+|       | the write pointer and the storage    |          | reports the second stages feeding    |                    |
+|       | could resolve apart, and the read    |          | 465, 248 and 626 registers. Command  |                    |
+|       | side could pop a stale word within a |          | issue and req_ready's gate have      |                    |
+|       | kept fragment. The request queue and |          | two-stage synchronizers of their     |                    |
+|       | the FIFO read sides used the same    |          | own, because a command sent one      |                    |
+|       | pattern.                             |          | phy_clk edge after the fall can meet |                    |
+|       |                                      |          | a controller already out of a short  |                    |
+|       |                                      |          | reset, which hung the channel in 3   |                    |
+|       |                                      |          | of 100 short resets of the           |                    |
+|       |                                      |          | reset-edge test.                     |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
 
 3. Figures found sound
