@@ -423,9 +423,9 @@ a refresh-busy period, and the partition's req_ready stall then stops the
 scheduler for every channel. The 32 slots carry one isolated period, but
 refresh-busy periods that follow one another on the PCs of one channel and
 of other channels add their stalls beyond the slot budget of Section 4.2.
-With refresh-busy periods of 348 ns every 1.042 us on every PC, staggered,
-a workload gives 35.5 core cycles per page at depth 8. Twelve entries, the
-least that hold one 350 ns period, carry the rate.
+The workload run of Section 12.1 chains such periods, and gives 35.66 core
+cycles per page at depth 8. Twelve entries, the least that hold one 350 ns
+period, carry the rate.
 
 With a clock gate on every lane-buffer and request-queue entry, synthesis
 gives the partition the sizes below.
@@ -966,11 +966,14 @@ seed with +seed=N (1 by default). The runs are listed below.
 =============  ================================================================
 Run            Stimulus and checks
 =============  ================================================================
-workload       At least 64 back-to-back pages in steady state, inside the
-               operating condition of Section 4.2 with refresh-busy periods on
-               every PC, egr_ready high. Prints FIGURE page_cycles N, the core
-               cycles per page, which Section 13 limits. Gives the activity for
-               power.
+workload       500 credits offered in every cycle, read latency 20 ns, 64
+               request credits per PC and egr_ready high. Every PC is
+               refresh-busy for 348 ns every 1.042 us, PC0 to PC7 at phases
+               of 864, 12, 144, 694, 883, 376, 979 and 639 ns, so that the
+               periods of several PCs follow one another, inside the
+               operating condition of Section 4.2. Prints FIGURE page_cycles
+               N, the core cycles per page over pages 80 to 492, which
+               Section 13 limits. Gives the activity for power.
 random         Two seeds. Random credits, queues, offsets, read latencies, gaps
                and egr_ready. Every beat is checked.
 burst          32 credits after idle, lanes at full rate, egress streaming,
@@ -1027,8 +1030,9 @@ run. A page whose fragments were dropped or whose words were sent with a
 double-bit error must show it high on all 32 beats, and every other page
 low, steady while ``egr_ready`` holds a beat. The random and egress_ready
 runs add double-bit words to about 15% of their pages. The sign-off takes
-at most 12 runs, so the directed cases of the flag run as phases at the
-end of three runs, as listed below.
+at most 12 runs, so the directed cases of the flag, of the ports at a short
+core reset and of the error capture run as phases at the end of three runs,
+in the order listed below.
 
 ================  ============================================================
 Run               Phase and checks
@@ -1040,13 +1044,56 @@ ecc               error_pages. One damaged page for each PC, each followed by
                   after idle whose only uncorrectable word returns last, so
                   that its report comes 13 cycles before egr_start, the least
                   that Section 3.3 allows
+ecc               capture_rearm. 16 rounds in which DED_CAPTURE is re-armed
+                  and read back to back while a page of another queue than
+                  the last capture's brings a double-bit word. Every read
+                  that shows the capture valid must show the new PC, queue
+                  and slot, and DED_PAGE then the new page
 core_reset        error_core_reset. Damaged pages in all 32 slots, a core
                   reset in mid-page, and a clean and then a damaged first
                   page after it
+core_reset        core_reset_pulses. 12 core_rst_n pulses of 100 to 800 ps
+                  between two core_clk edges, with credits offered in every
+                  cycle to an idle or a busy block and, in every third round,
+                  an OFFSET write in progress. A credit taken at the edge
+                  after a pulse must leave as a page, and the cut write must
+                  get no reg_ack at that edge
 channel_reset     error_channel_reset. Complete pages that keep their marks,
                   pages dropped in mid-fragment, and a clean and then a
                   damaged first page after the reset
 ================  ============================================================
+
+The partition's sign-off configuration adds a bench of the lone partition,
+the request bench, because the top's bench cannot see the partition's write
+requests. A controller model returns the requested fragments, and the bench
+plays the top's grants. The partition's mutant and coverage checks run it
+beside the top's bench. In every cycle the valid requests of each lane must
+start at request 0 and name different entries. The bench's rounds are
+listed below, in the order in which they run.
+
+==============  ==============================================================
+Rounds          Stimulus and checks
+==============  ==============================================================
+quiet, 9        Two fragments on each lane in every round, so that the tail
+                wraps the lane buffer. The stored words are granted newest
+                request first, oldest and newest in turn, or in a drawn order.
+                After each grant, once the lane has settled, the requests must
+                be the five oldest unwritten words among the eight entries
+                from the oldest unwritten one, with the bank and half of each,
+                and every granted word must leave on ``retM_wr_`` with its
+                address and data
+streaming, 8    Both lanes return three or four fragments back to back while
+                the bench grants the youngest requested entry in about 60% of
+                cycles, so that the oldest word of a window waits longest.
+                Every word is uncorrectable, so that stat_ded marks the cycle
+                in which it is stored, and the requests of both lanes are
+                checked in every cycle against the same rule
+reset, 12       core_rst_n falls between two core_clk edges with a request
+                offered in every cycle, as a pulse that no edge sees in even
+                rounds and for one to four cycles in odd ones. req_ready must
+                be low at every edge that sees core_rst_n low and at the edge
+                after a pulse
+==============  ==============================================================
 
 12.2 Reference model
 --------------------
@@ -1099,12 +1146,57 @@ diagonal of the wavefront steps with each word written instead of each
 cycle, and two pages in flight never share a bank alignment. The diagonal's
 rotation with the cycle count is covered by reference model case 1.
 
-12.4 Unit test
---------------
+12.4 Unit tests
+---------------
 
-chan_req_queue has a unit test at the chosen depth and at 12, a depth that
-is not a power of two. It writes and reads across the crossing and applies
-each reset alone with the queue not empty and its pointers wrapped.
+make unit runs the tests below. Each passes on the RTL, except the depth-8
+workload, which runs only on its copy, and each must fail in the cases of
+the last column.
+
+================  ========================================  ====================
+Test              Stimulus and checks                       Must fail on
+================  ========================================  ====================
+Request queue     chan_req_queue at depths 12 and 16.       None
+                  Writes and reads across the crossing,
+                  and each reset alone with the queue not
+                  empty and its pointers wrapped
+Request window    A lone partition with requests offered    A limit of edge 5
+                  from one cycle before chN_phy_rst_n
+                  falls, over 1000 trials with drawn
+                  phases of phy_clk, rd_clk0 and rd_clk1.
+                  A request may be taken up to core_clk
+                  edge 6 after the fall (Yarrow-DQE
+                  Interface and Register Map, Section
+                  6.3), and every request taken is
+                  completed as dropped
+Reset edges       A lone partition through 300 core resets  Each limit an edge
+                  and 400 channel resets at drawn phases,   tighter. A copy
+                  measuring the windows of Yarrow-DQE       whose rd resets skip
+                  Interface and Register Map, Sections 6.2  the registered
+                  to 6.4. Commands leave up to phy_clk      stage. A copy whose
+                  edge 3 after core_rst_n falls. Every      command issue takes
+                  fragment whose last word was taken        the registered stage
+                  before chN_phy_rst_n falls is kept.
+                  cmd_clk does not toggle while
+                  chN_phy_rst_n is low and runs again from
+                  the third phy_clk edge after the
+                  release. Credits are counted from rd_clk
+                  edge 4 after the release
+Drain race        A lone partition through 400 core         A copy without the
+                  resets, each followed 0 to 6 ns after     DR-19 rule
+                  its release by a channel reset of 0.2 to
+                  2 ns, at drawn phases. No request taken
+                  later than core_clk edge 6 after the
+                  channel reset falls is dropped, and
+                  every word is written for an open
+                  request with its own data
+Request bench     The request bench of Section 12.1         A copy whose lane 0
+                                                            leaves place 1 of
+                                                            its list out of its
+                                                            requests
+Depth-8 workload  The workload run of Section 12.1 on a     Its page rate
+                  copy of the RTL with REQ_QUEUE_DEPTH 8    (Section 4.4)
+================  ========================================  ====================
 
 12.5 Sign-off
 -------------
@@ -1217,3 +1309,22 @@ beside the released registers that it joins and each new gate beside what
 it drives, and routes the changed nets while the released wires around
 them are held. The change was reviewed as DR-31 to DR-34, and it is
 release 1.3.
+
+Verification of the release 1.3 RTL then found five defects, which
+Yarrow-DQE Design Review lists as DR-38 to DR-42. Their mends in the RTL are
+listed below.
+
+=====  ====================================================================
+DR     Mend
+=====  ====================================================================
+DR-38  Each lane requests from a registered list of its six oldest
+       unwritten entries (Section 3.2)
+DR-39  crd_ready, reg_ack and req_ready are also closed by the synchronized
+       core reset (Sections 6 and 7.2)
+DR-40  DED_CAPTURE shows a capture valid only once it is filled (Yarrow-DQE
+       Interface and Register Map, Section 8.2)
+DR-41  REQ_QUEUE_DEPTH is 12 (Section 4.4)
+DR-42  The partition's logic takes a registered third reset stage, and
+       command issue and req_ready take two-stage synchronizers of their own
+       (Section 5.3)
+=====  ====================================================================
