@@ -13,26 +13,30 @@ top's bench.
 2. Bench
 ========
 
-All twelve runs pass on the RTL at both levels. The workload run prints
-``FIGURE page_cycles 32.00`` at REQ_QUEUE_DEPTH 8, which the sign-off
-records as ``bench_page_cycles=32`` against the limit of 32. The runs
+All twelve runs pass on the RTL at both levels. The workload run, with the
+chained refresh-busy periods of Yarrow-DQE Specification, Section 12.1,
+prints ``FIGURE page_cycles 32.00`` over pages 80 to 492 at
+REQ_QUEUE_DEPTH 12, which the sign-off records as ``bench_page_cycles=32``
+against the limit of 32. On a copy of the RTL with request queues of 8
+entries it gives 35.66 and fails, as ``make unit`` requires. The runs
 apply every clock at its period (core_clk 0.941 ns, every phy_clk and
 rd_clk 1.25 ns). They take about 13 s of simulation together, against the
 40 s that the sign-off allows.
 
-=============================  ======  ===================================
+=============================  ======  ========================================
 Run                            Result  Covers
-=============================  ======  ===================================
-test=workload                  pass    Sustained rate, refresh on every PC
+=============================  ======  ========================================
+test=workload                  pass    Sustained rate, chained refresh (DR-41)
 test=random, seeds 1 and 2     pass    Credit, refresh and egress stalls
 test=burst                     pass    32 pages after idle (DR-1)
 test=egress_ready              pass    egr_ready toggling mid-page (DR-2)
-test=core_reset, seeds 1, 2    pass    DR-5, DR-8, DR-15, DR-16, drain
+test=core_reset, seeds 1, 2    pass    DR-5, DR-8, DR-15, DR-16, DR-39, drain
 test=channel_reset, seeds 1,2  pass    DR-5, DR-6, DR-7, DR-14, DR-19
-test=ecc                       pass    Single and double-bit words (DR-7)
+test=ecc                       pass    Single and double-bit words (DR-7,
+                                       DR-40)
 test=registers                 pass    Register port and map
 test=refresh                   pass    Refresh reaction (DR-9)
-=============================  ======  ===================================
+=============================  ======  ========================================
 
 3. Mutants
 ==========
@@ -188,17 +192,21 @@ point of a core_clk cycle, and counts the rising edges of core_clk up to
 the last request taken. Every request taken is completed as dropped on
 both lanes. On the RTL of commit 0e913c9 the last request was taken at the
 3rd or 4th rising edge of core_clk after the fall, in 400 trials of seed 1
-and 1,800 more of seeds 2 to 4. A request may therefore still be taken,
-and then dropped, up to 4 core_clk cycles after ``chN_phy_rst_n`` falls::
+and 1,800 more of seeds 2 to 4. On that RTL a request could therefore
+still be taken, and then dropped, up to 4 core_clk cycles after
+``chN_phy_rst_n`` fell::
 
     last request taken at core_clk edge 3 after the fall: 247 trials
     last request taken at core_clk edge 4 after the fall: 153 trials
     FIGURE reset_window_cycles 4
 
-The script fails when the window passes its limit (``+window_cycles``, 4
-by default), and it does fail with ``+window_cycles=3``. The bench's window
-of 6 ns at the credit port stays on the safe side, because a credit
-reaches the partition at least four cycles after it is taken.
+The script fails when the window passes its limit (``+window_cycles``).
+The limit is now 6, the sixth core_clk edge of Yarrow-DQE Interface and
+Register Map, Section 6.3, and every one of 1000 trials draws new phases
+of phy_clk, rd_clk0 and rd_clk1. ``make unit`` requires a run with
+``+window_cycles=5`` to fail. The bench's window of 6 ns at the credit
+port stays on the safe side, because a credit reaches the partition at
+least four cycles after it is taken.
 
 9. Run function-3: answers to the survivors
 ===========================================
@@ -342,14 +350,31 @@ lane buffer. In every cycle the valid requests must start at request 0 and
 name different entries. After each grant, once the lane has settled, they
 must be the lane's five oldest unwritten entries among the eight from its
 oldest unwritten one, with the bank and half of each word, and every
-granted word must leave on ``retM_wr_`` with its address and data. The run
-takes 6 us of simulated time and passes in both simulators.
+granted word must leave on ``retM_wr_`` with its address and data. These
+quiet rounds took 6 us of simulated time and passed in both simulators.
 
-``make unit`` runs the bench on the RTL and on a copy patched with
-``tests/cases/lane_request_offset5.patch``, which repeats mutant 24, and
-requires the second run to fail::
+Streaming and reset rounds follow them (Yarrow-DQE Specification, Section
+12.1). In eight streaming rounds both lanes return fragments back to back
+while the bench grants the youngest requested entry in about 60% of
+cycles, and every request window is checked in every cycle. In twelve
+reset rounds core_rst_n falls between two core_clk edges with requests
+offered in every cycle, and ``req_ready`` must be low at every edge that
+sees the pin low and at the edge after a pulse. On the RTL of commit
+a626321 the streaming rounds fail in 362 lane-cycles and the reset rounds
+in all 12. On the RTL of commit 74550b2 the bench passes, and the
+streaming rounds end with::
 
-    BENCH FAIL at 358.431 ns: ret0_req_valid 0110 is not packed from request 0
+    [7175.685 ns] 1143 streaming cycles, 896 grants, 0 lane-cycles with requests other than the window's
+
+The window logic that mutant 24 changed is gone, since each lane now
+requests from a registered list of its six oldest unwritten entries
+(Yarrow-DQE Specification, Section 3.2). ``make unit`` runs the bench on
+the RTL and on a copy patched with ``tests/cases/lane_request_place1.patch``,
+in which lane 0 never offers place 1 of its list while no grant takes a
+place before it, and requires the second run to fail. On commit 74550b2
+the copy fails in the first quiet round::
+
+    BENCH FAIL at 99.381 ns: ret0_req_valid 00101 is not packed from request 0
 
 The sign-off counts an extra bench at the mutant check but not at a
 release, where the partition's mutant figure is that of the top's bench
@@ -364,7 +389,7 @@ new phases of phy_clk and both rd clocks, applies a core reset of 6 to 24
 cycles, and then a channel reset of 0.2 to 2 ns that falls 0 to 6 ns after
 the core reset pin rises. A controller model answers every command, and a
 stand-in for the crossbar grants the oldest request. The test fails when a
-request taken after the fourth core_clk edge that follows the channel reset
+request taken after the sixth core_clk edge that follows the channel reset
 is completed as dropped, when a word is written for a slot that no open
 request holds, or when a word's data differ from the controller's. It also
 fails unless some trial reaches the state of M-3, in which the rd end of a
