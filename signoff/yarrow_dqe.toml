@@ -140,3 +140,12 @@ from   = ["core_rst_n", "ch*_phy_rst_n"]
 to     = ["u_channel*.core_rst_n", "u_channel*.phy_rst_n"]
 modes  = ["func"]
 reason = "each partition asserts the reset asynchronously and releases it through a dqe_reset_sync in every domain that it reaches"
+
+# Each partition closes req_ready as core_rst_n falls, so the pin reaches
+# the scheduler's request registers through the partition.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_stripe_sched.req_valid*"]
+modes  = ["func"]
+reason = "the top's synchronized core reset clears these registers at the first edge after the fall, or the edge after that where the fall meets the edge, and the partitions' req_ready stays closed until their drain ends, so no request is taken from a value caught as the reset falls"
