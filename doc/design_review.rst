@@ -33,7 +33,10 @@ plan. The reviewer traced the cycles in the RTL and simulated the patched
 design with a watcher of the reports, marks and release decisions. DR-34
 was found by the layout's timing, and the register stage that mends it was
 reviewed again in the same way, which gave DR-35 to DR-37. DR-38 to DR-42
-were found by verification of the release 1.3 RTL.
+were found by verification of the release 1.3 RTL. DR-43 to DR-45 come from
+a review of those mends by one reviewer who had no part in them and was
+given only the requirements and the changed plan, and who traced the RTL
+and ran its unit tests.
 
 2. Findings
 ===========
@@ -394,6 +397,33 @@ covers it. Bench runs are named as in Yarrow-DQE Specification, Section 12.1.
 |       |                                      |          | of 100 short resets of the           |                    |
 |       |                                      |          | reset-edge test.                     |                    |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-43 | The hold of a crossing whose two     | minor    | Both now give 9 cycles, as the       | reset-edge unit    |
+|       | ends are in reset together is        |          | specification's margin calculation   | test,              |
+|       | released 9 cycles after the first    |          | in Section 6 does.                   | channel_reset      |
+|       | release, through the three stages of |          |                                      |                    |
+|       | its synchronizer and six settle      |          |                                      |                    |
+|       | flops, but the interface and the     |          |                                      |                    |
+|       | specification's reset table said 8.  |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-44 | chN_phy_rst_n falling about 40 ps    | minor    | The interface states the last        | none: zero-delay   |
+|       | before a phy_clk edge misses that    |          | command at the edge that the fall    | simulation cannot  |
+|       | edge's setup at the command          |          | meets, and a controller rule that    | place a fall       |
+|       | registers and the cmd_clk gate, so   |          | chN_phy_rst_n stays low for at least | inside a setup     |
+|       | one last command and cmd_clk rise    |          | one phy_clk period, so the           | time; the rule is  |
+|       | leave. A reset pulse shorter than    |          | controller is then in its own reset. | the controller's   |
+|       | that window lets a controller        |          |                                      |                    |
+|       | already out of reset answer it, and  |          |                                      |                    |
+|       | the channel hangs as in DR-42.       |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
+| DR-45 | The operating condition did not      | minor    | The interface's Section 7 requires   | workload (64       |
+|       | bound the controller's request       |          | at least 32 request credits per PC   | credits per PC)    |
+|       | credits. With 13 credits per PC and  |          | and derives the figure.              |                    |
+|       | 400 ns of read latency a PC carries  |          |                                      |                    |
+|       | 32.1 million commands per second,    |          |                                      |                    |
+|       | under the 33.2 million of the full   |          |                                      |                    |
+|       | rate, so the rate misses with every  |          |                                      |                    |
+|       | stated condition met.                |          |                                      |                    |
++-------+--------------------------------------+----------+--------------------------------------+--------------------+
 
 3. Figures found sound
 ======================
@@ -460,3 +490,18 @@ The review of the register stage found the following sound:
 - a core reset with a report in the two registers, which clears
   report_valid, while the report's slot, which has no reset, is ignored
 - the release bound and the page rate (page_cycles 32.00)
+
+The review of the release 1.3 mends found the following sound:
+
+- the request list never leaves out, repeats or offers a written word, for
+  a grant at any place and any landing place of the joining word
+- the lane buffer's 40 entries, since reference model case 1 peaks at 29
+  words when a word may be requested a cycle earlier than the RTL allows
+- the damage mark's five-cycle margin, since the RTL keeps the cycle table
+  of Yarrow-DQE Specification, Section 3.3
+- the reset windows of Yarrow-DQE Interface and Register Map, Sections 6.2
+  to 6.4, the kept-fragment rule and the credits counted from rd_clk edge 4
+- the handshake hold's margins of 1896 ps and 4677 ps
+- crd_ready, reg_ack and req_ready closed at every edge at which the logic
+  behind them is in reset
+- REQ_QUEUE_DEPTH 12 against a 350 ns hold, with about 1.3 ns to spare

@@ -401,7 +401,7 @@ When the domains at both ends of a crossing are in reset together, as at
 power-up, both ends are held in ZERO with their pointers cleared. Each end
 takes the hold from the two synchronized resets through a reset synchronizer
 of its own, so the hold is asserted at both ends at once. It is released at
-each end 8 cycles of that end's clock after the first of the two resets is
+each end 9 cycles of that end's clock after the first of the two resets is
 released. Each end then sees the other in ZERO before it leaves the hold, and
 the handshake restarts from known phases. A phase forced at one end alone
 could be seen by the far end as a step back or a step of two.
@@ -451,8 +451,10 @@ The reset reaches the core side through a synchronizer, so ``req_ready`` can
 still be high for a few cycles after ``chN_phy_rst_n`` falls. A request may be
 taken up to the sixth rising edge of core_clk after the fall (the seventh where
 the synchronizer resolves late), and every such request is completed as
-dropped. ``chN_cmd_clk`` does not toggle while ``chN_phy_rst_n`` is low. It
-runs again from the third rising edge of ``chN_phy_clk`` after
+dropped. ``chN_cmd_clk`` does not toggle while ``chN_phy_rst_n`` is low,
+except that where the fall comes within the setup time of a ``chN_phy_clk``
+edge, one last command and one last rise of ``chN_cmd_clk`` can still leave at
+that edge. It runs again from the third rising edge of ``chN_phy_clk`` after
 ``chN_phy_rst_n`` rises, and no command leaves until the channel's crossings
 have restarted.
 
@@ -464,7 +466,10 @@ cycles after it rises, before the controller sends a valid word or a credit.
 Credits that arrive before the partition's read side reports ready are
 ignored. The read side is ready within those 8 cycles, so every credit from
 the ninth rising edge of ``chN_rd_clkM`` after the release is counted.
-``chN_phy_clk`` may stop while ``chN_phy_rst_n`` is low. A channel reset also
+``chN_phy_clk`` may stop while ``chN_phy_rst_n`` is low. ``chN_phy_rst_n``
+must stay low for at least one ``chN_phy_clk`` period (1.25 ns), so that the
+controller is in its own reset when a last command leaves at the edge that
+the fall meets. A channel reset also
 resets the controller's side of the channel, which then returns nothing for
 commands issued before it.
 
@@ -482,6 +487,13 @@ A 350 ns hold leaves about 11.6 fragments of the PC behind, which its lane
 catches up with at the 0.27 words per ns by which 800 MHz exceeds the egress
 rate. The full rate therefore also needs refresh-busy periods of one PC to
 start at least 1.04 us apart.
+
+The controller must also hold at least 32 request credits out on each PC.
+A credit comes back only after its read, so at a read latency of 400 ns 13
+credits carry 32.1 million commands per second, against the 33.2 million
+that one fragment per 30.1 ns needs. After a 350 ns refresh-busy hold, the
+12 queued requests of the PC and those that arrive during the next read
+latency, about 25 in all, are outstanding at once.
 
 8. Registers
 ============

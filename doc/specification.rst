@@ -558,9 +558,10 @@ setup window, where a FIFO's pointer and the storage of its entry, both
 enabled from the reset, could resolve apart and leave a stale word behind a
 new pointer. The registered stage gives them one value. The handshake holds
 take a registered stage as well. Two synchronizers of two stages act from
-the fall itself. One stops command issue, so that no command leaves after
-chN_phy_rst_n falls, since a controller already out of a short reset would
-answer it. The other closes req_ready.
+the fall itself. One stops command issue at the first chN_phy_clk edge after
+chN_phy_rst_n falls, or at the second where the fall meets the first edge's
+setup time, since a command sent later could meet a controller already out
+of a short reset and would be answered. The other closes req_ready.
 
 6. Resets
 =========
@@ -579,7 +580,7 @@ Either reset at a crossing  Both ends step through RUN, STOP, ZERO and READY
                             only after both ends have stopped, and work
                             restarts when both show READY.
 Both resets at a crossing   Both ends are held in ZERO, with their pointers
-                            zeroed, until 8 cycles of their own clock after
+                            zeroed, until 9 cycles of their own clock after
                             the first release. The handshake then restarts
                             from ZERO, also at power-up.
 Core reset alone            Every page in flight is dropped and the offsets
