@@ -502,36 +502,44 @@ module chan_lane_buffer (
     // Checks
     // -------------------------------------------------------------------------
 
+    // The registered reset is unknown until its first edge, so the checks
+    // start once an edge has seen it applied
+    logic checks_on = 1'b0;
+
+    always_ff @(posedge clk) begin
+        checks_on <= checks_on | ~rst_n;
+    end
+
     // Return lanes have no back-pressure, so a full buffer loses a word
-    assert property (@(posedge clk) disable iff (!rst_n) !(write_in && !buffer_room))
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(write_in && !buffer_room))
         else $error("lane buffer overflow");
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(word_valid && inject))
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(word_valid && inject))
         else $error("made-up word collides with a returned word");
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(arrive && tag_empty))
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(arrive && tag_empty))
         else $error("word returned with no fragment outstanding");
 
-    assert property (@(posedge clk) disable iff (!rst_n) ret_grant_valid |-> removed)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) ret_grant_valid |-> removed)
         else $error("grant names an entry that is not listed");
 
-    assert property (@(posedge clk) disable iff (!rst_n) (list_valid & (list_valid + 1'b1)) == '0)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (list_valid & (list_valid + 1'b1)) == '0)
         else $error("request list not packed from place 0");
 
     // A stored word waits one cycle to join, so a list with room leaves out
     // at most the word written in the cycle before
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                      unlisted && !list_full |-> wrap_index({1'b0, first_unlisted} + 1'b1) == tail)
         else $error("entry left out of a request list with room");
 
     for (genvar place = 1; place < PLACES; place++) begin : g_list_order
-        assert property (@(posedge clk) disable iff (!rst_n)
+        assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                          list_valid[place] |-> distance(list_index[0], list_index[place - 1])
                                              < distance(list_index[0], list_index[place]))
             else $error("request list out of age order");
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                      ret_grant_valid |-> ($past(ret_req_valid[0]) && $past(ret_req_id[5:0])   == ret_grant_id)
                                       || ($past(ret_req_valid[1]) && $past(ret_req_id[11:6])  == ret_grant_id)
                                       || ($past(ret_req_valid[2]) && $past(ret_req_id[17:12]) == ret_grant_id)

@@ -218,10 +218,26 @@ module chan_req_queue #(
     // Checks
     // -------------------------------------------------------------------------
 
-    assert property (@(posedge wr_clk) disable iff (!wr_rst_n) !(push && wr_running && !room_one))
+    // The registered reset is unknown until its first edge, so the checks
+    // start once an edge has seen it applied
+    logic wr_checks_on = 1'b0;
+
+    always_ff @(posedge wr_clk) begin
+        wr_checks_on <= wr_checks_on | ~wr_rst_n;
+    end
+
+    // The registered reset is unknown until its first edge, so the checks
+    // start once an edge has seen it applied
+    logic rd_checks_on = 1'b0;
+
+    always_ff @(posedge rd_clk) begin
+        rd_checks_on <= rd_checks_on | ~rd_rst_n;
+    end
+
+    assert property (@(posedge wr_clk) disable iff (!wr_rst_n || !wr_checks_on) !(push && wr_running && !room_one))
         else $error("request queue written while full");
 
-    assert property (@(posedge rd_clk) disable iff (!rd_rst_n) !(pop && !head_valid))
+    assert property (@(posedge rd_clk) disable iff (!rd_rst_n || !rd_checks_on) !(pop && !head_valid))
         else $error("request queue read while empty");
 
 endmodule

@@ -150,8 +150,16 @@ module chan_return_fifo (
     // Checks
     // -------------------------------------------------------------------------
 
+    // The registered reset is unknown until its first edge, so the checks
+    // start once an edge has seen it applied
+    logic checks_on = 1'b0;
+
+    always_ff @(posedge wr_clk) begin
+        checks_on <= checks_on | ~wr_rst_n;
+    end
+
     // The lane has no back-pressure, so a push into a full FIFO loses a word
-    assert property (@(posedge wr_clk) disable iff (!wr_rst_n) !(push && wr_running && full))
+    assert property (@(posedge wr_clk) disable iff (!wr_rst_n || !checks_on) !(push && wr_running && full))
         else $error("return FIFO written while full");
 
 endmodule

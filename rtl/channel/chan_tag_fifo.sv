@@ -55,10 +55,18 @@ module chan_tag_fifo (
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(push && !room_one))
+    // The registered reset is unknown until its first edge, so the checks
+    // start once an edge has seen it applied
+    logic checks_on = 1'b0;
+
+    always_ff @(posedge clk) begin
+        checks_on <= checks_on | ~rst_n;
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(push && !room_one))
         else $error("tag FIFO written while full");
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty))
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(pop && empty))
         else $error("tag FIFO read while empty");
 
 endmodule
