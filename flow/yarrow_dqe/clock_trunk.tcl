@@ -282,6 +282,29 @@ namespace eval ::core_clock {
         dict set tap_points $tap [centroid [dict get $locations $tap]]
     }
 
+    # A tap and its root buffer beside a macro would take their current from
+    # the end of a row, where the grid's straps stop at the halo, and set the
+    # top's worst static drop. Such a tap moves clear of the macro by a strap
+    # pitch beyond its halo.
+    set macro_clearance [expr {2.0 + 5.4}]
+    foreach tap $top_taps {
+        lassign [dict get $tap_points $tap] x y
+        foreach inst [[block] getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set left   [expr {[microns [$box xMin]] - $macro_clearance}]
+            set right  [expr {[microns [$box xMax]] + $macro_clearance}]
+            set bottom [expr {[microns [$box yMin]] - $macro_clearance}]
+            set top    [expr {[microns [$box yMax]] + $macro_clearance}]
+            if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+                set x [expr {$x - $left < $right - $x ? $left : $right}]
+            }
+        }
+        dict set tap_points $tap [list $x $y]
+    }
+
     # The split stands in the band at the middle of the taps.
     lassign [centroid [dict values $tap_points]] split_x split_y
     set split [band_point $split_x $split_y]
