@@ -18,9 +18,9 @@ constraints and sign-off configurations.
 ==========  ===========  =======================  =============================
 Level       Module       Instances                Size after synthesis
 ==========  ===========  =======================  =============================
-Top         yarrow_dqe   1                        28,100 cells of its own, plus
+Top         yarrow_dqe   1                        28,900 cells of its own, plus
                                                   16 SRAMs
-Partition   dqe_channel  4 (u_channel0 to         25,700 cells each
+Partition   dqe_channel  4 (u_channel0 to         23,200 cells each
                          u_channel3)
 ==========  ===========  =======================  =============================
 
@@ -433,13 +433,14 @@ gives the partition the sizes below.
 =====  ======  ==========
 Depth  Cells   Area (um²)
 =====  ======  ==========
-8      25,719  4,790
-12     26,234  4,927
-16     27,030  5,091
+8      22,633  4,443
+12     23,226  4,584
+16     24,037  4,750
 =====  ======  ==========
 
-Every allowed depth lies above the plan's 23,000 instances. Depth 12 is the
-smallest that keeps the rate, so it is also the nearest to the plan.
+Depth 12 is the smallest that keeps the rate, and at 226 cells above the
+plan's 23,000 instances it is also the nearest to the plan of the depths
+that do.
 
 5. Clocks and modes
 ===================
@@ -737,13 +738,13 @@ top's own logic allows, as listed below.
 =============================  ==================================
 Outline                        Size
 =============================  ==================================
-Partition                      119.988 x 83.16 um (9,978 um²)
-Top, bounding box              496.368 x 233.28 um (115,795 um²)
-Queue manager's notch          279.504 x 125.28 um from the upper
+Partition                      116.424 x 83.16 um (9,682 um²)
+Top, bounding box              481.248 x 233.28 um (112,265 um²)
+Queue manager's notch          264.384 x 125.28 um from the upper
                                right corner, inner corner at
-                               (216.864, 108.0) um (30.2% of the
+                               (216.864, 108.0) um (29.5% of the
                                box)
-Top, die area of the L         80,779 um²
+Top, die area of the L         79,143 um²
 Partition row                  At y = 6.48 um, 4.32 um above the
                                core's bottom edge, with rows for
                                the link port buffers
@@ -762,7 +763,7 @@ The regions are placed as listed below.
 ========================  =====================================================
 Region                    Placement
 ========================  =====================================================
-Partitions                120 x 83.16 um each at 58% starting utilization,
+Partitions                116.424 x 83.16 um each at 58% starting utilization,
                           in a row along the bottom edge from ch0 on the left
                           to ch3, channels of at most 10 um
 SRAMs                     Two groups of eight in the bend, in the lower part of
@@ -1272,8 +1273,8 @@ SLVT share                      At most 35% of the cells of    cell mix
                                 each level
 Static IR drop                  2% per rail, 1.2% top and      sign-off
                                 0.8% partition
-Size                            25,700 cells per partition     sign-off
-                                and 28,200 at the top after
+Size                            23,200 cells per partition     sign-off
+                                and 28,900 at the top after
                                 synthesis (Section 1), 16
                                 SRAMs
 ==============================  =============================  ===============
