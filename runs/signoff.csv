@@ -1,19 +1,19 @@
 name,figure,value
 dqe_channel,bench_page_cycles,32
-dqe_channel,cell_area_um2,6047.24
-dqe_channel,core_area_um2,9544.07
-dqe_channel,die_area_um2,9978.2
-dqe_channel,excepted_endpoints,1544
+dqe_channel,cell_area_um2,5824.43
+dqe_channel,core_area_um2,9255.38
+dqe_channel,die_area_um2,9681.82
+dqe_channel,excepted_endpoints,1564
 dqe_channel,exceptions,21
 dqe_channel,hold_slack_ns,0.010272
 dqe_channel,max_delays_ns,12.191
 dqe_channel,multicycles,-1
 dqe_channel,period_ns,0.941
-dqe_channel,power_mw,10.7402
+dqe_channel,power_mw,9.93639
 dqe_channel,setup_slack_ns,0.012888
-dqe_channel,synth_cells,25719
-dqe_channel,timed_endpoints,42728
-dqe_channel,wire_length_um,211727
+dqe_channel,synth_cells,23226
+dqe_channel,timed_endpoints,43884
+dqe_channel,wire_length_um,190319
 yarrow_dqe,bench_page_cycles,32
 yarrow_dqe,cell_area_um2,6740.77
 yarrow_dqe,core_area_um2,112659
