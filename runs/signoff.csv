@@ -15,20 +15,20 @@ dqe_channel,synth_cells,23226
 dqe_channel,timed_endpoints,43884
 dqe_channel,wire_length_um,190319
 yarrow_dqe,bench_page_cycles,32
-yarrow_dqe,cell_area_um2,6740.77
-yarrow_dqe,core_area_um2,112659
-yarrow_dqe,die_area_um2,115793
-yarrow_dqe,excepted_endpoints,576
+yarrow_dqe,cell_area_um2,6819.17
+yarrow_dqe,core_area_um2,109197
+yarrow_dqe,die_area_um2,112266
+yarrow_dqe,excepted_endpoints,592
 yarrow_dqe,exceptions,7
-yarrow_dqe,hold_slack_ns,0.009038
+yarrow_dqe,hold_slack_ns,0.007606
 yarrow_dqe,max_delays_ns,12.191
 yarrow_dqe,multicycles,-1
 yarrow_dqe,period_ns,0.941
-yarrow_dqe,power_mw,162.863
-yarrow_dqe,setup_slack_ns,0.008393
-yarrow_dqe,synth_cells,28115
-yarrow_dqe,timed_endpoints,39091
-yarrow_dqe,wire_length_um,667619
+yarrow_dqe,power_mw,159.891
+yarrow_dqe,setup_slack_ns,0.022819
+yarrow_dqe,synth_cells,28853
+yarrow_dqe,timed_endpoints,39616
+yarrow_dqe,wire_length_um,668257
 yarrow_dqe_eco,bench_page_cycles,32
 yarrow_dqe_eco,cell_area_um2,6854.29
 yarrow_dqe_eco,core_area_um2,112659
