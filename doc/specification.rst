@@ -739,7 +739,7 @@ top's own logic allows, as listed below.
 Outline                        Size
 =============================  ==================================
 Partition                      116.424 x 83.16 um (9,682 um²)
-Top, bounding box              481.248 x 233.28 um (112,265 um²)
+Top, bounding box              481.248 x 233.28 um (112,266 um²)
 Queue manager's notch          264.384 x 125.28 um from the upper
                                right corner, inner corner at
                                (216.864, 108.0) um (29.5% of the

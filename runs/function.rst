@@ -298,9 +298,11 @@ any input.
 after both resets meet, so the hold at the core end of lane 1's return FIFO
 starts up to one cycle late and ends at the same edge. The core domain is
 in reset meanwhile, so that end neither reads nor runs, and the hold then
-forces it to ZERO. The far end is held from the start. The hold still
-covers the 5,323 ps that the core end needs to see the far end in ZERO
-(Yarrow-DQE Specification, Section 6) with 1,264 ps to spare.
+forces it to ZERO. The far end is held from the start. With the
+registered third stage of release 1.3 the hold lasts at least 8 core_clk
+cycles even so (7,528 ps), and still covers the 6,573 ps that the core end
+needs to see the far end in ZERO (Yarrow-DQE Specification, Section 6),
+with 955 ps to spare.
 
 9.2 Deep backlog reset
 ----------------------
@@ -455,7 +457,41 @@ The partition's mutant 20 was caught by ``test=channel_reset,seed=2`` and
 mutant 24 by the request bench. The six survivors left are answered by
 reasons A to F.
 
-10. Not checked
+10. Release 1.3 mutants
+=======================
+
+The mutant check ran again in the whole sign-off runs of release 1.3,
+signoff-channel-7 and signoff-top-13, on the mended RTL and the benches of
+this record. Both levels pass their bars, with the survivors below.
+
+===========  ===================  ==========  ==========  ======================
+Level        Bars                 All         Control     Survivors
+===========  ===================  ==========  ==========  ======================
+yarrow_dqe   26 of 30, 14 of 20   27 of 30    19 of 20    15, 28, 30; 99
+dqe_channel  26 of 30, 14 of 20   27 of 30    20 of 20    6, 11, 17
+===========  ===================  ==========  ==========  ======================
+
+Survivors 15 and 99 of the top and 6 and 11 of the partition are the ones
+that reasons A to F answer. Survivor 28 of the top sticks granted_drop at 0
+for one entry of one lane buffer, as the earlier granted_drop survivor did,
+and reason B answers it. The two new survivors are answered below.
+
+- Top survivor 30 inverts the window flag that a kept list place 1 takes
+  (first_kept[1] in u_channel0.u_buffer0). The lane then offers its second
+  oldest word one cycle late or too early, which changes no word, order or
+  page that the top's bench sees, since every offered word is still one of
+  the lane's own unwritten words. The partition's request bench checks
+  every window in every cycle and kills the same change in the partition's
+  run, where list place 1 left out is its fault case in ``make unit``.
+- Partition survivor 17 sticks bit 5 of the wrapped sum {1'b0, to} + 40 at 1
+  in the distance function of the lane buffer. The window flag asks only
+  whether a distance is below 8. A wrapped distance below 8 comes from a sum
+  between 40 and 47, whose bit 5 is set already, and a sum of 64 or more
+  gives a distance of at least 25, which the stuck bit only raises. So no
+  window decision changes, and the mutant is equivalent. The sign-off's
+  proof did not settle it in its time.
+
+11. Not checked
 ===============
 
 The gate-level simulation has not run, and the deep backlog reset and the
