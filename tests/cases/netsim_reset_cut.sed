@@ -4,4 +4,4 @@
 
 # Data input of the req_ready register left open, as if its reset term were
 # cut, so it holds X after reset.
-/^ *SDFH[^ ]* \\u_reset_ctrl\.req_ready\$_DFF_P_ /,/;/ s/\.D([^)]*)/.D()/
+/^ *SDFH[^ ]* \\u_reset_ctrl\.ready\$_DFF_P_ /,/;/ s/\.D([^)]*)/.D()/
