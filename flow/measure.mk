@@ -56,7 +56,9 @@ MEASURE_CHECKS_FF := hold
 # request and grant inputs pass logic first, so its core side counts by its
 # outputs.
 MEASURE_PORTS_yarrow_dqe  ?= crd_* reg_* egr_*
-MEASURE_PORTS_dqe_channel ?= req_ready ret0_* ret1_* stat_* cmd_link* rl0_* rl1_*
+# req_ready leaves through its reset gate, so no register stands straight at
+# it. The sign-off's port skew check times the register behind the gate.
+MEASURE_PORTS_dqe_channel ?= ret0_* ret1_* stat_* cmd_link* rl0_* rl1_*
 
 MEASURE_TARGETS := measure-flat-timing measure-clocks measure-lanes measure-floorplan measure-cell-mix \
                    measure-cell-classes

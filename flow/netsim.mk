@@ -22,8 +22,9 @@ NETSIM_CHANNEL_STITCH ?= $(BUILD)/dqe_channel/logs/3_3_place_gp.log
 NETSIM_TOP_STITCH     ?= $(BUILD)/yarrow_dqe/logs/3_3_place_gp.log
 
 # Reset synchronizer stages keep their asynchronous reset, which no ASAP7 scan
-# flop has, so they alone may stay off the chains.
-NETSIM_UNSCANNED ?= *_reset.stage?* *_reset?.stage?*
+# flop has, so they alone may stay off the chains. The partition's req_ready
+# gate has a synchronizer of its own.
+NETSIM_UNSCANNED ?= *_reset.stage?* *_reset?.stage?* *_core_gate.stage?*
 
 # Stored power-up values (PATTERN=VALUE) for a diagnostic reset run. Empty for
 # the check itself, which starts every flop at X.

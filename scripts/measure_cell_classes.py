@@ -63,7 +63,7 @@ RULES = (
     Rule("timing repair", "remap*, logic rebuilt by repair_timing",
          (DETAIL_PLACE, CLOCK_TREE, GLOBAL_ROUTE, ECO), r"^remap\d+$", STANDARD_CELL.pattern, None, True),
     Rule("hold buffers", "hold*, repair_timing",
-         (CLOCK_TREE, GLOBAL_ROUTE, ECO), r"^hold\d+$", REPEATER, None, True),
+         (DETAIL_PLACE, CLOCK_TREE, GLOBAL_ROUTE, ECO), r"^hold\d+$", REPEATER, None, True),
     Rule("clock tree", "clkbuf_*, clock_tree_synthesis", (CLOCK_TREE,), r"^clkbuf_\w+$", REPEATER, None, True),
     Rule("clock tree", "clk_trunk_*, clk_branch_*, clk_tap_*, trunk",
          (CLOCK_TREE,), r"^clk_(trunk|branch|tap)_\w+$", REPEATER, None, True),
