@@ -11,7 +11,8 @@ its bottom edge and the egress block lies beyond its left edge. The channel
 partition, dqe_channel, is placed inside it four times (u_channel0 to
 u_channel3, left to right) from one abstract, in one orientation and with no
 parameter override, so a change to the partition is a change to all four
-channels.
+channels. The partition is a rectangle of 116.424 x 83.16 um in layout
+channel-route-7.
 
 .. include:: pins_yarrow_dqe.rst
    :start-after: .. begin outline
@@ -68,16 +69,18 @@ Left              The egress port, from the height of the bend to the top
 ================  ===============================================================
 
 Every pin of the block, with its direction, edge, layer and position, is
-listed in Yarrow-DQE Pin Tables, yarrow_dqe, Section 4. The partition's own
-pins are listed in Yarrow-DQE Pin Tables, dqe_channel, for the views that
-are built from it.
+listed in Yarrow-DQE Pin Tables, yarrow_dqe, Section 4, which is generated
+from the DEF of layout top-route-13. The partition's own pins are listed in
+Yarrow-DQE Pin Tables, dqe_channel, generated from layout channel-route-7,
+for the views that are built from it.
 
 2.2 Pins on the notch's edges
 -----------------------------
 
 The pins on the notch's bottom and side edges stand 96 nm inside the die
-outline in layout top-route-12, so the queue manager's wires must reach that far into the block to
-land on them. On the bottom and left edges the pins touch the outline.
+outline in layout top-route-13, so the queue manager's wires must reach that
+far into the block to land on them. On the bottom and left edges the pins
+touch the outline.
 
 The router treats the notch, which lies inside the bounding box but outside
 the die, as one wide obstruction. M4 and M5 ask
@@ -92,23 +95,58 @@ alone.
 2.3 Changes of release 1.3
 --------------------------
 
-Release 1.3 is release 1.2 with the egress error ECO. It adds one output
-pin and changes the ID register, and every other pin keeps its place, shape
-and layer. The changes are listed below.
+Release 1.3 adds the egress error flag and mends the reset and request logic
+of release 1.2. Both levels were laid out afresh from its RTL. The changes
+are listed below.
 
-==================  ==========================================================
-Item                Release 1.3
-==================  ==========================================================
-``egr_error``       Output, left edge, M4, at y = 228.732 um, on the free track
-                    halfway between ``egr_end`` (228.492 um) and ``egr_ready``
-                    (228.972 um). Budget 470 ps, as the other egress outputs
-ID register         0x59440002 (0x59440001 in release 1.2)
-Scan chains 0 to 2  Longer by 10, 43 and 39 flip-flops, and chains 1 and 2
-                    true instead of inverting (Section 7.1)
-==================  ==========================================================
+=========================  =========================  ==============================================
+Item                       Release 1.2                Release 1.3
+=========================  =========================  ==============================================
+``egr_error``              None                       Output, left edge, M4, at y = 228.492 um,
+                                                      placed by the layout's pin script with the
+                                                      other egress pins, between ``egr_end``
+                                                      (228.060 um) and ``egr_ready``
+                                                      (228.972 um). Budget 470 ps, as the other
+                                                      egress outputs
+ID register                0x59440001                 0x59440002
+Partition outline          119.988 x 83.16 um         116.424 x 83.16 um
+Top, bounding box          496.368 x 233.28 um        481.248 x 233.28 um
+Notch                      279.504 x 125.28 um,       264.384 x 125.28 um, 29.5% of the box, with
+                           30.2% of the box           the inner corner still at (216.864, 108.0)
+Request queues             8 entries per PC           12 entries per PC
+Request credits held out   At most 64                 At least 32 and at most 64
+on one PC
+chN_phy_rst_n low          No minimum                 At least one chN_phy_clk period (1.25 ns)
+Commands after             None, and chN_cmd_clk      One last command and one last rise of
+chN_phy_rst_n falls        does not toggle            chN_cmd_clk can leave at the chN_phy_clk
+                                                      edge that the fall meets, and reach the
+                                                      controller in its own reset
+Commands after             Issue stops before the     Up to the third chN_phy_clk edge after the
+core_rst_n falls           next command               fall (the fourth where the synchronizer
+                                                      resolves late), and the drain waits for
+                                                      their fragments
+Requests taken after       Up to the fourth core_clk  Up to the sixth core_clk edge after the fall
+chN_phy_rst_n falls        edge after the fall        (the seventh where the synchronizer resolves
+                                                      late), each completed as dropped
+Handshake hold after both  Released 8 cycles after    Released 9 cycles after the first release
+resets                     the first release
+crd_ready, reg_ack and     Low while core_rst_n is    Low at every core_clk edge of a core reset,
+req_ready                  low                        including the edge after a core_rst_n pulse
+                                                      that no edge sees
+Scan chains                1638 to 4326 flip-flops    Every chain longer, and chains 0 to 3 and
+                                                      each partition's chains 1 and 2 of the
+                                                      other polarity (Section 7.1)
+=========================  =========================  ==============================================
 
-The pin tables of Yarrow-DQE Pin Tables, yarrow_dqe, are generated from the
-DEF of the changed top, layout top-eco-2.
+The request queues, the requests taken after a channel reset and the
+handshake hold lie inside the block. The controller's rules are given again
+in Section 5, and the whole reset behaviour in Yarrow-DQE Interface and
+Register Map, Section 6.
+
+The narrower outline moved most pins. Of the 1,322 pins of release 1.2, only
+those of the notch side, the lane-0 group and scan chain ends of ch0, and 15
+of the egress pins kept their places, so every position must be taken again
+from the pin tables.
 
 3. Clocks
 =========
@@ -138,23 +176,22 @@ chN_cmd_clk. In the scan mode every clock pin runs at 10 ns.
 
 The partition's Liberty views carry the insertion of each of its clock pins
 as minimum and maximum clock-tree paths. The values of the views of layout
-channel-route-6 are listed below, for a rising edge at an input transition
-of 40 ps. They rise by about 4 ps for each further 40 ps of input
-transition.
+channel-route-7 are listed below, for a rising edge at an input transition
+of 40 ps. At 80 ps of input transition they are 1.9 to 5.5 ps higher.
 
-===========  ==============  ==============  ==============
-Clock pin    SS, min / max   TT, min / max   FF, min / max
-===========  ==============  ==============  ==============
-core_clk     149.6 / 186.4   113.0 / 140.4   90.6 / 115.5
-phy_clk      56.9 / 63.5     44.8 / 50.3     37.9 / 43.0
-rd_clk0      85.8 / 97.3     63.8 / 75.0     50.6 / 63.2
-rd_clk1      82.4 / 94.5     59.6 / 69.9     46.7 / 58.2
-===========  ==============  ==============  ==============
+===========  ================  ================  ================
+Clock pin    SS, min / max     TT, min / max     FF, min / max
+===========  ================  ================  ================
+core_clk     163.04 / 212.69   125.05 / 161.69   103.44 / 133.20
+phy_clk      55.65 / 62.44     43.25 / 48.99     36.28 / 41.73
+rd_clk0      79.46 / 90.75     57.51 / 67.30     45.10 / 55.79
+rd_clk1      77.47 / 87.28     56.27 / 66.31     44.41 / 55.75
+===========  ================  ================  ================
 
 Times are in ps. cmd_clk has no clock-tree path of its own, and the views
-carry it as a combinational arc from phy_clk. The views also leave out the command
-link's multicycle pair. Their clock-to-output arcs match the layout, but
-without the pair a tool checks setup against the next cmd_clk edge, a full
+carry it as a combinational arc from phy_clk. The views also leave out the
+command link's multicycle pair. Their clock-to-output arcs match the layout,
+but without the pair a tool checks setup against the next cmd_clk edge, a full
 period looser than the constraints, so the command link must be timed from
 the partition's own constraints and not from its view alone.
 
@@ -162,25 +199,26 @@ the partition's own constraints and not from its view alone.
 ---------------------------------
 
 The latencies of the whole block, from each clock pin through the top's tree
-and the partitions' trees, are listed below. They come from the clock report
-of run flat-9 on layouts top-route-12 and channel-route-6, with extracted
-parasitics and without derates. The link clocks are given for channel 0.
+and the partitions' trees, are listed below. They come from the clock and
+lane reports of run flat-10 on layouts top-route-13 and channel-route-7, with
+extracted parasitics and without derates. The link clocks are given for
+channel 0.
 
 ========================================  ==============  ==============
 Figure                                    SS              FF
 ========================================  ==============  ==============
-core_clk insertion, latest flop or SRAM   554.0           335.0
-core_clk arrivals, earliest to latest     486.5 to 539.8  276.8 to 327.6
-core_clk skew across the hierarchy        53.3            50.8
-ch0_phy_clk insertion, latest flop        91.5            55.1
-ch0_cmd_clk at its pin, from ch0_phy_clk  185.0           100.9
-ch0_rd_clk0 insertion                     120.4           74.0
-ch0_rd_clk1 insertion                     115.8           69.2
+core_clk insertion, latest flop or SRAM   536.8           337.9
+core_clk arrivals, earliest to latest     458.8 to 524.9  262.4 to 331.1
+core_clk skew across the hierarchy        66.1            68.7
+ch0_phy_clk insertion, latest flop        90.8            54.5
+ch0_cmd_clk at its pin, from ch0_phy_clk  185.4           99.5
+ch0_rd_clk0 insertion                     112.3           66.8
+ch0_rd_clk1 insertion                     110.4           67.0
 ========================================  ==============  ==============
 
 Times are in ps. The core-side port budgets of Section 4 count from the
-mean arrival of core_clk at the top's own registers, 504.2 ps at SS and
-290.2 ps at FF on the routed tree of top-route-12. A chip register on a
+mean arrival of core_clk at the top's own registers, 486.8 ps at SS and
+281.3 ps at FF on the routed tree of top-route-13. A chip register on a
 core-side path must therefore see core_clk about as late as that, which the
 chip's clock tree must allow for.
 
@@ -220,8 +258,8 @@ synchronizers alone.
 
 The budgets assume a BUFx8_ASAP7_75t_R driving each clock pin, a
 BUFx4_ASAP7_75t_R driving each other input and 10 fF on each output. The
-whole sign-off run signoff-top-11 of make signoff meets them in both modes
-(setup +8.4 ps at SS, hold +9.0 ps at FF).
+top's sign-off run signoff-top-13 of make signoff meets them in both modes
+(setup +22.8 ps at SS, hold +7.6 ps at FF).
 
 5. Resets and the controller
 ============================
@@ -232,8 +270,10 @@ whole sign-off run signoff-top-11 of make signoff meets them in both modes
 core_rst_n resets the core domain of both levels, and chN_phy_rst_n the
 phy_clk and rd_clk domains of channel N. Each can be asserted alone and at
 any time, and is released through a synchronizer in each domain that it
-resets. While core_rst_n is low, crd_ready and reg_ack are held low, so no
-credit and no register access is taken. Fragments that a channel reset
+resets. crd_ready and reg_ack are gated by core_rst_n at the pin and by its
+synchronized copy, so they are low at every core_clk edge of a core reset,
+including the edge after a core_rst_n pulse that no edge sees, and no credit
+and no register access is taken then. Fragments that a channel reset
 leaves outstanding leave egress as zeros and are counted in DROPPED. The
 effects of each reset are given in Yarrow-DQE Interface and Register Map,
 Section 6.
@@ -247,20 +287,32 @@ sees of the block then, are listed below.
 ===========================  ================================================
 Event                        Rule
 ===========================  ================================================
-chN_phy_rst_n low            chN_rd_clk0 and chN_rd_clk1 keep running.
-                             chN_cmd_clk stops, and no command is sent.
+chN_phy_rst_n low            chN_phy_rst_n must stay low for at least one
+                             chN_phy_clk period (1.25 ns). chN_rd_clk0 and
+                             chN_rd_clk1 keep running, and chN_phy_clk may
+                             stop. chN_cmd_clk stops and no command is sent,
+                             except that one last command and one last rise
+                             of chN_cmd_clk can leave at the chN_phy_clk edge
+                             that the fall meets. The controller is then in
+                             its own reset and must not answer it.
 chN_phy_rst_n released       rd_clk runs at least 8 more cycles before the
                              controller sends a valid word or a credit.
                              Credits sent before the partition's read side
-                             is ready are ignored.
+                             is ready are ignored, and every credit from the
+                             ninth rd_clk edge after the release is counted.
+                             chN_cmd_clk runs again from the third
+                             chN_phy_clk edge after the release.
 Channel reset of the         The controller's side of the channel is
 controller                   reset with it, and returns nothing for commands
                              issued before it. It then returns its initial
                              credits as single credit cycles.
-core_rst_n alone             The controller keeps running and returns each
-                             fragment of the commands already issued, because
-                             the block drains them before it takes credits
-                             again (crd_ready stays low until then).
+core_rst_n alone             Commands can still leave at the first three
+                             chN_phy_clk edges after the fall (the fourth
+                             where the synchronizer resolves late). The
+                             controller keeps running and returns each
+                             fragment of the commands issued, because the
+                             block drains them before it takes credits again
+                             (crd_ready stays low until then).
 ===========================  ================================================
 
 5.3 Operating condition
@@ -277,7 +329,8 @@ first word of its fragment
 Refresh-busy period of a PC                At most 350 ns
 Start of two refresh-busy periods of one   At least 1.04 us apart
 PC
-Credits outstanding on one PC              At most 64
+Request credits held out on one PC         At least 32, and never more
+                                           than 64
 =========================================  ===========================
 
 Up to four commands of a PC can still leave after its refresh-busy rises,
@@ -305,82 +358,69 @@ Register Map, Section 8) are therefore programmed in the order listed below.
 ----------
 
 The block has 24 scan chains. Each chain holds the flip-flops of one clock,
-so no chain needs a lock-up latch. The chains of layout top-route-12, with the
-partitions of layout channel-route-6, are listed below as the scan shift
-simulation of run flat-9 traced them. After the clock tree each chain is
+so no chain needs a lock-up latch. The chains of layout top-route-13, with
+the partitions of layout channel-route-7, are listed below as run netsim
+traced them through the layout netlists. After the clock tree each chain is
 ordered leaf by leaf, so the flip-flops of a chain follow its clock's leaf
-buffers, while its ports, clock, length and polarity stay as listed. An
-inverting chain delivers at scan_out the complement of the bits that entered
-at scan_in.
+buffers, while its ports, clock, length and polarity stay as listed. Every
+flip-flop of a chain passes on its inverted output, so a chain with an even
+number of flip-flops is true, and an inverting chain delivers at scan_out
+the complement of the bits that entered at scan_in.
 
 =====  ===========  =====  =========  ============================
 Chain  Clock pin    Flops  Polarity   Flip-flops
 =====  ===========  =====  =========  ============================
-0      core_clk     1639   inverting  Top
-1      core_clk     1639   inverting  Top
-2      core_clk     1639   inverting  Top
-3      core_clk     1638   true       Top
-4      core_clk     4326   true       u_channel0, partition chain 0
-5      core_clk     4325   inverting  u_channel0, partition chain 1
-6      ch0_phy_clk  319    inverting  u_channel0, partition chain 2
-7      ch0_rd_clk0  736    true       u_channel0, partition chain 3
-8      ch0_rd_clk1  736    true       u_channel0, partition chain 4
-9      core_clk     4326   true       u_channel1, partition chain 0
-10     core_clk     4325   inverting  u_channel1, partition chain 1
-11     ch1_phy_clk  319    inverting  u_channel1, partition chain 2
-12     ch1_rd_clk0  736    true       u_channel1, partition chain 3
-13     ch1_rd_clk1  736    true       u_channel1, partition chain 4
-14     core_clk     4326   true       u_channel2, partition chain 0
-15     core_clk     4325   inverting  u_channel2, partition chain 1
-16     ch2_phy_clk  319    inverting  u_channel2, partition chain 2
-17     ch2_rd_clk0  736    true       u_channel2, partition chain 3
-18     ch2_rd_clk1  736    true       u_channel2, partition chain 4
-19     core_clk     4326   true       u_channel3, partition chain 0
-20     core_clk     4325   inverting  u_channel3, partition chain 1
-21     ch3_phy_clk  319    inverting  u_channel3, partition chain 2
-22     ch3_rd_clk0  736    true       u_channel3, partition chain 3
-23     ch3_rd_clk1  736    true       u_channel3, partition chain 4
+0      core_clk     1662   true       Top
+1      core_clk     1662   true       Top
+2      core_clk     1662   true       Top
+3      core_clk     1661   inverting  Top
+4      core_clk     4462   true       u_channel0, partition chain 0
+5      core_clk     4462   true       u_channel0, partition chain 1
+6      ch0_phy_clk  324    true       u_channel0, partition chain 2
+7      ch0_rd_clk0  738    true       u_channel0, partition chain 3
+8      ch0_rd_clk1  738    true       u_channel0, partition chain 4
+9      core_clk     4462   true       u_channel1, partition chain 0
+10     core_clk     4462   true       u_channel1, partition chain 1
+11     ch1_phy_clk  324    true       u_channel1, partition chain 2
+12     ch1_rd_clk0  738    true       u_channel1, partition chain 3
+13     ch1_rd_clk1  738    true       u_channel1, partition chain 4
+14     core_clk     4462   true       u_channel2, partition chain 0
+15     core_clk     4462   true       u_channel2, partition chain 1
+16     ch2_phy_clk  324    true       u_channel2, partition chain 2
+17     ch2_rd_clk0  738    true       u_channel2, partition chain 3
+18     ch2_rd_clk1  738    true       u_channel2, partition chain 4
+19     core_clk     4462   true       u_channel3, partition chain 0
+20     core_clk     4462   true       u_channel3, partition chain 1
+21     ch3_phy_clk  324    true       u_channel3, partition chain 2
+22     ch3_rd_clk0  738    true       u_channel3, partition chain 3
+23     ch3_rd_clk1  738    true       u_channel3, partition chain 4
 =====  ===========  =====  =========  ============================
 
-The two stages of every reset synchronizer keep their asynchronous reset,
-which no ASAP7 scan flip-flop has, and are left off the chains. These are 2
-flip-flops at the top and 24 in each partition. The longest chain takes
-4326 shift cycles, 43.3 us at the 10 ns shift clock.
-
-Release 1.3 adds 92 flip-flops to the top (Yarrow-DQE Specification,
-Section 3.3). Each stands in the chain ahead of its nearest flip-flop of the
-same clock, so three of the top's chains are longer, as the table below
-gives for layout top-eco-2. Every flip-flop of a chain passes on its
-inverted output, so a chain with an even number of flip-flops is true.
-Chains 1 and 2 grow by an odd number and are true in release 1.3. The
-partitions' chains are unchanged.
-
-=====  ===========  =========  ===========  =========
-Chain  Release 1.2  Polarity   Release 1.3  Polarity
-=====  ===========  =========  ===========  =========
-0      1639         inverting  1649         inverting
-1      1639         inverting  1682         true
-2      1639         inverting  1678         true
-3      1638         true       1638         true
-=====  ===========  =========  ===========  =========
+The first two stages of every reset synchronizer keep their asynchronous
+reset, which no ASAP7 scan flip-flop has, and are left off the chains. These
+are 2 flip-flops at the top and 28 in each partition, 2 of them in the
+synchronizer of req_ready's reset gate. The longest chain takes 4462 shift
+cycles, 44.6 us at the 10 ns shift clock.
 
 7.2 Shift protocol
 ------------------
 
 A shift is applied as listed below.
 
-1. Hold core_rst_n and all chN_phy_rst_n high. The shift was simulated
-   with the resets released only.
+1. Hold core_rst_n and all chN_phy_rst_n high. A shift with a reset
+   asserted has not been simulated.
 2. Hold scan_en high for the whole shift. The clock gates take scan_en as
    their test enable, so the gated flip-flops shift too.
 3. Run each clock pin at a period of 10 ns or more. Each chain shifts on
-   the rising edge of its own clock, so the clocks need not be related, and
-   the simulation ran each at a different period.
+   the rising edge of its own clock, so the clocks need not be related.
 4. Drive scan_in and sample scan_out within the scan-mode budgets of
    Section 4, against the clock of the chain.
 
-The scan mode times the shift paths alone. Capture was not analysed as a
-mode of its own, and no test patterns were generated.
+The scan mode times the shift paths alone. On layouts channel-route-7 and
+top-route-13 the chains were traced but not shifted in simulation, because
+the chain check of run netsim stopped at the two stages of req_ready's reset
+synchronizer in each partition, which it does not take as exempt. Capture was
+not analysed as a mode of its own, and no test patterns were generated.
 
 8. Power
 ========
@@ -425,15 +465,16 @@ below.
 ===================================  ==============  ===============================  =================
 Level                                Share           Measured                         Run
 ===================================  ==============  ===============================  =================
-Top, from its M7 straps              1.2% (8.4 mV)   1.12% (7.86 mV on VDD, VSS       signoff-top-11
-                                                     1.09%)
-Partition, from its M5 straps        0.8% (5.6 mV)   0.27% (1.86 mV)                  signoff-channel-5
+Top, from its M7 straps              1.2% (8.4 mV)   1.12% (7.83 mV on VDD, VSS       signoff-top-13
+                                                     1.02%)
+Partition, from its M5 straps        0.8% (5.6 mV)   0.22% (1.52 mV on VSS, VDD       signoff-channel-7
+                                                     0.20%)
 ===================================  ==============  ===============================  =================
 
 The shares are taken of the 0.7 V typical supply. Power is that of the
-workload run at TT. The whole block takes 162.9 mW in run signoff-top-11,
-which counts each partition with the 10.74 mW of its own run
-(signoff-channel-5). The SRAM's view is a stand-in whose power is not
+workload run at TT. The whole block takes 159.9 mW in run signoff-top-13,
+which counts each partition with the 9.94 mW of its own run
+(signoff-channel-7). The SRAM's view is a stand-in whose power is not
 characterized, so 3 mW is added for each of the 16 SRAMs, 48 mW in all.
 
 9. Estimates
@@ -447,14 +488,14 @@ The figures listed below rest on these, and are estimates.
 =============================================  ==========================  ==================
 Figure                                         Value                       Source
 =============================================  ==========================  ==================
-Setup and hold of paths into and out of the    Within the top's worst      signoff-top-11
-16 SRAMs at SS, TT and FF                      slacks (setup +8.4 ps,
-                                               hold +9.0 ps)
+Setup and hold of paths into and out of the    Within the top's worst      signoff-top-13
+16 SRAMs at SS, TT and FF                      slacks (setup +22.8 ps,
+                                               hold +7.6 ps)
 Spare of the write path from a partition to    115 ps of 941 ps, with      Yarrow-DQE
 the farthest SRAM, as planned                  55 ps of SRAM setup         Specification,
                                                                            Section 7.2
-Power of the whole block                       162.9 mW at TT              signoff-top-11
-Static IR drop at the top                      1.12%                       signoff-top-11
+Power of the whole block                       159.9 mW at TT              signoff-top-13
+Static IR drop at the top                      1.12%                       signoff-top-13
 =============================================  ==========================  ==================
 
 10. Hand-off views
@@ -589,44 +630,33 @@ that writes the models does not follow them, and sign-off's timer drops
 them when it reads the library, so both time the adder by its arcs from A,
 B and CI alone. The layout's full timing is reported beside the comparison.
 
-The results of run handoff-6 of make signoff at commit a9965c2, on layouts
-channel-route-6 and top-route-12, are listed below.
+The results of run handoff-7 of make signoff, on layouts channel-route-7 and
+top-route-13, are listed below.
 
 ============  =====  ===========  ===========  ===========  ===========
 Level         Arcs   Setup        Hold         Late         Early
 ============  =====  ===========  ===========  ===========  ===========
-dqe_channel   2280   +0.83 ps     -0.01 ps     +0.55 ps     -0.47 ps
-yarrow_dqe    5161   +0.01 ps     -0.01 ps     +1.44 ps     -0.73 ps
+dqe_channel   2280   +1.04 ps     -0.01 ps     +0.56 ps     -0.33 ps
+yarrow_dqe    5166   +0.01 ps     -0.01 ps     +1.69 ps     -0.70 ps
 ============  =====  ===========  ===========  ===========  ===========
 
-Both models pass. One port path passes through an adder's arc from CON to
-SN, from egr_ready to ``u_egress.fifo_count[1]``. A timer that follows such
-arcs finds the setup of egr_ready 3.21 ps (rise) and 1.64 ps (fall) longer
-than the top's model gives it. The layout was closed in a timer that counts
-them, and there egr_ready keeps 8.8 ps of setup slack at SS under the
-functional constraints. A chip that times the top's model in such a timer
-must keep those 3.21 ps at egr_ready. No other port arc of either level
-passes through such an arc.
+Both models pass. One port arc of the top passes through an adder's arc
+from CON to SN, the setup of egr_ready (fall). A timer that follows such
+arcs finds it 0.05 ps longer than the top's model gives it, and a chip that
+times the top's model in such a timer must keep those 0.05 ps at egr_ready.
+No other port arc of either level passes through such an arc.
 
 Each figure is the largest difference of the model from the layout for
 that kind of arc. The setup and hold arcs are read at the first point of
 their tables, which is the condition they were written for. The
 clock-to-output arcs are interpolated in load, and some of the top's
-outputs have load points at 0.19, 11.52, 46.08 and 92.16 fF only. At 10 fF the model's
-late arcs lie up to 1.44 ps above the layout and its early arcs up to
-0.73 ps below it, so the error is on the safe side in both checks.
-
-The changed top of release 1.3 is handed off by ``make eco-handoff`` into a
-folder of its own, with the same thirteen views under the block's name,
-yarrow_dqe, and its constraints written from the patched sources. Its SS
-model read back against layout top-eco-2 in run handoff-eco-2 over 5165
-arcs, egr_error's among them: setup +0.01 ps, hold -0.01 ps, late +1.44 ps
-and early -0.73 ps, within the tolerances. There the adder's arcs from CON
-to SN lengthen the setup of egr_ready by 1.65 ps (fall) alone, which a
-timer that follows them must keep at that port.
+outputs have no load point between 5.76 and 46.08 fF (the falling arc of
+scan_out[0] has points at 1.51, 5.76, 46.08 and 92.16 fF). At 10 fF the
+model's late arcs lie up to 1.69 ps above the layout and its early arcs up to
+0.70 ps below it, so the error is on the safe side in both checks.
 
 The read-back compares the reset inputs without their set_max_delay bound,
 as the models give them, and it leaves out the command link's relation to
 chN_cmd_clk (Section 10.4). The command link's clock-to-output arcs are
-compared, since a multicycle path moves no arrival, and lie within 0.26 ps
+compared, since a multicycle path moves no arrival, and lie within 0.23 ps
 of the layout at both levels.
