@@ -359,7 +359,7 @@ Register Map, Section 8) are therefore programmed in the order listed below.
 
 The block has 24 scan chains. Each chain holds the flip-flops of one clock,
 so no chain needs a lock-up latch. The chains of layout top-route-13, with
-the partitions of layout channel-route-7, are listed below as run netsim
+the partitions of layout channel-route-7, are listed below as run netsim-10
 traced them through the layout netlists. After the clock tree each chain is
 ordered leaf by leaf, so the flip-flops of a chain follow its clock's leaf
 buffers, while its ports, clock, length and polarity stay as listed. Every
@@ -416,11 +416,10 @@ A shift is applied as listed below.
 4. Drive scan_in and sample scan_out within the scan-mode budgets of
    Section 4, against the clock of the chain.
 
-The scan mode times the shift paths alone. On layouts channel-route-7 and
-top-route-13 the chains were traced but not shifted in simulation, because
-the chain check of run netsim stopped at the two stages of req_ready's reset
-synchronizer in each partition, which it does not take as exempt. Capture was
-not analysed as a mode of its own, and no test patterns were generated.
+The scan mode times the shift paths alone. The scan shift simulation of
+run netsim-10 shifts every chain of layouts channel-route-7 and
+top-route-13 and passes at both levels. Capture was not analysed as a mode
+of its own, and no test patterns were generated.
 
 8. Power
 ========
