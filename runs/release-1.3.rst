@@ -93,3 +93,129 @@ missed setup by 36.8 ps at routing, on the path from ``ret0_grant_id`` to
 ``u_buffer0.ret_req_valid[3]``. The flags are now registered for the next
 list, so the grant only compares and selects, and the partition met setup
 with +12.1 ps in the flow's own extraction.
+
+5. Layouts and sign-off
+=======================
+
+Both levels were laid out from the mended RTL, and the partition's outline
+was fixed again from its synthesized area at 58% starting utilization with
+the height of 300 rows held, so that the top keeps its height. The table
+below gives the sizes against release 1.2.
+
+==========================  ====================  ====================
+Figure                      Release 1.2           Release 1.3
+==========================  ====================  ====================
+Partition after synthesis   25,719 cells          23,226 cells
+Partition outline           119.988 x 83.16 um    116.424 x 83.16 um
+Top after synthesis         28,115 cells          28,853 cells
+Top's bounding box          496.368 x 233.28 um   481.248 x 233.28 um
+Notch                       30.2% of the box      29.5% of the box
+==========================  ====================  ====================
+
+The first top layout of the mended RTL passed every sign-off check but
+two. Its gate-level runs stopped at the lane buffer's packing assertion in
+the first cycle, because the registered reset stage is unknown until its
+first edge and the top's gate-level runs start the partition's RTL from
+random values; the checks now wait for an edge that has seen the reset.
+Its VSS drop was 1.27% against the top's 1.2%, at the tap and root buffer
+of the sram0 clock group, which stood at the end of a row beside an SRAM,
+where the grid's straps stop at the halo::
+
+    fail drop/VSS: 1.27 % (at most 1.2), 8.89 mV at clk_sram0 (106.758, 173.88)
+
+The clock trunk script now keeps a tap a strap pitch beyond a macro's
+halo, and the top was laid out again from its clock tree stage, which gave
+1.12% (7.83 mV). The crossing check of that run also reported core_rst_n
+reaching the scheduler's request registers through each partition's gated
+req_ready. It is listed in the top's configuration with its reason: the
+top's synchronized reset clears those registers at the next edge, and
+req_ready stays closed until the drain ends.
+
+6. Clean make signoff
+=====================
+
+``make signoff`` ran in a fresh clone with an empty build folder at commit
+af3a115. Before its top sign-off read the recorded figures, the clone was
+brought to commit 9edd2ec, which adds only the top's recorded figures
+(``runs/signoff.csv``) and changes no build input. Its steps are listed
+below.
+
+=================  ======  ========  ============================================
+Step               Result  Time (s)  Verdict line
+=================  ======  ========  ============================================
+channel-final      passed  138       partition to GDS and its views
+judge-dqe_channel  passed  1,340     SIGNOFF PASS dqe_channel: 28 passed
+                                     (signoff-channel-7)
+top-final          passed  1,406     top to GDS, beside the partition's
+                                     sign-off
+judge-yarrow_dqe   passed  2,047     SIGNOFF PASS yarrow_dqe: 30 passed
+                                     (signoff-top-13)
+measure            failed  120       req_ready had no register straight at
+                                     it, and a hold buffer of the top's
+                                     placement matched no cell class
+netsim             failed  8         the req_ready gate's synchronizer was on
+                                     no scan chain
+handoff            passed  131       views of both levels and the Liberty
+                                     read-back of each (handoff-7)
+=================  ======  ========  ============================================
+
+The two failures were the project's own scripts, which release 1.3 had
+outdated. Commit b7711a5 leaves the register behind req_ready's gate to
+the sign-off's port skew check, which passed, exempts the gate's
+synchronizer from the chains as the other reset synchronizers are, and
+counts a hold buffer made in the top's placement. ``make measure`` and
+``make netsim`` then passed in the same clone on the same layouts (runs
+flat-10 and netsim-10). The layouts of the clean build equal those of the
+project's own build byte for byte (MD5 of ``6_final.def`` and
+``6_final.v`` at both levels).
+
+``make release`` then ran in the same clone at commit b7711a5, whose
+changes since af3a115 touch no build input, on the layouts of the clean
+make signoff. Both levels passed every release bar::
+
+    SIGNOFF PASS dqe_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS yarrow_dqe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+7. Figures
+==========
+
+The main figures are listed below. Excerpts of the reports are in
+``runs/reports/`` (``signoff-channel-7.txt``, ``signoff-top-13.txt``,
+``measure-flat-10.txt``, ``netsim-10.txt``, ``handoff-7-readback.txt``).
+
+===============================  ==========================  ==================
+Figure                           Value                       Run
+===============================  ==========================  ==================
+Setup at SS                      partition +11.7 ps, top     signoff-channel-7,
+                                 +22.8 ps, flat +21.6 ps     signoff-top-13,
+                                                             flat-10
+Hold                             partition +9.4 ps, top      signoff-channel-7,
+                                 +7.6 ps, flat +7.1 ps (FF)  signoff-top-13,
+                                                             flat-10
+core_clk insertion               536.8 ps SS, 337.9 ps FF    flat-10
+core_clk skew, hierarchy         66.1 ps SS, 68.7 ps FF      flat-10
+core_clk skew, partition         38.5 ps SS, 24.4 ps FF      flat-10
+Port skew at the top             37.9 ps                     signoff-top-13
+Lane bit window                  +47.0 to +60.9 ps SS,       flat-10
+                                 +30.1 to +35.5 ps FF
+Static IR drop                   partition 0.22%, top 1.12%  signoff-channel-7,
+                                                             signoff-top-13
+Power, workload at TT            159.9 mW, 9.94 mW in each   signoff-top-13,
+                                 partition                   signoff-channel-7
+Mutants                          partition 27/30, 20/20;     signoff-channel-7,
+                                 top 27/30, 19/20            signoff-top-13
+Cells after layout               partition 27,522, top       flat-10
+                                 48,619, in all 158,707
+Liberty read-back                2,280 arcs within 1.04 ps,  handoff-7
+                                 5,166 within 1.69 ps
+===============================  ==========================  ==================
+
+8. Not checked
+==============
+
+The rules that DR-44 and DR-45 add bind the controller: a channel reset
+held low for at least one chN_phy_clk period, and at least 32 request
+credits per PC. Zero-delay simulation cannot place a reset's fall inside a
+setup time, so the first rule rests on the path argument of DR-44. The
+specification's Section 1 still lists the cells by class of release 1.2's
+layouts (run cells-1).

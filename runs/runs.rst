@@ -176,20 +176,33 @@ cells-1            cell        n/a               n/a         n/a       n/a      
 make-signoff-1.3   sign-off    +12.9, +8.4,      0           +10.3,    n/a       0        6,047,        egress-eco.rst
                    of three    +8.1                          +9.0,                        6,741,
                    (ECO open)                                +9.0                         6,854
+channel-route-7    GDS         +11.7 (sign-off)  0           +9.4      1 over    0        5,824         release-1.3.rst
+top-route-13       GDS         +22.8 (sign-off)  0           +7.6      751 over  0        6,819         release-1.3.rst
+signoff-channel-7  sign-off    +11.7             0           +9.4      n/a       0        5,824         release-1.3.rst
+                   (pass)
+signoff-top-13     sign-off    +22.8             0           +7.6      n/a       0        6,819         release-1.3.rst
+                   (pass)
+flat-10            flat        +21.6 (func)      0           +7.1      n/a       n/a      n/a           release-1.3.rst
+                   timing
+handoff-7          hand-off    n/a               n/a         n/a       n/a       n/a      n/a           release-1.3.rst
+                   views
+                   (pass)
+make-signoff-1.3b  sign-off    +11.7, +22.8      0           +9.4,     n/a       0        5,824,        release-1.3.rst
+                   of both                                   +7.6                         6,819
 =================  ==========  ================  ==========  ========  ========  =======  ============  ====================
 
 2. Sign-off figures
 ===================
 
-``runs/signoff.csv`` holds the main figures of the partition's whole run
-signoff-channel-4 and of the top's run signoff-top-10, each written by
-``signoff run signoff/NAME.toml --record``. signoff-top-10 ran the checks
-that give those figures (bench, size, placement, routing, power, slack,
-constrained and exceptions) on top-route-12. The runs signoff-channel-5
-and signoff-top-11 of make signoff, and signoff-channel-6 and signoff-top-12
-of the make signoff of release 1.2, give the same figures. The ECO's
-configuration, yarrow_dqe_eco, has the figures of its whole run
-signoff-eco-2 on layout top-eco-2.
+``runs/signoff.csv`` holds the main figures of release 1.3, each written by
+``signoff run signoff/NAME.toml --record`` on layouts channel-route-7 and
+top-route-13, built in the project's own build folder from the same inputs
+as the clean make signoff. The partition's were recorded by the checks
+that give them (placement, size, constrained, exceptions, power and
+routing), the top's by a whole run. The runs signoff-channel-7 and
+signoff-top-13 of the clean make signoff match them. The rows of the ECO's
+configuration, yarrow_dqe_eco, hold the figures of its whole run
+signoff-eco-2 on layout top-eco-2, which runs at commit 4872086.
 Short excerpts of the sign-off's and the own scripts' reports are kept in
 ``runs/reports/``.
 
@@ -198,5 +211,5 @@ Short excerpts of the sign-off's and the own scripts' reports are kept in
 
 The pictures in ``runs/images/`` are written by ``make channel-unit-picture``,
 ``top-unit-picture``, ``top-clock-picture``, ``channel-route-picture`` and
-``top-route-picture`` on layouts channel-route-6 and top-route-12, and
+``top-route-picture`` on layouts channel-route-7 and top-route-13, and
 reduced to 800 pixels wide for the repository.
