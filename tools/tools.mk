@@ -40,10 +40,9 @@ endef
 # Equivalence
 # ------------------------------------------------------------------------------
 
-# Arguments: top, RTL files, netlist, folder, clock ports, synthesis stages,
-# resets held at the start (NAME=VALUE).
+# Arguments: top, RTL files, netlist, folder, clock ports, synthesis stages.
 define run_equivalence
-EQUIV_TOP='$(1)' EQUIV_RTL='$(2)' EQUIV_NETLIST='$(3)' EQUIV_DIR='$(4)' EQUIV_RESET='$(7)' \
+EQUIV_TOP='$(1)' EQUIV_RTL='$(2)' EQUIV_NETLIST='$(3)' EQUIV_DIR='$(4)' \
 EQUIV_CLOCKS='$(5)' EQUIV_HINTS='$(6)' EQUIV_LIBS='$(KIT_SLOW_LIBS)' \
 EQUIV_THREADS=$(THREADS) $(EQUIV)
 endef

@@ -41,15 +41,6 @@ sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|${libs%, }|" -e "s|@CLOCKS@|${clocks%, }|" 
     -e "s|@SCAN_ENABLE@|$scan_enable|" -e "s|@THREADS@|${EQUIV_THREADS:-4}|" \
     -e "s|@WALL@|$wall|" "$here/job.yaml.in" | grep -v '^#' > "$work/job.yaml"
 
-# Resets that the comparison holds first, as NAME=VALUE pairs, so that both
-# designs start from states that the reset reaches
-if [ -n "${EQUIV_RESET:-}" ]; then
-    pairs=""
-    for pair in $EQUIV_RESET; do
-        pairs="$pairs${pairs:+, }${pair%%=*}: ${pair#*=}"
-    done
-    printf 'reset: {%s}\nreset_cycles: %s\n' "$pairs" "${EQUIV_RESET_CYCLES:-16}" >> "$work/job.yaml"
-fi
 cd "$work"
 status=0
 eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
