@@ -181,7 +181,7 @@ $(CHANNEL_DIR)/reports/3_place_timing.rpt: $(CHANNEL_RESULTS)/3_place.odb flow/s
 # ------------------------------------------------------------------------------
 
 channel-equivalence: $(CHANNEL_DIR)/3_place.v
-	$(call run_equivalence,dqe_channel,$(CHANNEL_RTL),$(CHANNEL_DIR)/3_place.v,$(CHANNEL_DIR)/equivalence,core_clk phy_clk rd_clk0 rd_clk1,$(CHANNEL_DIR)/synth/stages,core_rst_n=0 phy_rst_n=0)
+	$(call run_equivalence,dqe_channel,$(CHANNEL_RTL),$(CHANNEL_DIR)/3_place.v,$(CHANNEL_DIR)/equivalence,core_clk phy_clk rd_clk0 rd_clk1,$(CHANNEL_DIR)/synth/stages)
 
 CHANNEL_SIGNOFF ?= signoff/dqe_channel.toml
 
@@ -340,7 +340,7 @@ channel-route-check: $(CHANNEL_DIR)/2_floorplan.def $(CHANNEL_DIR)/6_final.def
 	$(CHANNEL_CHECK) --floorplan $(CHANNEL_DIR)/2_floorplan.def --placed $(CHANNEL_DIR)/6_final.def
 
 channel-final-equivalence: $(CHANNEL_DIR)/6_final.v
-	$(call run_equivalence,dqe_channel,$(CHANNEL_RTL),$(CHANNEL_DIR)/6_final.v,$(CHANNEL_DIR)/equivalence_final,core_clk phy_clk rd_clk0 rd_clk1,$(CHANNEL_DIR)/synth/stages,core_rst_n=0 phy_rst_n=0)
+	$(call run_equivalence,dqe_channel,$(CHANNEL_RTL),$(CHANNEL_DIR)/6_final.v,$(CHANNEL_DIR)/equivalence_final,core_clk phy_clk rd_clk0 rd_clk1,$(CHANNEL_DIR)/synth/stages)
 
 # Slack, electrical, clocks and routing of the routed layout, between layouts
 channel-iter: $(CHANNEL_DIR)/6_final.def $(CHANNEL_RESULTS)/6_final.gds
