@@ -81,7 +81,8 @@ The figures below come from those runs, on layouts `channel-route-7` and `top-ro
 
 The sizes below are counted in the netlists. The layout adds the clock
 trees, hold buffers, timing and slew repair, the link port buffers and the
-scan taps. Tap cells, fill and decaps are not counted. The counts after layout come from the project's cell-class script in run `flat-10`.
+scan taps. Tap cells, fill and decaps are not counted. The counts after
+layout come from the project's cell-class script in run `flat-10`.
 
 | Level | After synthesis | Placed and routed | Of which hold buffers | Run |
 |---|---|---|---|---|
@@ -107,10 +108,10 @@ without useful skew, scan chains ordered by clock leaf after the tree at
 both levels, an ECO stage on the routed database of each level that also
 trims the top's tree on the routed wires, a clean `make signoff` of both
 levels with SIGNOFF PASS at both (release 1.3), the hand-off views of both
-levels with each Liberty read back against its layout (`make handoff`, `make
-handoff-check`), the
-integration notes with generated pin tables, and the project's own
-scripts, each with a self-test that shows it failing on a bad input.
+levels with each Liberty read back against its layout (`make handoff`,
+`make handoff-check`), the whole per-lane skew report
+(`runs/reports/lane-skew-flat-10-SS.txt` and `-FF.txt`), the integration
+notes with generated pin tables, and the project's own scripts, each with a self-test that shows it failing on a bad input.
 
 Open:
 
@@ -119,7 +120,7 @@ Open:
 - The specification's Section 1 lists the cells by class of release 1.2's
   layouts (run `cells-1`); run `flat-10` gives release 1.3's counts, which
   the table above takes.
-- Two of DR-44's and DR-45's rules bind the controller and are not tested:
+- The rules of DR-44 and DR-45 bind the controller and are not tested:
   the least chN_phy_rst_n low time, which zero-delay simulation cannot
   exercise, and the least request credits per PC.
 
