@@ -50,7 +50,7 @@ Partition  Handshakes of every crossing with both resets and the      about 130
 The layout adds the clock trees, hold buffers, repair buffers and the link
 port buffers. The cells of both levels after synthesis and after layout
 are listed below by class, as the project's cell-class script counts them
-on layouts channel-route-6 and top-route-12 (run cells-1). Each cell is
+on layouts channel-route-7 and top-route-13 (run flat-10). Each cell is
 counted in the class of the step that made it, which the stage databases
 tell apart where the repair commands share their names. Tap cells, fill
 and decaps are not counted.
@@ -58,48 +58,48 @@ and decaps are not counted.
 ==============================  =================  =================
 Class                           Partition, each    Top's own
 ==============================  =================  =================
-After synthesis                 25,719             28,115
-Synthesis cells kept            25,179             26,316
-Repeaters and slew repair       793                7,898
-Timing repair                   1,721              8,217
-Hold buffers                    192                2,047
-Clock tree                      707                1,697
-Trim pads of the ECO stage      0                  160
-Port buffers                    560                1,155
-Scan enable tree                516                632
-Scan taps                       342                286
-Tie cells                       18                 2
-After layout                    30,028             48,410
+After synthesis                 23,226             28,853
+Synthesis cells kept            22,686             27,172
+Repeaters and slew repair       966                7,882
+Timing repair                   1,616              7,909
+Hold buffers                    171                1,596
+Clock tree                      672                1,734
+Trim pads of the ECO stage      0                  185
+Port buffers                    561                1,132
+Scan enable tree                489                725
+Scan taps                       341                281
+Tie cells                       20                 3
+After layout                    27,522             48,619
 ==============================  =================  =================
 
-The top's synthesized logic loses 1,799 cells to the layout's timing
-repair, which rebuilds them, and gains 22,094. Repeaters and timing repair
-take 16,115 of them, three quarters on the wires that cross the top. The
-groups of nets that take the most repeaters are listed below. Together
-they hold 12,161 of the top's 13,574 repeaters, and the write arbiter's
-request stage and the partitions' write data lead.
+The top's synthesized logic loses 1,681 cells to the layout's timing
+repair, which rebuilds them, and gains 21,447. Repeaters and timing repair
+take 15,791 of them, most on the wires that cross the top. The groups of
+nets that take the most repeaters are listed below. Together they hold
+11,930 of the top's 13,330 repeaters, and the write arbiter and the
+partitions' write data lead.
 
 ===========================  =========  ===================  ===========
 Driving unit                 Repeaters  Of them timing       Wire (um)
                                         repair
 ===========================  =========  ===================  ===========
-u_write_xbar                 3,357      1,993                80,030
-u_channel3 pins              1,570      883                  82,114
-u_egress                     1,539      487                  45,523
-u_slot_table                 990        255                  19,348
-u_regs                       980        470                  30,668
-u_channel0 pins              963        288                  43,062
-u_channel2 pins              862        424                  52,870
-u_stripe_sched               784        217                  32,411
-u_channel1 pins              625        194                  34,685
-u_credit_intake              491        257                  17,460
+u_write_xbar                 3,253      1,835                90,781
+u_channel3 pins              1,564      928                  84,241
+u_egress                     1,514      550                  43,370
+u_regs                       1,040      418                  29,630
+u_slot_table                 952        279                  21,516
+u_channel2 pins              916        479                  52,023
+u_channel0 pins              814        146                  40,492
+u_stripe_sched               748        200                  33,227
+u_channel1 pins              595        180                  29,030
+u_credit_intake              534        177                  15,950
 ===========================  =========  ===================  ===========
 
-By bus, the request stage's held_id and held_bank (760 and 580), the
-crossbar's bank_lane (563), the write data of ch3 and ch2 (516, 439 and
-429), the slot table's write_address (473), egr_data (384) and the
-scheduler's req_page (376) take the most. The partition's grant ids
-(ret0_grant_id and ret1_grant_id) take 410 and 352 of its 793 repeaters.
+By bus, the crossbar's bank_lane (646), the request stage's held_id and
+held_bank (569 and 457), the crossbar's column_bank (533), the write data
+of ch3 and ch2 (515, 456 and 408), the slot table's write_address (391)
+and egr_data (387) take the most. The partition's grant ids
+(ret0_grant_id and ret1_grant_id) take 411 and 397 of its 1,766 repeaters.
 Area and power work on the layout would start there.
 
 Partition n serves PC 2n on return lane 0 and PC 2n+1 on return lane 1. It is
@@ -177,7 +177,7 @@ chan_return_fifo (x2)   partition  rd_clk    Asynchronous FIFO of 8 x 72 bits
 chan_secded (x2)        partition  core_clk  Syndrome, single-bit correction,
                                              double-bit detection
 chan_lane_buffer (x2)   partition  core_clk  40-entry lane buffer, 32-entry tag
-                                             FIFO, four write requests, grant
+                                             FIFO, five write requests, grant
                                              handling, ``retM_wr_`` register
 chan_req_queue (x2)     partition  core_clk  Asynchronous request queue of
                                    to        REQ_QUEUE_DEPTH entries

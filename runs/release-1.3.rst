@@ -216,6 +216,4 @@ Liberty read-back                2,280 arcs within 1.04 ps,  handoff-7
 The rules that DR-44 and DR-45 add bind the controller: a channel reset
 held low for at least one chN_phy_clk period, and at least 32 request
 credits per PC. Zero-delay simulation cannot place a reset's fall inside a
-setup time, so the first rule rests on the path argument of DR-44. The
-specification's Section 1 still lists the cells by class of release 1.2's
-layouts (run cells-1).
+setup time, so the first rule rests on the path argument of DR-44.

@@ -117,9 +117,6 @@ Open:
 
 - Mutants that survive at both levels, each with a written reason in
   `runs/function.rst`, stand in `signoff/pending`.
-- The specification's Section 1 lists the cells by class of release 1.2's
-  layouts (run `cells-1`); run `flat-10` gives release 1.3's counts, which
-  the table above takes.
 - The rules of DR-44 and DR-45 bind the controller and are not tested:
   the least chN_phy_rst_n low time, which zero-delay simulation cannot
   exercise, and the least request credits per PC.
