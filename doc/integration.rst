@@ -122,9 +122,10 @@ chN_phy_rst_n falls        does not toggle            chN_cmd_clk can leave at t
                                                       edge that the fall meets, and reach the
                                                       controller in its own reset
 Commands after             Issue stops before the     Up to the third chN_phy_clk edge after the
-core_rst_n falls           next command               fall (the fourth where the synchronizer
-                                                      resolves late), and the drain waits for
-                                                      their fragments
+core_rst_n falls           next command               fall, and up to the fifth after a pulse that
+                                                      no core_clk edge sees (one more where a
+                                                      synchronizer resolves late), and the drain
+                                                      waits for their fragments
 Requests taken after       Up to the fourth core_clk  Up to the sixth core_clk edge after the fall
 chN_phy_rst_n falls        edge after the fall        (the seventh where the synchronizer resolves
                                                       late), each completed as dropped
@@ -307,9 +308,10 @@ controller                   reset with it, and returns nothing for commands
                              issued before it. It then returns its initial
                              credits as single credit cycles.
 core_rst_n alone             Commands can still leave at the first three
-                             chN_phy_clk edges after the fall (the fourth
-                             where the synchronizer resolves late). The
-                             controller keeps running and returns each
+                             chN_phy_clk edges after the fall, and up to the
+                             fifth after a pulse that no core_clk edge sees
+                             (one more where a synchronizer resolves late).
+                             The controller keeps running and returns each
                              fragment of the commands issued, because the
                              block drains them before it takes credits again
                              (crd_ready stays low until then).

@@ -413,8 +413,9 @@ The top drops every page in flight: its slots, FIFOs, counters and offset
 table (Section 8.3) return to their reset values. In each partition, command
 issue stops, and every request queue and return FIFO is flushed. Commands can
 still leave at the first three rising edges of ``chN_phy_clk`` after
-``core_rst_n`` falls (the fourth where the synchronizer resolves late), and the
-drain waits for their fragments. The read side of each lane then discards
+``core_rst_n`` falls, and up to the fifth after a pulse that no ``core_clk``
+edge sees (one more where a synchronizer resolves late), and the drain waits
+for their fragments. The read side of each lane then discards
 returned words before the return FIFO, so that none enters it, until its count
 of returned fragments equals the count of issued commands of its PC. The
 issued and returned counts that decide this are reset only by the channel

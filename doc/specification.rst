@@ -1172,13 +1172,14 @@ Request window    A lone partition with requests offered    A limit of edge 5
                   6.3), and every request taken is
                   completed as dropped
 Reset edges       A lone partition through 300 core resets  Each limit an edge
-                  and 400 channel resets at drawn phases,   tighter. A copy
-                  measuring the windows of Yarrow-DQE       whose rd resets skip
-                  Interface and Register Map, Sections 6.2  the registered
-                  to 6.4. Commands leave up to phy_clk      stage. A copy whose
-                  edge 3 after core_rst_n falls. Every      command issue takes
-                  fragment whose last word was taken        the registered stage
-                  before chN_phy_rst_n falls is kept.
+                  of 12 to 24 cycles and 400 channel        tighter. A copy
+                  resets at drawn phases, measuring the     whose rd resets skip
+                  windows of Yarrow-DQE Interface and       the registered
+                  Register Map, Sections 6.2 to 6.4.        stage. A copy whose
+                  Commands leave up to phy_clk edge 3       command issue takes
+                  after core_rst_n falls. Every fragment    the registered stage
+                  whose last word was taken before
+                  chN_phy_rst_n falls is kept.
                   cmd_clk does not toggle while
                   chN_phy_rst_n is low and runs again from
                   the third phy_clk edge after the
